@@ -88,10 +88,10 @@ number. The constants below are fixed in ``rtl/fde_pkg.sv`` and in the model.
 Constant               Value    Use
 =====================  =======  ==============================================
 ``TWIDDLE_SHIFT``      10       Product shift in passes with twiddles
-``WEIGHT_SHIFT``       6        Product shift in the weighting pass
-``RECIP_EXP``          10       Exponent of the weight formula
-``THRESHOLD_SHIFT``    20       Shift of the threshold formula
-``LLR_SHIFT``          8        Shift from a demapper value to an LLR
+``WEIGHT_SHIFT``       4        Product shift in the weighting pass
+``RECIP_EXP``          9        Exponent of the weight formula
+``THRESHOLD_SHIFT``    26       Shift of the threshold formula
+``LLR_SHIFT``          4        Shift from a demapper value to an LLR
 ``WEIGHT_CYCLES``      4        Weight unit cycles per bin (1 to 8)
 =====================  =======  ==============================================
 
@@ -227,6 +227,16 @@ and the LLR scale. The set goes into ``u_chan``, one bin a word at address
 
 After the last bin the threshold is ``T = min(round(s * M, THRESHOLD_SHIFT),
 65535)``.
+
+Channel bins and the noise variance are given in transform data units, for
+symbols whose I and Q levels are 1 (QPSK) or 1 and 3 (16-QAM) in magnitude.
+``H`` of bin ``k`` is 16 times the channel's frequency response at bin ``k``
+from such a symbol to the 12-bit samples. ``sigma^2`` is 256 times the noise
+power of one complex 12-bit sample, divided by the mean symbol energy (2 for
+QPSK, 10 for 16-QAM). The inner level of the equalized symbols is then
+``beta * s / 8``, where ``beta`` is the mean of ``|H|^2 / (|H|^2 + sigma^2)``
+over the bins, and ``T`` is twice that level, the 16-QAM boundary between inner
+and outer points.
 
 The weight of bin ``k`` is written to ``u_wgt`` at word ``{half, d3, d2, e}``
 and lane ``4*f + q`` of position ``n = 64*d3 + 16*d2 + 4*(2*e + f) + q`` with

@@ -6,10 +6,10 @@ package fde_pkg;
 
   // Arithmetic shifts
   localparam int TWIDDLE_SHIFT = 10;
-  localparam int WEIGHT_SHIFT = 6;
-  localparam int RECIP_EXP = 10;
-  localparam int THRESHOLD_SHIFT = 20;
-  localparam int LLR_SHIFT = 8;
+  localparam int WEIGHT_SHIFT = 4;
+  localparam int RECIP_EXP = 9;
+  localparam int THRESHOLD_SHIFT = 26;
+  localparam int LLR_SHIFT = 4;
 
   // Register map
   localparam logic [31:0] ID_VALUE = 32'h46444531;

@@ -1,0 +1,1 @@
+# Grassland-FDE reference model
