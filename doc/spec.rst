@@ -115,7 +115,8 @@ digit is ``q``.
 
 1. ``y[q] = sum over m of x[m] * c^(q*m)``, with ``c = -j`` in passes 0 to 3
    and ``c = +j`` in passes 4 to 7. The sum is exact (18 bits).
-2. ``y'[q] = round(y[q], 2)`` for I and Q. The result always fits 16 bits.
+2. ``y'[q] = round(y[q], 2)`` for I and Q. The result fits 17 bits (it reaches
+   +32768) and is not saturated before the multiply.
 3. ``z[q] = sat(round(y'[q] * f, SHIFT), 16)`` for I and Q, with the complex
    product computed exactly: ``re = yr*fr - yi*fi``, ``im = yr*fi + yi*fr``.
    The factor ``f`` is a twiddle with ``SHIFT = TWIDDLE_SHIFT``, or in pass 3 a
