@@ -31,12 +31,13 @@ A reset of ``cfg_clk`` alone returns every register to its reset value. The
 sticky status bits belong to the core and keep their values. Blocks in flight
 continue, and blocks that start later use the reset value of ``CTRL``.
 
-No port accepts a transfer while the logic behind it is in reset:
-``smp_tready``, ``chn_ready`` and ``llr_tvalid`` are low while ``rst_n`` or
-its synchronizer is active, and ``axil_awready``, ``axil_wready``,
-``axil_arready``, ``axil_bvalid`` and ``axil_rvalid`` are low while
-``cfg_rst_n`` or its synchronizer is active. ``pt_out_valid`` is low during
-``rst_n``.
+A domain is in reset from the first rising edge of its clock that samples
+its reset low until the second rising edge that samples it high. No port
+accepts a transfer while the logic behind it is in reset: ``smp_tready``,
+``chn_ready``, ``llr_tvalid`` and ``pt_out_valid`` are low while the core is
+in reset, and ``axil_awready``, ``axil_wready``, ``axil_arready``,
+``axil_bvalid`` and ``axil_rvalid`` are low while the configuration domain is
+in reset.
 
 Samples
 -------

@@ -50,13 +50,13 @@ module fde
   output logic [23:0]   scan_out
 );
 
+  logic rst;
+  logic cfg_rst;
+
   // Scan chains are stitched after placement
   assign scan_out = '0;
 
   // Resets
-  logic rst;
-  logic cfg_rst;
-
   fde_reset_sync u_rst_sync (
     .clk     (clk),
     .rst_in_n(rst_n),
@@ -68,6 +68,27 @@ module fde
     .rst_in_n(cfg_rst_n),
     .rst_out (cfg_rst)
   );
+
+  // Handshakes, held inactive while their domain is in reset
+  logic          smp_tready_unit;
+  logic          chn_ready_unit;
+  logic          llr_tvalid_unit;
+  logic          pt_out_valid_unit;
+  logic          axil_awready_unit;
+  logic          axil_wready_unit;
+  logic          axil_bvalid_unit;
+  logic          axil_arready_unit;
+  logic          axil_rvalid_unit;
+
+  assign smp_tready = smp_tready_unit && !rst;
+  assign chn_ready = chn_ready_unit && !rst;
+  assign llr_tvalid = llr_tvalid_unit && !rst;
+  assign pt_out_valid = pt_out_valid_unit && !rst;
+  assign axil_awready = axil_awready_unit && !cfg_rst;
+  assign axil_wready = axil_wready_unit && !cfg_rst;
+  assign axil_bvalid = axil_bvalid_unit && !cfg_rst;
+  assign axil_arready = axil_arready_unit && !cfg_rst;
+  assign axil_rvalid = axil_rvalid_unit && !cfg_rst;
 
   // Control to units
   logic                phase;
@@ -220,7 +241,7 @@ module fde
     .phase            (phase),
     .smp_tdata        (smp_tdata),
     .smp_tvalid       (smp_tvalid),
-    .smp_tready       (smp_tready),
+    .smp_tready       (smp_tready_unit),
     .smp_tlast        (smp_tlast),
     .fill_ready       (fill_ready),
     .fill_slot        (fill_slot),
@@ -266,7 +287,7 @@ module fde
     .phase         (phase),
     .chn_data      (chn_data),
     .chn_valid     (chn_valid),
-    .chn_ready     (chn_ready),
+    .chn_ready     (chn_ready_unit),
     .chn_hdr       (chn_hdr),
     .chan_ce       (chan_ce),
     .chan_we       (chan_we),
@@ -332,7 +353,7 @@ module fde
     .llr_rd_addr(out_llr_rd_addr),
     .llr_rd_data(llr_rd_data),
     .llr_tdata  (llr_tdata),
-    .llr_tvalid (llr_tvalid),
+    .llr_tvalid (llr_tvalid_unit),
     .llr_tready (llr_tready),
     .llr_tlast  (llr_tlast)
   );
@@ -342,20 +363,20 @@ module fde
     .cfg_rst     (cfg_rst),
     .axil_awaddr (axil_awaddr),
     .axil_awvalid(axil_awvalid),
-    .axil_awready(axil_awready),
+    .axil_awready(axil_awready_unit),
     .axil_wdata  (axil_wdata),
     .axil_wstrb  (axil_wstrb),
     .axil_wvalid (axil_wvalid),
-    .axil_wready (axil_wready),
+    .axil_wready (axil_wready_unit),
     .axil_bresp  (axil_bresp),
-    .axil_bvalid (axil_bvalid),
+    .axil_bvalid (axil_bvalid_unit),
     .axil_bready (axil_bready),
     .axil_araddr (axil_araddr),
     .axil_arvalid(axil_arvalid),
-    .axil_arready(axil_arready),
+    .axil_arready(axil_arready_unit),
     .axil_rdata  (axil_rdata),
     .axil_rresp  (axil_rresp),
-    .axil_rvalid (axil_rvalid),
+    .axil_rvalid (axil_rvalid_unit),
     .axil_rready (axil_rready),
     .cfg_mod16   (cfg_mod16),
     .status_clear(status_clear),
@@ -372,7 +393,7 @@ module fde
     .pt_in_data  (pt_in_data),
     .pt_in_valid (pt_in_valid),
     .pt_out_data (pt_out_data),
-    .pt_out_valid(pt_out_valid)
+    .pt_out_valid(pt_out_valid_unit)
   );
 
   // Bank ports: engine on phase 0, framer and demapper on phase 1
