@@ -1,0 +1,35 @@
+# Floorplan, scan and flow checks
+
+CHECK_DB ?= build/fde/4_place.odb
+CHECK_CHAINS ?= build/fde/scan_chains.txt
+NUM_THREADS ?= 4
+CHECK_OPENROAD = openroad -threads $(NUM_THREADS) -no_init -exit
+CHECK_ENV = CHECK_DB=$(CHECK_DB) CHECK_CHAINS=$(CHECK_CHAINS) NUM_THREADS=$(NUM_THREADS)
+
+.PHONY: check-floorplan check-floorplan-selftest slvt slvt-selftest early ci-flow-checks
+
+# Floorplan and scan targets on the placed design
+check-floorplan:
+	$(CHECK_ENV) $(CHECK_OPENROAD) flow/check_floorplan.tcl
+
+check-floorplan-selftest:
+	$(CHECK_ENV) flow/tests/selftest.sh floorplan
+
+# SLVT share
+slvt:
+	SLVT_INPUT=$(CHECK_DB) $(CHECK_OPENROAD) flow/slvt_share.tcl
+
+slvt-selftest:
+	$(CHECK_ENV) flow/tests/selftest.sh slvt
+
+# Constraints and taps by signoff
+early:
+	@test -f signoff/fde.toml || { echo "early: signoff/fde.toml is missing"; exit 1; }
+	signoff run signoff/fde.toml --early $(CHECK_DB) -j $(NUM_THREADS)
+
+# Flow checks in both modes
+# Both modes run, so that one report shows every failure.
+ci-flow-checks:
+	$(CHECK_ENV) CHECK_MODE=func $(CHECK_OPENROAD) flow/check_flow.tcl; func=$$?; \
+	$(CHECK_ENV) CHECK_MODE=shift $(CHECK_OPENROAD) flow/check_flow.tcl; shift=$$?; \
+	test $$func -eq 0 -a $$shift -eq 0

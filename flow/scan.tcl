@@ -1,0 +1,177 @@
+# Scan insertion
+
+# Follow a net back to the input port that drives it
+# Only cells matching the pattern are passed, through their pin A, or CLK on a clock gate.
+proc scan_source_port {net pattern} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp $pattern [[$driver getMaster] getName]]} { return "" }
+    set input [$driver findITerm [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Find the net on a port, or make one
+proc scan_port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { error "scan: the design has no port $name" }
+  if {[$bterm getNet] eq "NULL"} { $bterm connect [odb::dbNet_create $block "${name}_scan"] }
+  return [$bterm getNet]
+}
+
+# Find the net on an output pin, or make one
+proc scan_output_net {iterm} {
+  if {[$iterm getNet] eq "NULL"} {
+    set inst [$iterm getInst]
+    $iterm connect [odb::dbNet_create [$inst getBlock] "[$inst getName]_scan_qn"]
+  }
+  return [$iterm getNet]
+}
+
+# Order flops up the west half of their group and back down the east half
+proc scan_serpentine {flops} {
+  set east [lsort -real -index 2 $flops]
+  set west [lrange $east 0 [expr {[llength $east] / 2 - 1}]]
+  set east [lrange $east [expr {[llength $east] / 2}] end]
+  return [concat [lsort -real -index 3 $west] [lsort -real -decreasing -index 3 $east]]
+}
+
+# Replace every plain flop with its scan twin
+# SDFH keeps D, CLK, QN and the supplies with the same function, so the new cell
+# takes the old one's connections and name. SE goes to scan_en, and SI is
+# connected when the chains are stitched.
+proc scan_replace_flops {} {
+  set block [ord::get_db_block]
+  set enable [scan_port_net $block scan_en]
+  set plain {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^DFFHQNx[123]_} $master]} {
+      lappend plain $inst
+    } elseif {[regexp {^(DFF|DHL|DLL|SDFL)} $master]} {
+      error "scan: [$inst getName] ($master) has no scan twin"
+    }
+  }
+  puts "scan: replacing [llength $plain] flops"
+
+  foreach inst $plain {
+    set name [$inst getName]
+    regsub {^DFFHQN} [[$inst getMaster] getName] SDFH twin_name
+    set twin [[ord::get_db] findMaster $twin_name]
+    if {$twin eq "NULL"} { error "scan: no master $twin_name" }
+    set scan [odb::dbInst_create $block $twin "${name}_scan"]
+    $scan setOrient [$inst getOrient]
+    $scan setLocation {*}[$inst getLocation]
+    $scan setPlacementStatus [$inst getPlacementStatus]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        [$scan findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    $scan rename $name
+    [$scan findITerm SE] connect $enable
+  }
+  puts "scan: scan_en drives [llength $plain] SE pins"
+}
+
+# Stitch the chains by location and write the chain list
+# Chains 0 to 22 hold the clk flops in equal groups of columns, west to east,
+# and chain 23 holds the cfg_clk flops, so no chain needs a lockup latch.
+proc scan_stitch_chains {chain_file {core_chains 23} {max_length 360}} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+
+  # Sort flops by clock
+  set core {}
+  set config {}
+  set first_stages {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set clock [scan_source_port [[$inst findITerm CLK] getNet] {^(BUF|HB|INV|ICG)}]
+    lassign [$inst getLocation] x y
+    set flop [list $inst [$inst getName] [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    switch -- $clock {
+      clk { lappend core $flop }
+      cfg_clk { lappend config $flop }
+      default { error "scan: the clock of [$inst getName] comes from no clock port" }
+    }
+    if {[scan_source_port [[$inst findITerm D] getNet] {^(BUF|HB|INV)}] in {rst_n cfg_rst_n}} {
+      lappend first_stages $inst
+    }
+  }
+  puts "scan: [llength $core] clk flops, [llength $config] cfg_clk flops, [llength $first_stages] synchronizer first stages"
+
+  # Split the clk flops into columns of equal count
+  set chains {}
+  set core [lsort -real -index 2 $core]
+  set total [llength $core]
+  for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set first [expr {$chain * $total / $core_chains}]
+    set last [expr {($chain + 1) * $total / $core_chains - 1}]
+    lappend chains [list clk [scan_serpentine [lrange $core $first $last]]]
+  }
+  lappend chains [list cfg_clk [scan_serpentine $config]]
+
+  # Stitch each chain
+  set chain_list [open $chain_file w]
+  puts $chain_list "# chain scan_in scan_out clock flops inverted, then the flops from scan_in to scan_out"
+  set index 0
+  foreach entry $chains {
+    lassign $entry clock flops
+    set length [llength $flops]
+    if {$length == 0 || $length > $max_length} { error "scan: chain $index has $length flops" }
+
+    # End on a flop that drives no port and is no synchronizer's first stage
+    # The chain's last QN net takes the scan_out port.
+    set end [expr {$length - 1}]
+    while {$end >= 0} {
+      set inst [lindex $flops $end 0]
+      set qn [[$inst findITerm QN] getNet]
+      if {$inst ni $first_stages && ($qn eq "NULL" || [llength [$qn getBTerms]] == 0)} break
+      incr end -1
+    }
+    if {$end < 0} { error "scan: chain $index has no flop that can drive scan_out" }
+    set flops [concat [lreplace $flops $end $end] [list [lindex $flops $end]]]
+
+    set previous [scan_port_net $block "scan_in\[$index\]"]
+    foreach flop $flops {
+      set inst [lindex $flop 0]
+      [$inst findITerm SI] connect $previous
+      set previous [scan_output_net [$inst findITerm QN]]
+    }
+
+    # Move scan_out from its tie onto the last flop
+    # Drivers left with no load on their output (the tie and its buffers) are removed.
+    set port [$block findBTerm "scan_out\[$index\]"]
+    set tied [$port getNet]
+    $port disconnect
+    $port connect $previous
+    while {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] <= 1} {
+      set driver [lindex [$tied getITerms] 0]
+      if {$driver ne "" && ![$driver isOutputSignal]} break
+      odb::dbNet_destroy $tied
+      set tied "NULL"
+      if {$driver eq ""} break
+      set inst [$driver getInst]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { set tied [$iterm getNet] }
+      }
+      odb::dbInst_destroy $inst
+    }
+
+    puts $chain_list "chain $index scan_in\[$index\] scan_out\[$index\] $clock $length [expr {$length % 2}]"
+    foreach flop $flops { puts $chain_list [string map {\\ {}} [lindex $flop 1]] }
+    puts "scan: chain $index on $clock, $length flops"
+    incr index
+  }
+  close $chain_list
+  puts "scan: wrote $chain_file"
+}
