@@ -1,0 +1,108 @@
+# Synthesis of fde
+yosys -import
+
+set build $::env(FLOW_BUILD)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set period_ps 1000
+
+# Unpack the slow LVT libraries for ABC
+file mkdir $build/lib
+set cell_libs {}
+foreach group {AO_LVT_SS_nldm_211120 INVBUF_LVT_SS_nldm_220122 OA_LVT_SS_nldm_211120
+               SIMPLE_LVT_SS_nldm_211120 SEQ_LVT_SS_nldm_220123} {
+  set packed [glob $platform/lib/NLDM/asap7sc7p5t_$group.lib*]
+  set unpacked $build/lib/asap7sc7p5t_$group.lib
+  if {[file extension $packed] eq ".gz"} {
+    exec gzip -dc $packed > $unpacked
+  } else {
+    file copy -force $packed $unpacked
+  }
+  lappend cell_libs $unpacked
+}
+set seq_lib $build/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+# Map only to cells with a scan twin
+# DFFHQx4 has no scan twin, so flops map to DFFHQNx1 to x3. Scan flops, clock
+# gates, latches and the weak xp cells are never inferred.
+set dont_use {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFASRHQN* DFFL* DHL* DLL*}
+set dont_use_args {}
+foreach pattern $dont_use {
+  lappend dont_use_args -dont_use $pattern
+}
+
+# Read cells and macros as black boxes
+read_liberty -overwrite -setattr liberty_cell -lib {*}$cell_libs
+foreach macro {fakeregfile_128x64 fakeram7_256x32 fakeram7_64x256} {
+  read_liberty -overwrite -setattr liberty_cell -lib $platform/lib/NLDM/$macro.lib
+}
+
+# Elaborate
+puts "synth: reading [llength $::env(RTL_FILES)] RTL files"
+read_slang -D SYNTHESIS --compat=vcs --ignore-assertions --top fde {*}$::env(RTL_FILES)
+setattr -unset init
+hierarchy -check -top fde
+
+# Map generic logic, flat
+puts "synth: generic synthesis"
+synth -top fde -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+chformal -remove
+delete t:\$print
+opt -purge
+
+# Name each flop after the register bit it holds
+splitnets
+yosys rename -wire -suffix _reg t:\$_*DFF*
+
+# Map flops
+puts "synth: mapping flops"
+dfflibmap -liberty $seq_lib {*}$dont_use_args
+opt
+setundef -zero
+
+# Map logic for delay at the slow corner
+# The ABC area script maps for delay with buffering and sizing, which met timing
+# on multipliers better than the speed script.
+puts "synth: mapping logic"
+set constraints [open $build/abc.constr w]
+puts $constraints "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $constraints "set_load 3.898"
+close $constraints
+set liberty_args {}
+foreach lib $cell_libs {
+  lappend liberty_args -liberty $lib
+}
+abc -script $::env(FLOW_HOME)/scripts/abc_area.script {*}$liberty_args {*}$dont_use_args \
+  -constr $build/abc.constr -D $period_ps
+
+# Clean up the netlist
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+insbuf -buf BUFx2_ASAP7_75t_L A Y
+
+# Report and check
+tee -o $build/reports/synth_check.txt check
+tee -o $build/reports/synth_stat.txt stat {*}$liberty_args
+check -assert -mapped
+
+# Summarize cells, flops and buffers
+set cells 0
+set flops 0
+set buffers 0
+set area 0.0
+set stat [open $build/reports/synth_stat.txt]
+while {[gets $stat line] >= 0} {
+  if {[regexp {^\s+(\d+)\s+\S+\s+(\S+_ASAP7_75t_L)$} $line -> count cell]} {
+    incr cells $count
+    switch -glob -- $cell {
+      DFF* { incr flops $count }
+      BUF* { incr buffers $count }
+    }
+  }
+  regexp {Chip area for module .*: ([0-9.]+)} $line -> area
+}
+close $stat
+puts [format "synth: %d cells, %d flops, %d buffers, %.1f um2 of cells by Liberty area" $cells $flops $buffers $area]
+
+write_verilog -noattr -noexpr -nohex -nodec $build/1_synth.v
+puts "synth: wrote $build/1_synth.v"
