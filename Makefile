@@ -5,7 +5,7 @@ NUM_THREADS ?= 4
 SIGNOFF_JOBS ?= 8
 export NUM_THREADS
 
-.PHONY: all model cases bench mutants coverage ci signoff clean
+.PHONY: all model cases cases-unchanged bench mutants coverage function ci signoff clean
 
 all: flow-place
 
@@ -32,3 +32,24 @@ include flow/flow.mk
 
 clean:
 	rm -rf build/fde build/signoff
+
+# Continuous integration: function, flow through placement, and the flow's checks
+CI_STEPS := model cases-unchanged function flow-place ci-flow-checks check-floorplan \
+            check-floorplan-selftest slvt slvt-selftest early
+
+cases-unchanged: cases
+	git diff --exit-code --stat tests/cases
+
+function:
+	signoff run signoff/fde.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: step $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	test -z "$$failures" || echo "ci: failed steps:$$failures"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

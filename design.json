@@ -2,30 +2,102 @@
   "top": "fde",
   "files": [
     "rtl/fde_pkg.sv",
-    "rtl/fde.sv"
+    "rtl/fde.sv",
+    "rtl/fde_bank_ram.sv",
+    "rtl/fde_bank_rd_net.sv",
+    "rtl/fde_bank_wr_net.sv",
+    "rtl/fde_butterfly.sv",
+    "rtl/fde_clock_gate.sv",
+    "rtl/fde_cmul.sv",
+    "rtl/fde_ctrl.sv",
+    "rtl/fde_demap.sv",
+    "rtl/fde_engine.sv",
+    "rtl/fde_framer.sv",
+    "rtl/fde_llr_out.sv",
+    "rtl/fde_passthru.sv",
+    "rtl/fde_recip.sv",
+    "rtl/fde_regs.sv",
+    "rtl/fde_reset_sync.sv",
+    "rtl/fde_sp_ram.sv",
+    "rtl/fde_twiddle_rom.sv",
+    "rtl/fde_weight.sv",
+    "rtl/fde_weight_link.sv",
+    "rtl/fde_weight_mul.sv",
+    "rtl/fde_weight_mul_pair.sv",
+    "rtl/fde_weight_normalise.sv",
+    "rtl/fde_weight_sat.sv",
+    "rtl/fde_weight_thresh.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "cfg_clk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "cfg_rst_n", "active": "low", "sync": true}
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "fde_tb",
-    "files": ["tb/fde_tb.sv"],
+    "files": [
+      "tb/fde_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=backtoback",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=reset_min +seed=1",
+      "+test=reset_min +seed=2",
+      "+test=noweights",
+      "+test=modchange",
+      "+test=headers",
+      "+test=qpsk",
+      "+test=framing",
+      "+test=registers"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/fde_model.py",
-  "macros": ["fakeregfile_128x64", "fakeram7_256x32", "fakeram7_64x256"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_256x32",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/fde_func.sdc"]},
-  "goal": {"figure": "bench_block_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/fde_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_block_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

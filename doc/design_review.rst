@@ -37,7 +37,8 @@ First review
      - Every clock-gate enable is ORed with its domain's reset. The minimum
        reset length covers the synchronizer, the gate and the reset
        pipeline.
-     - ``test=reset_min``, ``test=reset_core``, four-state simulation
+     - ``test=reset_min``, ``test=reset_core``, ``test=reset_cfg``,
+       ``test=noweights``, four-state simulation
    * - R3
      - serious
      - The first block after reset, or after a reset during an update,

@@ -127,7 +127,8 @@ Port                    Dir  Description
 ======================  ===  ===============================================
 ``pt_in_data[127:0]``   in   Second-antenna samples
 ``pt_in_valid``         in   Valid
-``pt_out_data[127:0]``  out  ``pt_in_data`` two ``clk`` cycles later
+``pt_out_data[127:0]``  out  ``pt_in_data`` two ``clk`` cycles later while
+                             valid, else held
 ``pt_out_valid``        out  ``pt_in_valid`` two ``clk`` cycles later
 ======================  ===  ===============================================
 
@@ -152,8 +153,10 @@ Offset   Name              Type  Fields
                                  ``CHN_CUT``
 0x00C    ``BLOCK``         RO    bits 15:0 number of the next block to arrive
 0x010    ``WEIGHTS``       RO    bit 0 current valid, 1 pending valid, 2 weight
-                                 unit busy, 3 set waiting in ``u_chan``, 4
-                                 current half, 31:16 pending target
+                                 unit busy, 3 set waiting in ``u_chan`` (from
+                                 its last bin beat until its computation
+                                 starts), 4 current half, 31:16 pending target
+                                 (for a passed target, the block it applies at)
 0x014    ``CONFIG``        RO    bits 3:0 ``WEIGHT_CYCLES``
 0x018    ``STARTED``       RO    bits 15:0 number of the last block that started
                                  its first pass, bit 16 set once a block has
