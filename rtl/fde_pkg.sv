@@ -2,7 +2,7 @@
 package fde_pkg;
 
   // Weight unit cycles per bin
-  localparam int WEIGHT_CYCLES = 4;
+  localparam int WEIGHT_CYCLES = 8;
 
   // Arithmetic shifts
   localparam int TWIDDLE_SHIFT = 10;

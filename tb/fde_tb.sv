@@ -263,7 +263,8 @@ module fde_tb;
   bit core_held = 0;
   bit core_resetting = 0;
   bit core_held_before = 0;
-  int flush_index = 0;
+  int survivor_beats = 0;
+  int survivor_pool = 0;
 
   // Track the sample port
   int smp_index = 0;
@@ -359,9 +360,11 @@ module fde_tb;
       if (pt_out_valid) fail("pt_out_valid high while rst_n holds the core");
     end
 
-    // Forget every block in flight once the core is held
+    // Forget every block in flight once the core is held. Note here what the sample source still
+    // has of its block, because a test thread that waits out a longer cfg_rst_n looks too late.
     if (core_held && !core_held_before) begin
-      flush_index = smp_index + int'(smp_dropping);
+      survivor_beats = smp_queue.size() + int'(smp_tvalid);
+      survivor_pool = smp_tvalid ? smp_current.tag : survivor_beats != 0 ? smp_queue[0].tag : 0;
       expect_queue.delete();
       llr_index = 0;
       smp_index = 0;
@@ -972,18 +975,16 @@ module fde_tb;
              target & 32'hffff, seen - chn_last_bin_cycle);
   endtask
 
-  // Add expectations for what a running source completes after a core reset
+  // Expect the rest that a running source sends after a core reset
   task automatic expect_survivor(input bit mod16, output bit partial, output bit complete);
-    int remaining;
-    remaining = smp_queue.size() + int'(smp_tvalid);
-    partial = remaining != 0 && flush_index != 0;
-    complete = remaining != 0 && flush_index == 0;
-    if (partial) $display("  a partial block of %0d beats follows the reset", remaining);
+    if (survivor_beats > BLOCK_BEATS)
+      fail($sformatf("%0d beats of one block follow the reset", survivor_beats));
+    partial = survivor_beats != 0 && survivor_beats < BLOCK_BEATS;
+    complete = survivor_beats == BLOCK_BEATS;
+    if (partial) $display("  a partial block of %0d beats follows the reset", survivor_beats);
     if (complete) begin
-      if (remaining != BLOCK_BEATS) fail($sformatf("%0d beats follow the reset", remaining));
       $display("  a whole block follows the reset");
-      expect_queue.push_back('{number: 16'(next_block),
-                               pool: smp_tvalid ? smp_current.tag : smp_queue[0].tag,
+      expect_queue.push_back('{number: 16'(next_block), pool: 8'(survivor_pool),
                                choice: 8'(NONE), other: NO_OTHER, mod16: mod16});
       next_block++;
     end
