@@ -4,57 +4,74 @@ Grassland-FDE specification
 Grassland-FDE is the frequency-domain MMSE equalizer and soft demapper of a UWB
 ranging receiver. It is hardened as one flat ASAP7 block, ``fde``, clocked at
 1.0 GHz. The radio delivers a 256-sample block behind a 64-sample cyclic prefix
-every 641 cycles. The block strips the prefix, takes a 256-point FFT, weights
+every 641 cycles. The block drops the prefix, takes a 256-point FFT, weights
 each bin by ``s * conj(H) / (|H|^2 + sigma^2)``, takes the inverse FFT and
 demaps the 256 equalized symbols to 6-bit max-log LLRs for Gray QPSK or Gray
-16-QAM. You read this document together with ``doc/interface.rst``, which gives
-every port and register. The reference model in ``model/`` is bit-exact with
-the RTL, and where this text and the model differ the model is right.
+16-QAM. The ports and registers are specified in the Grassland-FDE interface
+document. The reference model (``model/fde_model.py``) is bit-exact with the
+RTL, and where this text and the model differ, the model is right.
 
 Data flow
 ---------
 
-Data moves west to east through the units below. All of them run on ``clk``
-except the register file, which runs on ``cfg_clk``.
+Samples enter on the west edge and LLRs leave on the east edge. The framer
+writes each block into a free slot of the four transform banks. The engine
+runs eight radix-4 passes over the slot in place, and applies the weights in
+the last FFT pass. The demapper follows the last inverse pass through the slot
+and writes LLR words into the LLR memory slot of the same number, and the LLR
+output streams them to the decoder. The weight unit turns each channel set
+into a weight set in the background. Every unit runs on ``clk`` except the
+register file, which runs on ``cfg_clk``.
 
-============================  ==================================================
-Unit (module)                 Job
-============================  ==================================================
-Input framer (``fde_framer``) Takes sample beats behind a two-entry skid buffer,
-                              drops the prefix, numbers blocks and writes the
-                              filling slot of the transform banks.
-Transform engine              Runs the eight radix-4 passes of each block on one
-(``fde_engine``)              butterfly with four complex multipliers. The last
-                              FFT pass applies the weights.
-Bank networks                 Route four bank words to the butterfly pair and
-(``fde_bank_rd_net``,         back.
-``fde_bank_wr_net``)
-Weight unit (``fde_weight``)  Receives channel sets, computes one weight set per
-                              update with its LLR scale folded in, and one
-                              threshold per set.
-Demapper (``fde_demap``)      Follows the last inverse pass, demaps without a
-                              multiplier and writes whole LLR words.
-LLR output (``fde_llr_out``)  Reads LLR words and sends eight LLRs a beat.
-Control (``fde_ctrl``)        Slot ownership, block descriptors, weight-set
-                              validity and switch, status.
-Registers (``fde_regs``)      AXI4-Lite slave and register file.
-Pass-through                  Two register stages on the 128-bit second-antenna
-(``fde_passthru``)            bus.
-============================  ==================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
 
-Memories
---------
+   * - Unit (module)
+     - Job
+   * - Input framer (``fde_framer``)
+     - Takes sample beats behind a two-entry skid buffer, drops the prefix,
+       numbers blocks and writes the filling slot.
+   * - Transform engine (``fde_engine``)
+     - Runs the eight passes of each block on one radix-4 butterfly with four
+       complex multipliers. The last FFT pass applies the weights.
+   * - Bank networks (``fde_bank_rd_net``, ``fde_bank_wr_net``)
+     - Route four bank words to the butterfly pair and back.
+   * - Weight unit (``fde_weight``)
+     - Receives channel sets, computes one weight set per update with its LLR
+       scale folded in, and one threshold per set.
+   * - Demapper (``fde_demap``)
+     - Follows the last inverse pass, demaps without a multiplier and writes
+       whole LLR words.
+   * - LLR output (``fde_llr_out``)
+     - Reads LLR words and sends eight LLRs a beat.
+   * - Control (``fde_ctrl``)
+     - Keeps slot ownership, block descriptors, weight-set validity and the
+       sticky status bits.
+   * - Registers (``fde_regs``)
+     - AXI4-Lite slave and register file.
+   * - Pass-through (``fde_passthru``)
+     - Two register stages on the 128-bit second-antenna bus.
 
-=========================  ======================  ==============================
-Instance                   Macro                   Contents
-=========================  ======================  ==============================
-``u_bank0`` .. ``u_bank3`` ``fakeregfile_128x64``  Transform data, four slots of
-                                                   32 words, two samples a word
-``u_chan``                 ``fakeram7_256x32``     One channel set, one bin a word
-``u_wgt``                  ``fakeram7_64x256``     Two weight sets of 32 words
-``u_llr0``, ``u_llr1``     ``fakeram7_64x256``     Four LLR slots of 32 words,
-                                                   slots 0 and 1 in ``u_llr0``
-=========================  ======================  ==============================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Instance
+     - Macro
+     - Contents
+   * - ``u_bank0`` to ``u_bank3``
+     - ``fakeregfile_128x64``
+     - Transform data, four slots of 32 words, two samples a word
+   * - ``u_chan``
+     - ``fakeram7_256x32``
+     - One channel set, one bin a word
+   * - ``u_wgt``
+     - ``fakeram7_64x256``
+     - Two weight sets of 32 words
+   * - ``u_llr0``, ``u_llr1``
+     - ``fakeram7_64x256``
+     - Four LLR slots of 32 words, slots 0 and 1 in ``u_llr0``
 
 Every macro reads in one cycle. A register file has separate read and write
 ports on ``clk``, and its write mask is tied high. The single-port RAMs have no
@@ -64,21 +81,65 @@ Number formats
 --------------
 
 Every value is two's complement unless it is called unsigned. A complex value
-keeps its real part in the lower half of its field.
+keeps its real part in the lower half of its field. Fraction bits are counted
+against the input sample, whose LSB is 1.
 
-=====================  ====================================================
-Quantity               Format
-=====================  ====================================================
-Input sample           12-bit I and Q
-Transform data         16-bit I and Q, the input sample shifted left by 4
-Twiddle                12-bit, 1.0 is 1024
-Weight                 12-bit I and Q, ``WEIGHT_SHIFT`` fraction bits
-Channel bin ``H``      16-bit I and Q
-Noise variance         32-bit unsigned
-LLR scale ``s``        12-bit unsigned
-Threshold ``T``        16-bit unsigned
-LLR                    6-bit, sign-extended into an 8-bit lane
-=====================  ====================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 16 42
+
+   * - Quantity
+     - Bits
+     - Fraction bits
+     - Note
+   * - Input sample
+     - 12
+     - 0
+     - I and Q
+   * - Transform data
+     - 16
+     - 4
+     - The input sample shifted left by 4
+   * - Butterfly sum ``y``, scaled ``y'``
+     - 18, 17
+     - 4
+     - Exact sum, then divided by 4
+   * - Twiddle
+     - 12
+     - 10
+     - 1.0 is 1024
+   * - Weight
+     - 12
+     - ``WEIGHT_SHIFT``
+     - ``2^RECIP_EXP * s * conj(H) / d`` to within rounding
+   * - Channel bin ``H``
+     - 16
+     - 4
+     - In transform data units
+   * - Noise variance ``sigma^2``, power ``p``
+     - 32 unsigned
+     - 8
+     - In squared transform data units
+   * - Reciprocal ``r``
+     - 16 unsigned
+     - 15
+     - Inverse of ``m``, read as a fraction of 2^16
+   * - LLR scale ``s``
+     - 12 unsigned
+     - 0
+     -
+   * - Bias term ``u``, bias sum ``M``
+     - 16, 24 unsigned
+     - 16
+     - ``u`` is ``p / d``
+   * - Threshold ``T``
+     - 16 unsigned
+     - 4
+     - In transform data units
+   * - LLR
+     - 6
+     - 0
+     - Sign-extended into an 8-bit lane
 
 ``round(v, k)`` means ``(v + 2^(k-1)) >> k`` with an arithmetic shift, which
 rounds half up. ``sat(v, w)`` clips ``v`` to the range of a ``w``-bit signed
@@ -92,7 +153,7 @@ Constant               Value    Use
 ``RECIP_EXP``          9        Exponent of the weight formula
 ``THRESHOLD_SHIFT``    26       Shift of the threshold formula
 ``LLR_SHIFT``          4        Shift from a demapper value to an LLR
-``WEIGHT_CYCLES``      4        Weight unit cycles per bin (1 to 8)
+``WEIGHT_CYCLES``      8        Weight unit cycles per bin (1 to 8)
 =====================  =======  ==============================================
 
 Transform schedule
@@ -185,23 +246,27 @@ word no earlier than the cycle after the previous pass of the same block wrote
 it. With these orders that rule costs no bubble at six pass boundaries. Pass 7
 runs in natural order so that the demapper can follow it, and its first eight
 pairs need every pair of pass 6, so that boundary costs ``max(0, L - 14)``
-cycles, rounded up to an even number. The model reports the bubbles for the
-RTL's ``L``.
+cycles, rounded up to an even number. The RTL has ``L = 10``, so no boundary
+costs a bubble and the engine issues all 256 pairs of a block back to back. An
+assertion in the engine fails if a read ever meets a word still in flight.
 
 Bank ports and slots
 ~~~~~~~~~~~~~~~~~~~~
 
-A phase bit toggles on every ``clk`` cycle after reset. On engine cycles
-(phase 0) the engine alone uses the read and write ports of all four banks and
-the port of ``u_wgt``. On side cycles (phase 1) the framer writes one bank word
-and the demapper reads four, and the weight unit may write ``u_wgt``. No
-request ever waits for a port.
+A phase bit toggles on every ``clk`` cycle and is 0 in the first cycle after
+reset. On engine cycles (phase 0) the engine alone uses the read and write
+ports of all four banks and reads ``u_wgt``, and the demapper writes the LLR
+memories. On side cycles (phase 1) the framer writes one bank word, the
+demapper reads four, the weight unit may write ``u_wgt`` and the LLR output
+reads an LLR memory. A request is issued only on its own phase, so no request
+ever waits for a port.
 
-A block occupies one slot from its first sample beat until its last LLR beat
-has left. A slot is free, filling, ready, transforming or draining. The framer
-fills the lowest free slot. The engine takes ready slots in the order they were
-filled. The LLR output takes draining slots in the same order. The LLR memory
-slot has the number of the bank slot.
+A block holds one slot from before its first sample beat until its last LLR
+beat has left. A slot is free, filling, ready, transforming or draining. The
+framer fills the lowest free slot. The engine takes ready slots in the order
+they were filled, the demapper takes each block as soon as the engine has
+started it, and the LLR output takes draining slots in the same order. The LLR
+memory slot has the number of the bank slot.
 
 Weights
 -------
@@ -217,7 +282,8 @@ and the LLR scale. The set goes into ``u_chan``, one bin a word at address
 3. ``z`` is the number of leading zeros of ``d`` in 33 bits, and ``m`` is bits
    32 to 17 of ``d << z`` (16 bits, top bit set).
 4. ``r = floor((2^31 - 1) / m)`` (16 bits, 32768 to 65535), by restoring
-   division, ``ceil(16 / WEIGHT_CYCLES)`` quotient bits a cycle.
+   division in ``ceil(16 / WEIGHT_CYCLES)`` stages, each taking one quotient
+   bit a cycle.
 5. ``g = round(s * r, 12)`` (16 bits, unsigned).
 6. ``a = I * g`` and ``b = -Q * g`` (33 bits, signed).
 7. With ``h = 48 - RECIP_EXP - 12 - z``: if ``h > 0`` the weight is
@@ -246,48 +312,32 @@ and lane ``4*f + q`` of position ``n = 64*d3 + 16*d2 + 4*(2*e + f) + q`` with
 zero. The weight unit reads ``u_chan`` in that order, so each word of eight
 weights is complete before it is written.
 
-A set is ready ``256 * WEIGHT_CYCLES`` cycles plus the unit's pipeline after
-its last bin has been written, which is about 300 to 2,100 cycles across the
-range of ``WEIGHT_CYCLES``. The set is used from the block that its header
-names, provided that the set is ready when that block starts its first pass.
-That ready time is therefore the lead that a header must give.
+A set is ready ``256 * WEIGHT_CYCLES`` cycles plus about 50 cycles of pipeline
+after its last bin has been written, which is about 300 to 2,100 cycles across
+the range of ``WEIGHT_CYCLES``. Bench run test=headers saw sets ready within
+2,090 and 2,091 cycles of their last bin beat at ``WEIGHT_CYCLES = 8`` (found
+by polling, so an upper bound). A set is used from the block that its header
+names, provided that the set is ready when that block starts its first pass, so
+that ready time is the lead that a header must give.
 
-Weight sets and block numbers
------------------------------
+``u_wgt`` has two halves, current and pending, each with a valid bit that
+``rst_n`` clears. New weights are always written into the pending half, which
+no block in the engine can be reading. The switch to a new set is decided one
+cycle before a block starts, from a registered comparison of the head block's
+number with the pending target, and control holds a start for one cycle after
+any change to either. The rules for targets, replacement and late sets, and
+the status bits they set, are given in the interface document.
 
-``u_wgt`` has two halves, current and pending. Each has a valid bit, cleared by
-``rst_n``. The framer numbers blocks with a 16-bit counter that ``rst_n``
-clears. Block numbers and targets are compared modulo 2^16, against the number
-``next`` of the next block to start its first pass.
-
-* A header whose target is 0 to 64 blocks after ``next`` waits for that block.
-* A header whose target lies 1 to 32,768 blocks before ``next`` has passed. Its
-  set applies at the next block that starts, and the late bit is set then.
-* Any other target is too far ahead. The set's bins are taken and dropped, the
-  rejected bit is set, and the link is free again.
-
-When the weight unit has finished reading ``u_chan``, the link may take the
-next set. That set's weights are computed into the pending half only when the
-pending half is free, or when it holds a complete set that no block has used
-and the new header names the same or an earlier block than that set. In the
-second case the new set replaces the old one. Otherwise the new bins wait in
-``u_chan``, the link is held off, and their weights are computed once the
-pending set has been taken.
-
-When a block starts its first pass, a valid pending set whose target is that
-block or earlier becomes current. The late bit is set if the target was
-earlier. A block that starts with no valid current set gets zero weights and a
-zero threshold. Its LLRs are all zero (erasures) with normal framing, and the
-no-weights bit is set.
-
-Demapper and LLR format
------------------------
+Demapper
+--------
 
 Each block's descriptor (block number, weight half, zero-weight flag,
 threshold and modulation) is latched when it starts its first pass, so a
 modulation change takes effect from the next block to start. The demapper reads
 eight consecutive symbols at a time, ``z = (zi, zq)``, in natural order as pass
-7 completes them.
+7 completes them. Symbols ``8*g`` to ``8*g + 7`` for ``g`` below 8 are read
+once pass-7 pairs ``4*g`` to ``4*g + 3`` are written, and the other symbols
+after the last pass-7 write.
 
 For QPSK the LLRs of a symbol are ``zi`` and ``zq``. For 16-QAM, with
 threshold ``T``, they are for each of ``zi`` and ``zq`` (shown for ``v``):
@@ -297,13 +347,405 @@ threshold ``T``, they are for each of ``zi`` and ``zq`` (shown for ``v``):
 * magnitude LLR: ``T - |v|``.
 
 Each value becomes ``sat(round(value, LLR_SHIFT), 6)``, sign-extended to 8
-bits. A positive LLR favours bit 0. The Gray map per dimension is ``+3: 01``,
-``+1: 00``, ``-1: 10``, ``-3: 11`` (sign bit first).
+bits. A block with zero weights has ``z = 0`` and ``T = 0``, so every LLR is 0.
 
 An LLR word holds 32 lanes of 8 bits, lane ``j`` in bits ``8*j + 7`` to
 ``8*j``. For 16-QAM word ``w`` holds symbols ``8*w`` to ``8*w + 7``, and symbol
 ``8*w + r`` has its I sign, I magnitude, Q sign and Q magnitude LLRs in lanes
 ``4*r`` to ``4*r + 3``. A block is 32 words. For QPSK word ``w`` holds symbols
-``16*w`` to ``16*w + 15``, with I in lane ``2*r`` and Q in lane ``2*r + 1``, and a
-block is 16 words. Beat ``u`` of word ``w`` carries lanes ``8*u`` to
-``8*u + 7``, so a 16-QAM block is 128 beats and a QPSK block 64.
+``16*w`` to ``16*w + 15``, with I in lane ``2*r`` and Q in lane ``2*r + 1``,
+and a block is 16 words. The LLR output sends each word as four beats, lanes 0
+to 7 first.
+
+Rate and latency
+----------------
+
+The engine sets the rate. It has the bank ports on every other cycle, so a
+pair of butterflies costs two cycles and a block of 8 x 32 pairs costs 512
+cycles. With ``L = 10`` no pass boundary needs a bubble, and the engine accepts
+the next block in the cycle after it issues the last pair of the current one.
+Blocks therefore follow each other with no gap. Bench run test=workload
+measured 512 cycles between blocks at full input rate (``block_cycles``),
+against the required 600, a margin of 88 cycles. At the radio's rate of one
+block every 641 cycles the engine is idle for 129 cycles a block.
+
+Every other unit has room to spare:
+
+* The sample port takes a beat every two cycles, so a block can arrive in about
+  325 cycles (318 cycles of beats and 6 to 7 cycles between blocks).
+* The channel link takes a set in at least 258 cycles, and the weight unit
+  reads it in 256 x ``WEIGHT_CYCLES`` cycles.
+* The demapper needs 64 cycles a block (32 groups of eight symbols, one every
+  two cycles) and the LLR output 128 cycles (one beat a cycle for 16-QAM).
+
+The latency from a block's last sample beat to its last LLR beat, with no
+other block in flight, is counted below from the RTL. The demapper reads
+symbols 56 to 63 as soon as the last pass-7 pair is written, and from then on
+the LLR output is the slower unit, so 25 words (100 beats) remain to be sent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Step (one 16-QAM block)
+     - Cycles
+   * - Last sample beat accepted to its bank write (input register, skid
+       buffer, wait for a side cycle)
+     - 4
+   * - Bank write to engine start (slot ready, start hold)
+     - 2
+   * - Eight passes of 32 pairs at one pair every two cycles, to the last
+       pair's issue
+     - 512
+   * - Last pair's issue to its bank read
+     - 1
+   * - Bubbles at the pass 6 to 7 boundary, ``max(0, L - 14)``
+     - 0
+   * - Engine pipeline ``L``, last read to last write
+     - 10
+   * - Demapper, symbols 56 to 63 from the last write to their LLR word write
+     - 6
+   * - LLR output, memory read, buffer and output register, to the first beat
+       of word 7
+     - 6
+   * - Output tail, words 7 to 31 at four beats a word, first beat to last
+     - 99
+   * - Total
+     - 640
+
+Bench run test=workload measured 640 cycles (``latency_cycles``), equal to the
+count, against the bound of 700, a margin of 60 cycles. The first step is 3
+or 4 cycles, depending on the phase in which the last beat arrives. A
+weight-set grant in the cycle in which the block would start delays the start
+by one engine cycle and adds 2, so the worst case is 642 cycles.
+
+A block holds its slot from two cycles after the previous block's last bank
+write until the cycle after its own last LLR beat, which is ``P + 636`` cycles
+at a block period of ``P`` cycles. At the radio's 641 cycles that is 1,277
+cycles, so two slots are in use. At the required 600 cycles it is 1,236, so a
+third slot is in use for 36 cycles of each period. The fourth slot absorbs
+backpressure. While ``llr_tready`` is low, the block at the output keeps its
+slot and the next three blocks are still transformed and demapped into their
+own slots. The sample port is held off only when a fifth block needs a slot,
+which is at least ``3P - 636`` cycles after the sink stopped (1,164 cycles at
+600, 1,287 at 641). Three slots would allow one block period less.
+
+Floorplan
+---------
+
+The outline is sized from the synthesized netlist. The floorplan run read
+7,553.8 um² of standard cells. The macro area follows from the kit's LEF
+abstracts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 26 30
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (um²)
+   * - ``fakeregfile_128x64``
+     - 4
+     - 8.36 x 33.60
+     - 1,123.6
+   * - ``fakeram7_256x32``
+     - 1
+     - 8.36 x 42.00
+     - 351.1
+   * - ``fakeram7_64x256``
+     - 3
+     - 33.25 x 46.80
+     - 4,668.3
+   * - Total
+     - 8
+     -
+     - 6,143.0
+
+At 46% utilization the core needs (7,553.8 + 6,143.0) / 0.46 = 29,776 um². At
+1.25:1 that is 154.3 um tall, or 572 rows of 0.27 um. The floorplan script
+takes the nearest row count that puts ``u_wgt`` and ``u_llr0`` on the 2.16 um
+memory grid within a row of the north edge. That is 570 rows, so the core is
+153.900 um tall and 192.402 um (3,563 sites) wide, at 46.3% utilization. A
+1.08 um margin surrounds the core.
+
+Data flows west to east in columns, and the script derives each column from
+the core width. The framer takes the west 21% (40.4 um). The west bank pair
+follows, then the engine (75.1 um between the bank pairs), the east bank pair,
+a demapper column of 14% (27.0 um, at least 20 um), and the LLR memories
+against the east edge. The south 20% of the core height (30.8 um) is kept for
+the pass-through, with its first stage near the west pins and its second near
+the east pins, away from the bank wires at the center. Each bank brings 144
+signal pins to the engine, 576 in all. Each LLR memory brings 520 to the
+demapper column, which is why no macro stands in front of their pin faces.
+
+Every macro has its pins on its west edge, so the west pair and ``u_chan`` are
+mirrored (MY) to face east. Macro corners are on the site grid in x and the
+2.16 um memory grid in y, where rows and M4 tracks meet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 26 12 20
+
+   * - Instance
+     - Master
+     - Origin (um)
+     - Orient
+     - Pin face
+   * - ``u_bank0``
+     - ``fakeregfile_128x64``
+     - 41.472, 69.120
+     - MY
+     - east, to the engine
+   * - ``u_bank1``
+     - ``fakeregfile_128x64``
+     - 41.472, 34.560
+     - MY
+     - east, to the engine
+   * - ``u_bank2``
+     - ``fakeregfile_128x64``
+     - 124.902, 69.120
+     - R0
+     - west, to the engine
+   * - ``u_bank3``
+     - ``fakeregfile_128x64``
+     - 124.902, 34.560
+     - R0
+     - west, to the engine
+   * - ``u_chan``
+     - ``fakeram7_256x32``
+     - 41.472, 112.320
+     - MY
+     - east, to the weight unit
+   * - ``u_wgt``
+     - ``fakeram7_64x256``
+     - 100.008, 108.000
+     - R0
+     - west, to the weight unit
+   * - ``u_llr0``
+     - ``fakeram7_64x256``
+     - 160.218, 108.000
+     - R0
+     - west, to the demapper column
+   * - ``u_llr1``
+     - ``fakeram7_64x256``
+     - 160.218, 60.480
+     - R0
+     - west, to the demapper column
+
+Standard cells keep a halo of 1.08 um east and west of each macro and 0.54 um
+north and south. In front of each pin face a soft blockage keeps global
+placement out and leaves room for hold buffers, sized at five buffers an input
+pin at half density. It is 4.83 um deep at a bank, 6.01 um at a 64x256 and
+1.95 um at ``u_chan``.
+
+Pins are placed by interface on M4 (west and east) and M5 (north and south).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 42 10 38
+
+   * - Side
+     - Ports
+     - Pins
+     - Span
+   * - West
+     - ``pt_in_*``
+     - 129
+     - South band, y 1.08 to 31.86 um
+   * - West
+     - ``smp_*``
+     - 67
+     - y 31.86 to 69.12 um
+   * - East
+     - ``pt_out_*``
+     - 129
+     - South band
+   * - East
+     - ``llr_*``
+     - 67
+     - y 31.86 um to below ``u_llr1``
+   * - North
+     - ``axil_*``
+     - 106
+     - West of ``u_chan``
+   * - North
+     - ``chn_*``, ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``
+     - 71
+     - Between ``u_chan`` and ``u_wgt``
+   * - South
+     - ``scan_*``
+     - 49
+     - Whole edge
+
+The narrowest span holds 129 pass-through pins in 30.8 um, 0.24 um a pin or
+five M4 tracks.
+
+Signals use M2 to M7, and only M1 to M4 are blocked over the macros, so M5 to
+M7 carry wires across them. The power grid is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 48
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - Rails along the cell rows
+   * - M5
+     - 0.12
+     - 5.4
+     - Core straps, and 2.7 um straps over each macro that reach every one
+       of its M4 supply stripes
+   * - M6
+     - 0.288
+     - 5.4
+     - Straps
+   * - M7
+     - 0.544
+     - 10.8
+     - Straps
+   * - M8, M9
+     - 1.6
+     - 21.6
+     - The chip's grid at its own pitch, with the supply pins on M9
+
+The static IR drop limit is 3% per rail, with the macros at 2.0 mW per
+128x64, 3.5 mW per 64x256 and 1.5 mW for the 256x32, 20 mW in all.
+
+The placed database (flow stage ``4_place``) gives the figures below. Timing
+rests on the SRAMs' typical-only views, derated by 10%, so every slack is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Placed
+   * - Cells
+     - 64,348 (6,655 flops, 87 clock gates), 3,996 taps, 8 macros
+   * - Area
+     - 8,107.8 um² cells, 116.5 um² taps, 6,143.0 um² macros, 48.5% of
+       the core
+   * - Setup, slow corner
+     - ``clk`` WNS +67.3 ps, ``cfg_clk`` WNS +390.8 ps (estimates)
+   * - Hold, fast corner, ideal clocks
+     - WNS -12.5 ps at 294 endpoints, before the clock tree
+   * - Congestion (RUDY, outside macros)
+     - Peak 118%, 0.02% of bins over 100%
+   * - Threshold voltage
+     - LVT only, so SLVT is 0% against the limit of 25%
+
+Clocks, resets and scan
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 14 14 18
+
+   * - Clock
+     - Source
+     - Func (ns)
+     - Shift (ns)
+     - Uncertainty setup / hold (ps)
+   * - ``clk``
+     - Port, north
+     - 1.0
+     - 10
+     - 30 / 8
+   * - ``cfg_clk``
+     - Port, north, ``clk`` divided by 2 outside, rising edges aligned
+     - 2.0
+     - 10
+     - 60 / 8
+
+The two clocks are synchronous and are timed together, with 60 ps of setup
+uncertainty on paths between them. Every ``cfg_clk`` edge coincides with a
+``clk`` edge, so each such path has one ``clk`` period. The paths run from
+``fde_regs`` to ``fde_ctrl`` (``CTRL.MOD16`` and the status clears) and from
+the core state into the read data register (``STATUS``, ``BLOCK``,
+``WEIGHTS`` and ``STARTED``). They need no synchronizer. The SRAM instances
+are derated by 10% because the kit has typical views only.
+
+``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the ``cfg_clk`` domain.
+Each enters a two-flop ``fde_reset_sync`` in its own domain, whose output
+resets every control register synchronously, because ASAP7 scan flops have no
+asynchronous reset. The interface document gives the reset timing and each
+reset's minimum length.
+
+Register groups that load together are clock-gated through ``fde_clock_gate``
+(87 ``ICGx1_ASAP7_75t_L`` cells after synthesis). Each gate's enable is ORed
+with its domain's reset, so gated registers see clock edges during reset, and
+its test enable is ``scan_en``. The reset synchronizers and the phase bit are
+not gated.
+
+Port budgets count from the mean clock arrival at the registers. What is left
+inside the block, before setup time and uncertainty, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 16 18 18
+
+   * - Ports
+     - Clock
+     - Period (ps)
+     - Outside (ps)
+     - Inside (ps)
+   * - ``smp_*``
+     - ``clk``
+     - 1,000
+     - 400
+     - 600
+   * - ``chn_*``
+     - ``clk``
+     - 1,000
+     - 350
+     - 650
+   * - ``llr_*``
+     - ``clk``
+     - 1,000
+     - 500
+     - 500
+   * - ``pt_*``
+     - ``clk``
+     - 1,000
+     - 450
+     - 550
+   * - ``axil_*``
+     - ``cfg_clk``
+     - 2,000
+     - 1,100
+     - 900
+   * - ``rst_n``, ``scan_en``, chains 0 to 22
+     - ``clk``
+     - 1,000
+     - 500
+     - 500
+   * - ``cfg_rst_n``, chain 23
+     - ``cfg_clk``
+     - 2,000
+     - 500
+     - 1,500
+   * - Every port in shift
+     - both
+     - 10,000
+     - 4,000
+     - 6,000
+
+Among the data ports the tightest is ``llr_tready``, which has 500 ps to
+reach the LLR output's move logic and the enable of its data clock gate.
+
+The SDC modes are ``func`` and ``shift``. In ``shift`` both clocks run at
+100 MHz with ``scan_en`` at 1. Every flop is swapped for its scan twin after
+floorplanning, and the chains are stitched after global placement in a
+serpentine order by position. The placement run has 6,655 flops, 6,577 on
+``clk`` and 78 on ``cfg_clk``. It shares the ``clk`` flops out over chains 0
+to 22, 285 or 286 flops each, and the ``cfg_clk`` flops form chain 23 on their
+own.
+The longest chain is 114 flops under the limit of 400, and loads in 2.86 us at
+100 MHz.

@@ -281,6 +281,9 @@ module fde_ctrl
 
   assign pend_half = !cur_half;
 
+  logic [STATUS_BITS-1:0] clear_seen;
+  logic [STATUS_BITS-1:0] clear_now;
+
   // Keep the sticky status bits, letting a new event win over a clear
   always_comb begin
     status_set = '0;
@@ -293,11 +296,24 @@ module fde_ctrl
     status_set[ST_CHN_CUT] = err_cut;
   end
 
+  // Clear on the first clk edge of a clear pulse only
+  // The pulse lasts one cfg_clk cycle, which is two clk edges, so clearing on
+  // both would lose an event that lands on the first.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear_seen <= '0;
+    end else begin
+      clear_seen <= status_clear;
+    end
+  end
+
+  assign clear_now = status_clear & ~clear_seen;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       status <= '0;
     end else begin
-      status <= (status & ~status_clear) | status_set;
+      status <= (status & ~clear_now) | status_set;
     end
   end
 
