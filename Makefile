@@ -22,26 +22,27 @@ bench:
 	signoff run signoff/fde.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
 mutants:
-	signoff run signoff/fde.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants
+	signoff run signoff/fde.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/mutants
 
 coverage:
 	signoff run signoff/fde.toml --only coverage -j $(SIGNOFF_JOBS) --out build/signoff/coverage
 
 include flow/flow.mk
--include flow/checks.mk
+include flow/checks.mk
+include tests/checks.mk
 
 clean:
 	rm -rf build/fde build/signoff
 
 # Continuous integration: function, flow through placement, and the flow's checks
-CI_STEPS := model cases-unchanged function flow-place ci-flow-checks check-floorplan \
-            check-floorplan-selftest slvt slvt-selftest early
+CI_STEPS := model cases-unchanged xcheck xcheck-selftest function flow-place ci-flow-checks \
+            check-floorplan check-floorplan-selftest slvt slvt-selftest scan-sim early
 
 cases-unchanged: cases
 	git diff --exit-code --stat tests/cases
 
 function:
-	signoff run signoff/fde.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run signoff/fde.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 ci:
 	@passed=0; failed=0; failures=""; \
