@@ -272,12 +272,14 @@ AXI4-Lite slave on ``cfg_clk``, with a 12-bit byte address and 32-bit data.
 Address bits 1:0 are ignored. An address that no register uses reads 0 and
 ignores writes, and so does a read-only register.
 
-The port holds one write and one read at a time. ``axil_awready`` falls when
-an address is taken and ``axil_wready`` when data is taken. Once it has both,
-the write takes effect at the next ``cfg_clk`` edge, or later if an earlier
-response is still waiting, and from that edge ``axil_bvalid`` presents its
-response and both ready outputs are high again. ``axil_arready`` is low from the read address
-until its data is taken. ``axil_rvalid`` rises one cycle after the read address
+The port holds one write and one read at a time. Every request input is
+registered, so a ready output that waits for a transfer is high on alternate
+cycles. ``axil_awready`` falls when an address is taken and ``axil_wready``
+when data is taken. Once it has both, the write takes effect at the next
+``cfg_clk`` edge, or at the edge after an earlier response is taken, and from
+that edge ``axil_bvalid`` presents its response and both ready outputs rise
+again. ``axil_arready`` is low from the read address until the cycle after its
+data is taken. ``axil_rvalid`` rises one cycle after the read address
 is taken, and ``axil_rdata`` holds the register as it stood just before that
 edge.
 

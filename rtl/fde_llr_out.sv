@@ -37,10 +37,20 @@ module fde_llr_out (
   logic              drain_index;
   logic [1:0]        beat;
 
-  logic              beat_clk;
-  logic              load;
-  logic              move;
+  logic              send;
   logic              release_word;
+  logic [63:0]       send_data;
+  logic              send_last;
+
+  logic              spare_clk;
+  logic              spare_valid;
+  logic [63:0]       spare_data;
+  logic              spare_last;
+
+  logic              beat_clk;
+  logic              advance;
+  logic              sink_ready;
+  logic              last_offered;
 
   // Read a word only after the demapper has written it
   assign word_total = blk_mod16 ? 6'd32 : 6'd16;
@@ -98,10 +108,11 @@ module fde_llr_out (
     assign buffer_last[e] = last;
   end
 
-  // Send the next beat whenever the output register is empty or taken
-  assign load = !llr_tvalid || llr_tready;
-  assign move = load && buffer_full[drain_index];
-  assign release_word = move && beat == 2'd3;
+  // Send the next beat whenever the spare entry is empty
+  assign send = !spare_valid && buffer_full[drain_index];
+  assign release_word = send && beat == 2'd3;
+  assign send_data = buffer[drain_index][64 * beat +: 64];
+  assign send_last = buffer_last[drain_index] && beat == 2'd3;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -110,9 +121,6 @@ module fde_llr_out (
       drain_index <= 1'b0;
       beat <= '0;
       words_held <= '0;
-      llr_tvalid <= 1'b0;
-      llr_tlast <= 1'b0;
-      blk_done <= 1'b0;
     end else begin
       for (int e = 0; e < 2; e++) begin
         if (release_word && drain_index == 1'(e)) begin
@@ -125,27 +133,71 @@ module fde_llr_out (
       fill_index <= fill_index ^ capture;
       drain_index <= drain_index ^ release_word;
       words_held <= words_held + 2'(issue) - 2'(release_word);
-      if (move) begin
+      if (send) begin
         beat <= beat + 2'd1;
-        llr_tlast <= buffer_last[drain_index] && beat == 2'd3;
       end
-      if (load) begin
-        llr_tvalid <= buffer_full[drain_index];
-      end
-      blk_done <= llr_tvalid && llr_tready && llr_tlast;
     end
   end
 
-  // Hold the beat data while the sink stalls
+  // Park a beat sent while the output register is full
+  fde_clock_gate u_cg_spare (
+    .clk        (clk),
+    .enable     (send || rst),
+    .test_enable(scan_en),
+    .gated_clk  (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= send_data;
+    spare_last <= send_last;
+  end
+
+  // Load the output register when it is empty or its beat is taken
+  // Only this enable sees llr_tready before its register, because a stalled beat must stay and a taken one must not repeat.
+  assign advance = !llr_tvalid || llr_tready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spare_valid <= 1'b0;
+      llr_tvalid <= 1'b0;
+    end else if (advance) begin
+      spare_valid <= 1'b0;
+      llr_tvalid <= spare_valid || send;
+    end else begin
+      spare_valid <= spare_valid || send;
+    end
+  end
+
   fde_clock_gate u_cg_beat (
     .clk        (clk),
-    .enable     (move || rst),
+    .enable     ((advance && (spare_valid || send)) || rst),
     .test_enable(scan_en),
     .gated_clk  (beat_clk)
   );
 
   always_ff @(posedge beat_clk) begin
-    llr_tdata <= buffer[drain_index][64 * beat +: 64];
+    llr_tdata <= spare_valid ? spare_data : send_data;
   end
+
+  always_ff @(posedge beat_clk) begin
+    if (rst) begin
+      llr_tlast <= 1'b0;
+    end else begin
+      llr_tlast <= spare_valid ? spare_last : send_last;
+    end
+  end
+
+  // Register the sink ready and report the last beat of a block one cycle after it is taken
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sink_ready <= 1'b0;
+      last_offered <= 1'b0;
+    end else begin
+      sink_ready <= llr_tready;
+      last_offered <= llr_tvalid && llr_tlast;
+    end
+  end
+
+  assign blk_done = sink_ready && last_offered;
 
 endmodule

@@ -37,35 +37,75 @@ module fde_regs
   localparam logic [9:0] WORD_CONFIG = 10'd5;
   localparam logic [9:0] WORD_STARTED = 10'd6;
 
+  logic                   address_valid;
+  logic                   address_open;
+  logic                   address_taken;
   logic                   address_held;
-  logic                   data_held;
+  logic                   address_held_next;
   logic [9:0]             write_word;
+
+  logic                   data_valid;
+  logic                   data_open;
+  logic                   data_taken;
+  logic                   data_held;
+  logic                   data_held_next;
   logic [STATUS_BITS-1:0] write_bits;
   logic                   write_lane;
-  logic                   address_accept;
-  logic                   data_accept;
-  logic                   write_now;
-  logic                   address_held_next;
-  logic                   data_held_next;
 
+  logic                   write_now;
+
+  logic                   read_valid;
+  logic                   read_open;
+  logic                   read_taken;
   logic [9:0]             read_word;
-  logic                   read_pending;
-  logic                   read_accept;
-  logic                   read_now;
-  logic                   read_pending_next;
-  logic                   rvalid_next;
   logic [31:0]            read_value;
 
   // Answer every transfer with OKAY
   assign axil_bresp = 2'b00;
   assign axil_rresp = 2'b00;
 
-  // Hold the write address and data until both are in
-  assign address_accept = axil_awvalid && axil_awready;
-  assign data_accept = axil_wvalid && axil_wready;
-  assign write_now = address_held && data_held && (!axil_bvalid || axil_bready);
-  assign address_held_next = address_accept || (address_held && !write_now);
-  assign data_held_next = data_accept || (data_held && !write_now);
+  // Register the request valids and remember which edges had ready high
+  // A ready output is never high in two cycles running, so the registered valid and the ready of the edge before tell whether a transfer happened.
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_rst) begin
+      address_valid <= 1'b0;
+      address_open <= 1'b0;
+      data_valid <= 1'b0;
+      data_open <= 1'b0;
+      read_valid <= 1'b0;
+      read_open <= 1'b0;
+    end else begin
+      address_valid <= axil_awvalid;
+      address_open <= axil_awready;
+      data_valid <= axil_wvalid;
+      data_open <= axil_wready;
+      read_valid <= axil_arvalid;
+      read_open <= axil_arready;
+    end
+  end
+
+  assign address_taken = address_valid && address_open;
+  assign data_taken = data_valid && data_open;
+  assign read_taken = read_valid && read_open;
+
+  // Register the write address and data on every edge that may take them
+  always_ff @(posedge cfg_clk) begin
+    if (axil_awready) begin
+      write_word <= axil_awaddr[11:2];
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (axil_wready) begin
+      write_bits <= axil_wdata[STATUS_BITS-1:0];
+      write_lane <= axil_wstrb[0];
+    end
+  end
+
+  // Hold the write address and data until both are in and no response waits
+  assign write_now = (address_taken || address_held) && (data_taken || data_held) && !axil_bvalid;
+  assign address_held_next = (address_taken || address_held) && !write_now;
+  assign data_held_next = (data_taken || data_held) && !write_now;
 
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
@@ -77,23 +117,9 @@ module fde_regs
     end else begin
       address_held <= address_held_next;
       data_held <= data_held_next;
-      axil_awready <= !address_held_next;
-      axil_wready <= !data_held_next;
+      axil_awready <= !axil_awready && !address_held_next;
+      axil_wready <= !axil_wready && !data_held_next;
       axil_bvalid <= write_now || (axil_bvalid && !axil_bready);
-    end
-  end
-
-  // Capture the write fields
-  always_ff @(posedge cfg_clk) begin
-    if (address_accept) begin
-      write_word <= axil_awaddr[11:2];
-    end
-  end
-
-  always_ff @(posedge cfg_clk) begin
-    if (data_accept) begin
-      write_bits <= axil_wdata[STATUS_BITS-1:0];
-      write_lane <= axil_wstrb[0];
     end
   end
 
@@ -114,27 +140,22 @@ module fde_regs
     end
   end
 
-  // Hold one read address until its data has been taken
-  assign read_accept = axil_arvalid && axil_arready;
-  assign read_now = read_pending && (!axil_rvalid || axil_rready);
-  assign read_pending_next = read_accept || (read_pending && !read_now);
-  assign rvalid_next = read_now || (axil_rvalid && !axil_rready);
-
+  // Register the read address on every edge that may take it
   always_ff @(posedge cfg_clk) begin
-    if (cfg_rst) begin
-      read_pending <= 1'b0;
-      axil_arready <= 1'b0;
-      axil_rvalid <= 1'b0;
-    end else begin
-      read_pending <= read_pending_next;
-      axil_arready <= !read_pending_next && !rvalid_next;
-      axil_rvalid <= rvalid_next;
+    if (axil_arready) begin
+      read_word <= axil_araddr[11:2];
     end
   end
 
+  // Answer a read in the cycle after its address is taken
+  // Reopen the address channel only once the data has gone, so that one read is held at a time.
   always_ff @(posedge cfg_clk) begin
-    if (read_accept) begin
-      read_word <= axil_araddr[11:2];
+    if (cfg_rst) begin
+      axil_arready <= 1'b0;
+      axil_rvalid <= 1'b0;
+    end else begin
+      axil_arready <= !axil_arready && !read_taken && !axil_rvalid;
+      axil_rvalid <= read_taken || (axil_rvalid && !axil_rready);
     end
   end
 
@@ -155,7 +176,7 @@ module fde_regs
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
       axil_rdata <= '0;
-    end else if (read_now) begin
+    end else if (read_taken) begin
       axil_rdata <= read_value;
     end
   end
