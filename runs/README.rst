@@ -1,0 +1,42 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. WNS and TNS are setup
+slack on ``clk`` at SS (0.63 V, 100 C) in mode ``func`` with 5% derates, 10% on
+the SRAMs and the specification's uncertainty. Hold is at FF. Before the clock
+tree, clocks are ideal, so hold figures there are indicative only. Every
+figure rests on the typical-only SRAM views and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit of the RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+   * - `P1 <p1_first_placement.rst>`_
+     - d64e417, ``WEIGHT_CYCLES`` 4
+     - placement
+     - +67.3
+     - 0
+     - -12.5 (ideal clocks)
+     - not routed
+     - not routed
+     - 64,348
+     - 8,108
+   * - `P2 <p2_weight_cycles_8.rst>`_
+     - 9e91805, ``WEIGHT_CYCLES`` 8
+     - placement
+     - +62.5
+     - 0
+     - -12.6 (ideal clocks)
+     - not routed
+     - not routed
+     - 62,607
+     - 8,007
