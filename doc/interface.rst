@@ -410,8 +410,10 @@ Pass-through
      - out
      - ``pt_in_valid`` two ``clk`` cycles later
 
-The bus has no ready. While ``rst_n`` holds the core in reset,
-``pt_out_valid`` is low and ``pt_out_data`` follows the input two cycles late.
+The bus has no ready. Each of the two data stages loads at every ``clk``
+edge at which the valid bit at its input is high or the core is in reset, and
+holds otherwise. While the core is in reset, ``pt_out_valid`` is low and
+``pt_out_data`` therefore follows ``pt_in_data`` two cycles late.
 
 Scan
 ----

@@ -4,7 +4,7 @@ module fde_tb;
   timeprecision 1ps;
 
   // Size the vector pool
-  localparam int POOL_BLOCKS = 9;
+  localparam int POOL_BLOCKS = 10;
   localparam int POOL_SETS = 4;
   localparam int CHOICES = POOL_SETS + 1;
   localparam int NONE = 0;
@@ -14,10 +14,11 @@ module fde_tb;
   localparam int QPSK_BEATS = 64;
   localparam logic [31:0] SHAPE_MAGIC = 32'h4644_4531;
 
-  // Name the pool blocks of each link, the edge block and set
+  // Name the pool blocks of each link, the edge and rounding blocks and the edge set
   localparam int QAM16_POOL[5] = '{0, 1, 2, 6, 7};
   localparam int QPSK_POOL[3] = '{3, 4, 5};
   localparam int EDGE_BLOCK = 8;
+  localparam int ROUNDING_BLOCK = 9;
   localparam int EDGE_SET = 4;
   localparam int LINK_SETS = 3;
 
@@ -295,9 +296,13 @@ module fde_tb;
   bit match_main = 0;
   bit match_other = 0;
 
-  // Delay the pass-through input
-  logic [128:0] pt_delay1 = '0;
-  logic [128:0] pt_delay2 = '0;
+  // Model the pass-through stages
+  logic [127:0] pt_stage_data = '0;
+  logic [127:0] pt_out_model = '0;
+  bit pt_stage_valid = 0;
+  bit pt_out_valid_model = 0;
+  bit pt_core_reset = 0;
+  int pt_reset_edges = 0;
 
   task automatic check_llr_beat();
     expect_t block;
@@ -452,13 +457,22 @@ module fde_tb;
     llr_stalled = llr_tvalid && !llr_tready && !core_held;
     llr_held = {llr_tlast, llr_tdata};
 
-    // Check the pass-through delay, with data compared only while valid
-    if (rst_seen == 8'hff && (pt_out_valid != pt_delay2[128]
-                              || pt_out_valid && pt_out_data != pt_delay2[127:0]))
-      fail($sformatf("pass-through gave %0d/%h, expected %0d/%h", pt_out_valid, pt_out_data,
-                     pt_delay2[128], pt_delay2[127:0]));
-    pt_delay2 = pt_delay1;
-    pt_delay1 = {pt_in_valid, pt_in_data};
+    // Check pt_out_valid outside reset, and pt_out_data in every cycle once a reset has loaded
+    // both stages
+    if (rst_seen == 8'hff && pt_out_valid != pt_out_valid_model)
+      fail($sformatf("pt_out_valid %0d, expected %0d", pt_out_valid, pt_out_valid_model));
+    if (pt_reset_edges >= 3 && pt_out_data !== pt_out_model)
+      fail($sformatf("pt_out_data %h, expected %h%s", pt_out_data, pt_out_model,
+                     either(pt_out_valid_model, "", " held")));
+
+    // Step the stages, which load behind a valid and also on every edge inside the core reset,
+    // from the second edge that samples rst_n low to the second that samples it high
+    pt_core_reset = !(rst_seen[1] && rst_seen[2]);
+    if (pt_core_reset && pt_reset_edges < 3) pt_reset_edges++;
+    if (pt_core_reset || pt_stage_valid) pt_out_model = pt_stage_data;
+    if (pt_core_reset || pt_in_valid) pt_stage_data = pt_in_data;
+    pt_out_valid_model = pt_stage_valid && !pt_core_reset;
+    pt_stage_valid = pt_in_valid && !pt_core_reset;
   end
 
   // Drive and watch AXI4-Lite
@@ -913,8 +927,9 @@ module fde_tb;
     return QPSK_POOL[index % 3];
   endfunction
 
-  // Mix the edge block among the 16-QAM link blocks
+  // Mix the edge and rounding blocks among the 16-QAM link blocks
   function automatic int edge_pool(input int index);
+    if (index % 6 == 2) return ROUNDING_BLOCK;
     return index % 6 == 5 ? EDGE_BLOCK : QAM16_POOL[index % 5];
   endfunction
 

@@ -27,6 +27,11 @@ LINKS = (
 SHAPE_MAGIC = 0x46444531
 EDGE_SEED = 9
 
+# Draw one more 16-QAM block whose LLRs show a one-LSB error in the weighting products of
+# butterfly output 1 with every set, when demapped as 16-QAM. The seed was found by a search over
+# link seeds 1000 to 2999.
+ROUNDING_LINK = (1988, True, 20.0)
+
 
 def edge_block(rng):
     """Samples at full scale, zero and one step, to drive the saturating paths."""
@@ -87,6 +92,11 @@ def main():
     print("edge block and set")
     blocks.append(edge_block(rng))
     sets.append(edge_set(rng))
+
+    # Add the rounding block
+    seed, mod16, snr_db = ROUNDING_LINK
+    print(f"rounding block: link seed {seed} at {snr_db} dB")
+    blocks += scenario.make_link(seed, mod16, snr_db, blocks=1).samples
 
     # Pack samples and channel sets, target 0 in every header
     sample_lines = []

@@ -6,7 +6,7 @@ changes, and commit the result together with the model.
 
 The testbench draws every block and channel set of a run from one pool, so a run can order
 blocks, sets, targets and modulations freely and still check every LLR bit-exact. The pool
-holds nine blocks and four channel sets:
+holds ten blocks and four channel sets:
 
 | Source | Blocks | Set |
 |---|---|---|
@@ -14,6 +14,7 @@ holds nine blocks and four channel sets:
 | QPSK multipath link at 12 dB (seed 2) | 3 to 5 | 2 |
 | 16-QAM multipath link at 28 dB (seed 3) | 6 and 7 | 3 |
 | Edge cases: samples at full scale, zero and one step, bins of zero with no noise, full-scale bins and the largest LLR scale | 8 | 4 |
+| 16-QAM multipath link at 20 dB (seed 1988), whose 16-QAM LLRs show a one-LSB error in the weighting products of butterfly output 1 with every set | 9 | |
 
 The LLR scale of each link's set is raised by a small factor, so that the four thresholds
 (299, 671, 279 and 768) differ in their low bits and a block that keeps a stale threshold
