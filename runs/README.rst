@@ -40,3 +40,13 @@ figure rests on the typical-only SRAM views and is an estimate.
      - not routed
      - 62,607
      - 8,007
+   * - `P3 <p3_speed_script.rst>`_
+     - 8d5cf1f, ABC speed script
+     - placement
+     - -180.0
+     - -33,047
+     - -12.3 (ideal clocks)
+     - not routed
+     - not routed
+     - 59,101
+     - 7,835
