@@ -1,0 +1,34 @@
+# Clock tree report
+
+CLOCK_DB ?= $(firstword $(wildcard build/fde/6_final.odb) build/fde/5_cts.odb)
+CLOCK_CORNERS ?= SS TT FF
+CLOCK_LOGS ?= build/clock_report
+NUM_THREADS ?= 4
+CLOCK_OPENROAD = openroad -threads $(NUM_THREADS) -no_init -exit
+
+.PHONY: clock-report clock-report-selftest
+
+# Report each corner in a session of its own
+# With several corners loaded, one corner's latencies mix with another's.
+clock-report:
+	@mkdir -p $(CLOCK_LOGS); failed=""; set -o pipefail; \
+	for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner CLOCK_LOGS=$(CLOCK_LOGS) $(CLOCK_OPENROAD) flow/clock_report.tcl 2>&1 \
+	    | tee $(CLOCK_LOGS)/$$corner.log || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "clock-report: failed at$$failed"; echo FAIL; exit 1; fi; \
+	echo "clock-report: passed at $(CLOCK_CORNERS)"; echo PASS
+
+# Report weak clock leaves and require the report to fail
+clock-report-selftest:
+	@mkdir -p $(CLOCK_LOGS)/selftest
+	@CLOCK_DB=$(CLOCK_DB) FAULT_DB=$(CLOCK_LOGS)/selftest/weak_leaves.odb \
+	  $(CLOCK_OPENROAD) flow/tests/clock_faults.tcl > $(CLOCK_LOGS)/selftest/faults.log 2>&1 \
+	  || { cat $(CLOCK_LOGS)/selftest/faults.log; echo "selftest: could not make weak_leaves"; echo FAIL; exit 1; }
+	@grep "^faults:" $(CLOCK_LOGS)/selftest/faults.log
+	@echo "selftest: reporting weak_leaves at SS"
+	@if CLOCK_DB=$(CLOCK_LOGS)/selftest/weak_leaves.odb CLOCK_CORNER=SS CLOCK_LOGS=$(CLOCK_LOGS)/selftest \
+	    $(CLOCK_OPENROAD) flow/clock_report.tcl > $(CLOCK_LOGS)/selftest/report.log 2>&1; then \
+	  echo "selftest: weak_leaves passed the report"; echo FAIL; exit 1; fi
+	@grep "^FAIL " $(CLOCK_LOGS)/selftest/report.log
+	@echo "selftest: weak_leaves failed the report"; echo PASS
