@@ -245,8 +245,9 @@ AXI4-Lite slave on ``cfg_clk``, with a 12-bit byte address and 32-bit data.
      -
    * - ``axil_wdata[31:0]``, ``axil_wstrb[3:0]``, ``axil_wvalid``
      - in
-     - Write data. Only ``axil_wstrb[0]`` is used, and a write with it low
-       changes nothing.
+     - Write data. Only ``axil_wdata[6:0]`` and ``axil_wstrb[0]`` are used,
+       because no writable bit lies higher, and a write with ``axil_wstrb[0]``
+       low changes nothing.
    * - ``axil_wready``
      - out
      -
