@@ -262,6 +262,7 @@ module fde_tb;
 
   logic [7:0] rst_seen = 8'hff;
   bit core_held = 0;
+  bit core_judged = 0;
   bit core_resetting = 0;
   bit core_held_before = 0;
   int survivor_beats = 0;
@@ -353,9 +354,13 @@ module fde_tb;
     rst_seen = {rst_seen[6:0], rst_n};
     core_held = !rst_seen[2];
     core_resetting = rst_seen[3:0] != 4'hf;
-    smp_taken = smp_tvalid && smp_tready;
-    chn_taken = chn_valid && chn_ready;
-    llr_taken = llr_tvalid && llr_tready;
+
+    // Judge the core ports only once rst_n has held the core. Until then every register, and so
+    // every output, may start at any value.
+    if (core_held) core_judged = 1;
+    smp_taken = core_judged && smp_tvalid && smp_tready;
+    chn_taken = core_judged && chn_valid && chn_ready;
+    llr_taken = core_judged && llr_tvalid && llr_tready;
 
     // Check that nothing is taken or offered while rst_n holds the core
     if (core_held) begin
@@ -415,13 +420,14 @@ module fde_tb;
     if (smp_tvalid && (smp_index != 0 || smp_dropping) && !core_resetting && smp_alternate_before
         && smp_tready == smp_ready_before)
       fail("smp_tready did not alternate within a block");
-    smp_alternate_before = smp_tvalid && (smp_index != 0 || smp_dropping) && !core_resetting;
+    smp_alternate_before = core_judged && smp_tvalid && (smp_index != 0 || smp_dropping)
+                           && !core_resetting;
     smp_ready_before = smp_tready;
     smp_taken_before = smp_taken;
 
     // Check that a waiting block takes a free slot
-    if (slot_check && smp_tvalid && !smp_taken && smp_index == 0 && !smp_dropping && rst_seen == 8'hff
-        && blocks_begun - blocks_done < 4)
+    if (core_judged && slot_check && smp_tvalid && !smp_taken && smp_index == 0 && !smp_dropping
+        && rst_seen == 8'hff && blocks_begun - blocks_done < 4)
       free_slot_wait++;
     else
       free_slot_wait = 0;
@@ -454,12 +460,12 @@ module fde_tb;
       if ({llr_tlast, llr_tdata} != llr_held) fail("LLR beat changed while llr_tready was low");
     end
     if (llr_taken) check_llr_beat();
-    llr_stalled = llr_tvalid && !llr_tready && !core_held;
+    llr_stalled = core_judged && llr_tvalid && !llr_tready && !core_held;
     llr_held = {llr_tlast, llr_tdata};
 
     // Check pt_out_valid outside reset, and pt_out_data in every cycle once a reset has loaded
     // both stages
-    if (rst_seen == 8'hff && pt_out_valid != pt_out_valid_model)
+    if (core_judged && rst_seen == 8'hff && pt_out_valid != pt_out_valid_model)
       fail($sformatf("pt_out_valid %0d, expected %0d", pt_out_valid, pt_out_valid_model));
     if (pt_reset_edges >= 3 && pt_out_data !== pt_out_model)
       fail($sformatf("pt_out_data %h, expected %h%s", pt_out_data, pt_out_model,
@@ -479,6 +485,7 @@ module fde_tb;
 
   logic [7:0] cfg_seen = 8'hff;
   bit cfg_held = 0;
+  bit cfg_judged = 0;
   bit cfg_resetting = 0;
   bit aw_taken = 0;
   bit w_taken = 0;
@@ -505,13 +512,15 @@ module fde_tb;
     cfg_held = !cfg_seen[2];
     cfg_resetting = cfg_seen[3:0] != 4'hf;
 
-    aw_taken = axil_awvalid && axil_awready;
-    w_taken = axil_wvalid && axil_wready;
-    b_taken = axil_bvalid && axil_bready;
-    ar_taken = axil_arvalid && axil_arready;
-    r_taken = axil_rvalid && axil_rready;
-    b_offered = axil_bvalid;
-    r_offered = axil_rvalid;
+    // Judge the slave only once cfg_rst_n has held the registers, which start at any value
+    if (cfg_held) cfg_judged = 1;
+    aw_taken = cfg_judged && axil_awvalid && axil_awready;
+    w_taken = cfg_judged && axil_wvalid && axil_wready;
+    b_taken = cfg_judged && axil_bvalid && axil_bready;
+    ar_taken = cfg_judged && axil_arvalid && axil_arready;
+    r_taken = cfg_judged && axil_rvalid && axil_rready;
+    b_offered = cfg_judged && axil_bvalid;
+    r_offered = cfg_judged && axil_rvalid;
     if (r_taken) r_data_seen = axil_rdata;
 
     if (cfg_held) begin
@@ -527,7 +536,7 @@ module fde_tb;
       r_count = 0;
       b_stalled = 0;
       r_stalled = 0;
-    end else begin
+    end else if (cfg_judged) begin
       // Check that responses are held, OKAY, and only for requests
       if (b_stalled && !cfg_resetting && (!axil_bvalid || axil_bresp != b_held))
         fail("write response changed before axil_bready");
@@ -939,7 +948,8 @@ module fde_tb;
   longint tlast_cycles [$];
 
   // Record the cycle of every accepted smp_tlast
-  always @(posedge clk) if (smp_tvalid && smp_tready && smp_tlast) tlast_cycles.push_back(cycle);
+  always @(posedge clk)
+    if (core_judged && smp_tvalid && smp_tready && smp_tlast) tlast_cycles.push_back(cycle);
 
   task automatic expect_status(input logic [31:0] value, input string what);
     expect_reg(ADDR_STATUS, STATUS_ALL, value, what);
