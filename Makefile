@@ -5,7 +5,7 @@ NUM_THREADS ?= 4
 SIGNOFF_JOBS ?= 8
 export NUM_THREADS
 
-.PHONY: all model cases cases-unchanged bench mutants coverage function ci signoff clean
+.PHONY: all model cases cases-unchanged bench mutants coverage function ci signoff handoff clean
 
 all: flow-place
 
@@ -28,7 +28,9 @@ coverage:
 	signoff run signoff/fde.toml --only coverage -j $(SIGNOFF_JOBS) --out build/signoff/coverage
 
 include flow/flow.mk
+include flow/backend.mk
 include flow/checks.mk
+include flow/clock.mk
 include tests/checks.mk
 
 clean:
@@ -54,3 +56,33 @@ ci:
 	test -z "$$failures" || echo "ci: failed steps:$$failures"; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Hand-off views for chip integration
+HANDOFF := build/handoff
+
+handoff: flow-final views
+	mkdir -p $(HANDOFF)
+	cp build/fde/6_final.gds build/fde/6_final.def build/fde/6_final.v build/fde/6_final.spef $(HANDOFF)/
+	cp build/fde/views/fde.lef build/fde/views/fde_*.lib $(HANDOFF)/
+	cp constraints/fde_func.sdc constraints/fde_shift.sdc $(HANDOFF)/
+	cp -r model $(HANDOFF)/model
+	rm -rf $(HANDOFF)/model/__pycache__
+	@echo "handoff: views in $(HANDOFF)"
+
+# Sign-off: rebuild to GDS, then the sign-off command and the project's own checks
+# The floorplan check judges the placed database, where its targets apply; the
+# others judge the final layout.
+SIGNOFF_OWN := scan-sim scan-sim-selftest xcheck xcheck-selftest check-floorplan check-floorplan-selftest \
+               clock-report clock-report-selftest
+FINAL_DB := build/fde/6_final.odb
+
+signoff: handoff
+	@status=0; \
+	signoff run signoff/fde.toml -j $(SIGNOFF_JOBS) --out build/signoff/fde || status=1; \
+	for check in $(SIGNOFF_OWN); do \
+	  echo "signoff: $$check"; \
+	  $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check FAILED"; }; \
+	done; \
+	echo "signoff: slvt"; \
+	$(MAKE) --no-print-directory slvt slvt-selftest CHECK_DB=$(FINAL_DB) || { status=1; echo "signoff: slvt FAILED"; }; \
+	exit $$status

@@ -22,10 +22,27 @@ foreach clock {clk cfg_clk} {
 set worst [get_property [lindex [find_timing_paths -path_delay min -scenes fast -sort_by_slack] 0] slack]
 set failing [llength [find_timing_paths -path_delay min -scenes fast \
   -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]]
-puts $summary [format "hold  all      fast WNS %8.1f ps failing endpoints %d (ideal clocks)" $worst $failing]
+set built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+puts $summary [format "hold  all      fast WNS %8.1f ps failing endpoints %d (%s clocks)" $worst $failing \
+  [expr {$built ? "propagated" : "ideal"}]]
+
+# Summarize the clock trees once they exist
+if {$built} {
+  foreach clock {clk cfg_clk} {
+    puts $summary [format "clock %-8s mean latency slow %6.1f ps fast %6.1f ps" $clock \
+      [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast]]
+  }
+  set slew 0.0
+  foreach pin [all_registers -clock_pins] {
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  puts $summary [format "clock slew at register and memory clock pins %.1f ps at most (slow)" $slew]
+  report_clock_latency -clocks {clk cfg_clk} -scenes slow > $reports/$stage.clock.rpt
+  report_clock_latency -clocks {clk cfg_clk} -scenes fast >> $reports/$stage.clock.rpt
+}
 
 # Count cells by kind
-set counts [dict create cells 0 flops 0 buffers 0 inverters 0 clock_gates 0 taps 0 macros 0]
+set counts [dict create cells 0 flops 0 buffers 0 inverters 0 clock_gates 0 taps 0 fill 0 macros 0]
 set cell_area 0.0
 set macro_area 0.0
 set tap_area 0.0
@@ -38,6 +55,10 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     dict incr counts macros
     set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[regexp {^(FILLER|DECAP)} $name]} {
+    dict incr counts fill
     continue
   }
   if {[string match TAPCELL* $name]} {
@@ -56,9 +77,10 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-puts $summary [format "cells %d (flops %d, buffers %d, inverters %d, clock gates %d), taps %d, macros %d" \
+puts $summary [format "cells %d (flops %d, buffers %d, inverters %d, clock gates %d), taps %d, fill %d, macros %d" \
   [dict get $counts cells] [dict get $counts flops] [dict get $counts buffers] \
-  [dict get $counts inverters] [dict get $counts clock_gates] [dict get $counts taps] [dict get $counts macros]]
+  [dict get $counts inverters] [dict get $counts clock_gates] [dict get $counts taps] [dict get $counts fill] \
+  [dict get $counts macros]]
 puts $summary [format "area cells %.1f um2, taps %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
   $cell_area $tap_area $macro_area [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
 puts $summary [format "utilization %.1f%% (cells, taps and macros over the core)" \

@@ -1,0 +1,49 @@
+# Flow from placement to GDS and the hand-off views
+PYTHON_EXE ?= python3
+VIEW_CORNERS := SS TT FF
+VIEWS := $(FLOW_BUILD)/views
+
+.PHONY: cts route finish gds views flow-final
+cts: $(FLOW_BUILD)/5_cts.odb
+route: $(FLOW_BUILD)/5_route.odb
+finish: $(FLOW_BUILD)/6_final.odb
+gds: $(FLOW_BUILD)/6_final.gds
+views: $(VIEWS)/fde.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/fde_$(corner).lib)
+flow-final: gds
+
+$(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/4_place.odb flow-force
+	$(call flow_stamp,$< $(SDC) flow/setup.tcl flow/cts.tcl flow/report.tcl)
+
+$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/cts.stamp
+	$(call flow_run,cts,$(OPENROAD) flow/cts.tcl)
+
+$(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/5_cts.odb flow-force
+	$(call flow_stamp,$< $(SDC) flow/setup.tcl flow/route.tcl flow/report.tcl)
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.stamp
+	$(call flow_run,route,$(OPENROAD) flow/route.tcl)
+
+$(FLOW_BUILD)/finish.stamp: $(FLOW_BUILD)/5_route.odb flow-force
+	$(call flow_stamp,$< $(SDC) flow/setup.tcl flow/finish.tcl flow/report.tcl)
+
+# The database, DEF and netlist are written together
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/finish.stamp
+	$(call flow_run,finish,$(OPENROAD) flow/finish.tcl)
+
+$(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v: $(FLOW_BUILD)/6_final.odb
+
+$(FLOW_BUILD)/gds.stamp: $(FLOW_BUILD)/6_final.def flow-force
+	$(call flow_stamp,$< flow/gds.py)
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/gds.stamp
+	$(call flow_run,gds,$(PYTHON_EXE) flow/gds.py $(FLOW_BUILD)/6_final.def $@)
+
+# Write each timing view in a session of its own
+# With several corners loaded, a view takes the slow corner's clock-to-output.
+$(FLOW_BUILD)/views.stamp: $(FLOW_BUILD)/6_final.odb flow-force
+	$(call flow_stamp,$< $(SDC) flow/views.tcl)
+
+$(VIEWS)/fde_%.lib: $(FLOW_BUILD)/views.stamp
+	$(call flow_run,views_$*,VIEW_CORNER=$* $(OPENROAD) flow/views.tcl)
+
+$(VIEWS)/fde.lef: $(VIEWS)/fde_TT.lib

@@ -1,0 +1,228 @@
+# Clock tree of fde
+source [file dirname [info script]]/setup.tcl
+
+flow_banner "cts: reading $build/4_place.odb and $::env(FLOW_SDC)"
+read_db $build/4_place.odb
+set clock_tree_built 0
+read_sdc $::env(FLOW_SDC)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Set wire parasitics
+# Clock wires are estimated on M5, where the tree is routed, rather than with
+# the platform's average clock resistance, which is almost three times higher.
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*_ASAP7_75t_R DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Take the memory clock pins off the clock net
+# The tree builder would give the memories a tree of their own, clocked well
+# ahead of the registers, so they are hung on the register tree afterwards.
+set memory_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+      dict lappend memory_pins $inst $iterm
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: clock pins of [dict size $memory_pins] memories taken off for the tree"
+
+# Build the trees of clk and cfg_clk
+flow_banner "cts: clock_tree_synthesis"
+clock_tree_synthesis \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -repair_clock_nets
+
+# Find the taps of the free clk tree
+# A free net reaches the clk port through buffers only. Nets behind a clock gate
+# stop with its enable and never take a memory. A tap is a buffer input on such
+# a net, other than the port's own net.
+proc clock_source {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return "" }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set taps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] || [clock_source $net] ne "clk"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set arrival [get_property [get_pins "[$inst getName]/A"] arrival_max_rise]
+      lappend taps [list $net $arrival {*}[lrange [$iterm getAvgXY] 1 2]]
+    }
+  }
+}
+puts "cts: [llength $taps] taps on the free clk tree"
+
+# Aim each memory 10 ps ahead of the mean register latency
+# Arrivals are compared late at the slow corner, so the mean is derated too. A
+# memory's head and driver buffers and its clock pin take about 85 ps, and the
+# nearest tap that leaves at most two delay buffers to add is taken.
+set core_latency [mean_clock_arrival clk slow]
+set memory_target [expr {1.05 * ($core_latency - 10.0)}]
+set buffer_delay 25.0
+set latest [expr {$memory_target - 85.0}]
+set earliest [expr {$latest - 2 * $buffer_delay}]
+puts [format "cts: mean register latency at the slow corner %.1f ps, memory target %.1f ps late" \
+  $core_latency $memory_target]
+
+# Feed each memory from its tap
+set memory_feeds {}
+dict for {inst iterms} $memory_pins {
+  lassign [[lindex $iterms 0] getAvgXY] found x y
+  set best ""
+  set best_distance 1e12
+  foreach tap $taps {
+    lassign $tap net arrival tap_x tap_y
+    if {$arrival > $latest || $arrival < $earliest} continue
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $tap
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "cts: no tap between $earliest and $latest ps for [$inst getName]" }
+  foreach iterm $iterms {
+    $iterm connect [lindex $best 0]
+  }
+  lappend memory_feeds $inst $best $x $y
+  puts [format "cts: %s fed from %s, %.1f um away, tap at %.1f ps" [$inst getName] \
+    [[lindex $best 0] getName] [expr {double($best_distance) / $dbu}] [lindex $best 1]]
+}
+
+# Put a head buffer on the tap and a driver beside the clock pins
+# The tree then sees one more buffer input only.
+proc clock_driver {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} { return [$other getInst] }
+  }
+  return "NULL"
+}
+estimate_parasitics -placement
+foreach {inst tap x y} $memory_feeds {
+  lassign $tap net arrival tap_x tap_y
+  set iterms [dict get $memory_pins $inst]
+  set pins {}
+  foreach iterm $iterms {
+    lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+  }
+  set box [$inst getBBox]
+  set side [expr {$x - [$box xMin] < [$box xMax] - $x ? -1 : 1}]
+  set name clkbuf_memory_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+  insert_buffer -net [get_nets [$net getName]] -load_pins $pins -buffer_cell BUFx12_ASAP7_75t_L \
+    -location [list [expr {double($x) / $dbu + $side * 2.0}] [expr {double($y) / $dbu}]] \
+    -buffer_name ${name}_driver -net_name ${name}_net
+  set driver_input [get_pins "[[clock_driver [lindex $iterms 0]] getName]/A"]
+  insert_buffer -net [get_nets [$net getName]] -load_pins $driver_input -buffer_cell BUFx12_ASAP7_75t_L \
+    -location [list [expr {double($tap_x) / $dbu}] [expr {double($tap_y) / $dbu}]] \
+    -buffer_name ${name}_head -net_name ${name}_head_net
+}
+
+# Pad each memory up to its target
+# Delay buffers go in ahead of the driver, one a round, until every memory is
+# within half a buffer of the target.
+estimate_parasitics -placement
+for {set round 1} {$round <= 4} {incr round} {
+  set padded 0
+  dict for {inst iterms} $memory_pins {
+    set pin [get_pins "[$inst getName]/[[[lindex $iterms 0] getMTerm] getName]"]
+    if {[get_property $pin arrival_max_rise] >= $memory_target - $buffer_delay / 2} continue
+    set driver [clock_driver [lindex $iterms 0]]
+    set driver_input [get_pins "[$driver getName]/A"]
+    lassign [$driver getLocation] driver_x driver_y
+    set name clkbuf_memory_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+    insert_buffer -load_pins $driver_input -buffer_cell BUFx4_ASAP7_75t_L \
+      -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] \
+      -buffer_name ${name}_delay -net_name ${name}_delay_net
+    incr padded
+  }
+  if {$padded == 0} break
+  estimate_parasitics -placement
+}
+dict for {inst iterms} $memory_pins {
+  set pin [get_pins "[$inst getName]/[[[lindex $iterms 0] getMTerm] getName]"]
+  puts [format "cts: %s clocked at %.1f ps late, target %.1f ps" [$inst getName] \
+    [get_property $pin arrival_max_rise] $memory_target]
+}
+
+# Delay cfg_clk to the latency of clk
+# The clocks are timed together, so the configuration tree is lengthened at its
+# root until its mean latency at the slow corner is within half a buffer of the
+# core tree's. The tree's own skew is small, so one register follows the mean.
+# The second buffer's delay sets how many more go in, because the first also
+# relieves the port's driver.
+set port_box [[lindex [[$block findBTerm cfg_clk] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set root_location [list [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}] \
+  [expr {double([$core yMax]) / $dbu - 2.0}]]
+set core_latency [mean_clock_arrival clk slow]
+set config_latency [mean_clock_arrival cfg_clk slow]
+puts [format "cts: mean latency at the slow corner clk %.1f ps, cfg_clk %.1f ps" $core_latency $config_latency]
+set probe [lindex [all_registers -clock cfg_clk -clock_pins] 0]
+set probe_start [get_property $probe arrival_max_rise]
+set needed [expr {1.05 * ($core_latency - $config_latency)}]
+set added 0.0
+set step $buffer_delay
+set delay_buffers 0
+set count 1
+while {$added < $needed - $step / 2 && $delay_buffers < 24} {
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -net [get_nets cfg_clk] -buffer_cell BUFx4_ASAP7_75t_L -location $root_location \
+      -buffer_name clkbuf_cfg_delay -net_name clknet_cfg_delay
+  }
+  incr delay_buffers $count
+  estimate_parasitics -placement
+  set previous $added
+  set added [expr {[get_property $probe arrival_max_rise] - $probe_start}]
+  if {$delay_buffers == 2} {
+    set step [expr {$added - $previous}]
+  }
+  set count [expr {$delay_buffers < 2 ? 1 : max(1, round(($needed - $added) / $step))}]
+}
+set config_latency [mean_clock_arrival cfg_clk slow]
+puts [format "cts: %d delay buffers on cfg_clk, mean latency %.1f ps against %.1f ps" \
+  $delay_buffers $config_latency $core_latency]
+
+# Read the constraints again with the tree in place
+# Port delays now count from the mean clock arrival at the registers.
+set clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# Report the tree before repair
+foreach scene {slow fast} {
+  report_clock_latency -clocks {clk cfg_clk} -scenes $scene
+}
+
+# Repair setup and hold at both corners
+flow_banner "cts: repair_timing"
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 15 -verbose
+detailed_placement
+check_placement -verbose
+global_connect
+
+write_db $build/5_cts.odb
+flow_banner "cts: wrote $build/5_cts.odb"
+
+estimate_parasitics -placement
+set stage 5_cts
+source [file dirname [info script]]/report.tcl

@@ -1,0 +1,153 @@
+# Routing of fde
+source [file dirname [info script]]/setup.tcl
+
+flow_banner "route: reading $build/5_cts.odb and $::env(FLOW_SDC)"
+read_db $build/5_cts.odb
+set clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set reports $build/reports
+
+# Widen the hold margin at the memory inputs
+# Extraction puts a memory's clock up to 15 ps later against its launching
+# registers than the global-route estimate does, so repair here sees 15 ps more
+# hold uncertainty at the memory clock pins. The finished design is timed with
+# the constraints alone.
+set memory_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      lappend memory_clock_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+}
+set_clock_uncertainty -hold 23 $memory_clock_pins
+
+# Set wire parasitics
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_wire_rc -clock -layer M5
+set_dont_use {*_ASAP7_75t_R DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Route signals on M2 to M7 and the clocks from M4
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Reserve room on the lower layers
+# M2 carries most pin access and M3 and M4 the bank wires at the center, so the
+# global router leaves them more slack than the upper layers.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.15
+
+# Count the overflow that global routing reports
+proc global_route_overflow {args} {
+  utl::teeStringBegin
+  global_route {*}$args
+  set log [utl::teeStringEnd]
+  if {![regexp -line {^Total\s.*\s(\d+)\s*$} $log -> overflow]} {
+    error "route: no congestion total in the global router's report"
+  }
+  return $overflow
+}
+
+# Legalize and route again what moved
+# Incremental routing stops on any overflow, and the database is kept for a look.
+proc legalize_and_reroute {} {
+  global build
+  global_route -start_incremental
+  detailed_placement
+  if {[catch {global_route -end_incremental} message]} {
+    write_db $build/5_grt.odb
+    error "route: incremental global routing failed: $message"
+  }
+}
+
+# Route globally
+flow_banner "route: global_route"
+pin_access
+set overflow [global_route_overflow -congestion_iterations 100 -allow_congestion -verbose \
+  -congestion_report_file $reports/5_grt.congestion.rpt]
+puts "route: global route overflow $overflow"
+if {$overflow > 0} {
+  write_db $build/5_grt.odb
+  error "route: global routing left an overflow of $overflow, see $reports/5_grt.congestion.rpt"
+}
+
+# Repair slew, capacitance and fanout on global routes
+# The margins cover long nets of many loads, whose extracted slew came out 30%
+# above the global-route estimate on M2.
+flow_banner "route: repair_design"
+estimate_parasitics -global_routing
+repair_design -slew_margin 30 -cap_margin 20
+legalize_and_reroute
+
+# Repair setup and hold on global routes
+flow_banner "route: repair_timing"
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 15 -verbose
+legalize_and_reroute
+check_placement -verbose
+
+# Check antennas on the global routes
+# The kit has no diode cell, so only jumpers can repair a violation.
+set antennas [check_antennas]
+puts "route: $antennas antenna violations on global routes"
+if {$antennas > 0} {
+  repair_antennas -jumper_only -iterations 3
+}
+
+global_connect
+write_db $build/5_grt.odb
+flow_banner "route: wrote $build/5_grt.odb"
+
+estimate_parasitics -global_routing
+set stage 5_grt
+source [file dirname [info script]]/report.tcl
+set summary [open $reports/$stage.summary.txt a]
+puts $summary "global route overflow $overflow, antenna violations $antennas"
+close $summary
+
+# Start detailed routing only from a clean global route with timing nearly met
+set setup_worst [get_property [lindex [find_timing_paths -path_delay max -scenes slow] 0] slack]
+set hold_worst [get_property [lindex [find_timing_paths -path_delay min -scenes fast] 0] slack]
+if {$overflow > 0 || $setup_worst < -50.0 || $hold_worst < -20.0} {
+  error [format "route: overflow %d, setup WNS %.1f ps, hold WNS %.1f ps: detailed routing not started" \
+    $overflow $setup_worst $hold_worst]
+}
+
+# Fill the rows ahead of detailed routing
+# The decaps carry M1 shapes, so the router must see them rather than meet them
+# afterwards.
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+
+# Route in detail
+flow_banner "route: detailed_route"
+detailed_route -output_drc $reports/5_route.drc.rpt -verbose 1
+set violations [drt::detailed_route_num_drvs]
+puts "route: $violations violations after detailed routing"
+
+# Repair antennas on the detailed routes
+set antennas [check_antennas -report_file $reports/5_route.antenna.rpt]
+puts "route: $antennas antenna violations on detailed routes"
+if {$antennas > 0} {
+  repair_antennas -jumper_only -iterations 3
+  detailed_route -output_drc $reports/5_route.drc.rpt -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  set antennas [check_antennas -report_file $reports/5_route.antenna.rpt]
+}
+
+write_db $build/5_route.odb
+flow_banner "route: wrote $build/5_route.odb"
+
+estimate_parasitics -global_routing
+set stage 5_route
+source [file dirname [info script]]/report.tcl
+set summary [open $reports/$stage.summary.txt a]
+puts $summary "detailed route violations $violations, antenna violations $antennas"
+close $summary
