@@ -50,3 +50,13 @@ figure rests on the typical-only SRAM views and is an estimate.
      - not routed
      - 59,101
      - 7,835
+   * - `R1 <r1_first_full_pass.rst>`_
+     - 4696683, ``WEIGHT_CYCLES`` 8
+     - GDS and sign-off
+     - +38.6
+     - 0
+     - -0.5
+     - 0
+     - 0
+     - 70,150
+     - 8,673
