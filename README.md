@@ -7,7 +7,7 @@ transforms them with a 256-point FFT, weights every bin by
 symbols to 6-bit max-log LLRs for Gray QPSK or 16-QAM. It is one flat ASAP7
 block, `fde`, clocked at 1.0 GHz, with eight SRAM macros.
 
-![Placed block, run P2](runs/p2_place.png)
+![Routed and filled block, run R1](runs/r1_final.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and the plan's review findings with their tests are in
@@ -62,20 +62,28 @@ date alone. `build/` may be a link to a cache folder.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Block period, `clk` | 1.0 ns at SS | WNS +62.5 ps at placement, ideal clocks | P2 |
-| Block period, `cfg_clk` | 2.0 ns | WNS +398.7 ps at placement | P2 |
+| `clk` setup, routed, SS 0.63 V 100 C, 5% OCV | 1.0 ns | +38.6 ps slack | R1, `signoff` |
+| `cfg_clk` setup, routed, SS | 2.0 ns | +586.7 ps slack | R1, flow report |
+| Hold, routed, FF, both modes | 0 ps | -0.5 ps on 2 of 14,299 endpoints | R1, `signoff` |
 | Throughput | at most 600 cycles a block | 512 | bench run `test=workload` |
 | Latency | at most 700 cycles | 640 | bench run `test=workload` |
 | Weight set ready time | 300 to 2,100 cycles | 2,090 to 2,091 at `WEIGHT_CYCLES` 8 | bench run `test=headers` |
-| Placed cells | about 47,000 | 62,607 | P2 |
+| Placed cells | about 47,000 | 62,607 at placement, 70,150 routed | P2, R1 |
 | SLVT share | at most 25% | 0% | P2, `make slvt` |
-| Scan chains | at most 400 flops | 286 at most, 24 chains | P2 |
-| Utilization | 46% | 46.3% at floorplan, 48.2% placed | P2 |
+| Scan chains | at most 400 flops, `cfg_clk` apart | 24 chains, 286 at most, chain 23 holds the 83 `cfg_clk` flops | R1, `make scan-sim` |
+| Clock-pin slew | 60 ps at TT | 46.5 ps at TT, 54.1 ps at SS | R1, `make clock-report` |
+| Static IR drop | 3% per rail | 1.67% | R1, `signoff` |
+| DRC, LVS, routing | clean | clean | R1, `signoff` |
+| Outline | 1.25:1 at 46% | core 192.402 x 153.900 um from the synthesized area | R1 |
 | Coverage | 90% lines and branches | 99.8% lines, 99.2% branches | `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `signoff --only mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `signoff --only mutants` |
 
-Runs are recorded in `runs/`. The figures above come from the commit named in
-each run record.
+Runs are recorded in `runs/`, each with the commit it was made from. All
+timing rests on the SRAMs' typical-only views, derated by 10%, and is an
+estimate.
+
+The block is flat, so its flat timing is the `signoff` run itself; no separate
+flat timing run is needed.
 
 ## Status
 
