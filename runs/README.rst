@@ -60,3 +60,13 @@ figure rests on the typical-only SRAM views and is an estimate.
      - 0
      - 70,150
      - 8,673
+   * - `R2 <r2_post_route_repair.rst>`_
+     - 4696683, ``WEIGHT_CYCLES`` 8
+     - GDS and sign-off
+     - +35.4
+     - 0
+     - -0.8
+     - 0
+     - 0
+     - 71,081
+     - 8,748

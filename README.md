@@ -87,6 +87,26 @@ flat timing run is needed.
 
 ## Status
 
-The block is not signed off. The RTL, the bench, the constraints and the flow
-through placement are complete and pass in CI. Open items, each with its
-figure, are in `signoff/pending`.
+The block is not signed off. The last full run, R2, gave `SIGNOFF FAIL` with
+27 checks passing: bench, gatesim on both netlists, coverage, mutants, size,
+equivalence, RTL match, structure, crossings, placement, macros, grid,
+routing, electrical, clocks, constraints, power, static IR drop, DRC and LVS.
+One hold endpoint misses by 0.8 ps at FF in both modes. The open items, each
+with its figure, are in `signoff/pending`; the block is also about 24,000
+placed cells over the planned 47,000.
+
+`make signoff` rebuilds the block from a clean checkout to GDS and the
+hand-off views (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC and
+the reference model, collected by `make handoff` in `build/handoff/`), then
+runs `signoff` and the project's own checks: the scan shift simulation, the
+four-state reset simulation, the floorplan, pin-side and utilization check,
+the clock report (insertion delay, skew and slew of both trees) and the SLVT
+share, each with its self-test. The SDC sets no clock-path transition limit,
+so no per-pin clock slew check applies beyond sign-off's own. It takes about
+an hour and a half on 8 threads and is not part of CI.
+
+## RTL freeze
+
+The RTL is frozen at commit 4696683. No later run called for an RTL change:
+the misses of runs R1 and R2 are in the layout. The figures in this README
+come from the runs named in the table, whose records give their commits.
