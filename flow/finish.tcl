@@ -78,6 +78,9 @@ set stage 6_final
 source [file dirname [info script]]/report.tcl
 
 # Save a small picture of the routed layout, without the supply straps
-save_image -width 600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+# The stage report leaves the nets hidden and the congestion map on, so both are
+# set back here.
+save_image -width 600 -display_option {Nets/* true} -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} -display_option {{Heat Maps/Estimated Congestion (RUDY)} false} \
   -display_option {Misc/Instances/Names false} $reports/6_final.png
 puts "finish: wrote $reports/6_final.png"

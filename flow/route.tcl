@@ -7,21 +7,30 @@ set clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set reports $build/reports
 
-# Widen the hold margin at the memory inputs
-# Extraction puts a memory's clock up to 15 ps later against its launching
-# registers than the global-route estimate does, so repair here sees 15 ps more
-# hold uncertainty at the memory clock pins. The finished design is timed with
-# the constraints alone.
-set memory_clock_pins {}
+# Widen the hold margin at the memories and the input registers
+# Extraction moves a memory's clock up to 15 ps against its launching registers,
+# and an input register's clock up to 15 ps against the register that sets the
+# port delays, both the late way for hold, from where the global-route estimate
+# puts them. Repair here sees 15 ps more hold uncertainty at those clock pins.
+# The finished design is timed with the constraints alone.
+set wide_hold_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-      lappend memory_clock_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      lappend wide_hold_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
     }
   }
 }
-set_clock_uncertainty -hold 23 $memory_clock_pins
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -scenes fast \
+    -group_path_count 100000 -endpoint_path_count 1] {
+  set clock_pin [get_pins -quiet "[get_full_name [get_cells -of_objects [get_property $path endpoint]]]/CLK"]
+  if {[llength $clock_pin]} {
+    lappend wide_hold_pins $clock_pin
+  }
+}
+puts "route: hold margin widened at [llength $wide_hold_pins] clock pins"
+set_clock_uncertainty -hold 23 $wide_hold_pins
 
 # Set wire parasitics
 source $platform/setRC.tcl

@@ -70,3 +70,13 @@ figure rests on the typical-only SRAM views and is an estimate.
      - 0
      - 71,081
      - 8,748
+   * - R3 (see README)
+     - 4696683, ``WEIGHT_CYCLES`` 8
+     - GDS and sign-off
+     - +35.3
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 71,855
+     - 8,805

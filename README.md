@@ -87,13 +87,13 @@ flat timing run is needed.
 
 ## Status
 
-The block is not signed off. The last full run, R2, gave `SIGNOFF FAIL` with
-27 checks passing: bench, gatesim on both netlists, coverage, mutants, size,
-equivalence, RTL match, structure, crossings, placement, macros, grid,
-routing, electrical, clocks, constraints, power, static IR drop, DRC and LVS.
-One hold endpoint misses by 0.8 ps at FF in both modes. The open items, each
-with its figure, are in `signoff/pending`; the block is also about 24,000
-placed cells over the planned 47,000.
+The block is not signed off yet. Run R3 widened the route stage's hold margin
+at input-register clock pins as well as memories; its full `signoff` run
+passed every check but `slack`, which failed only because the two hold rows it
+fixed (hold +8.6 ps at FF, setup +35.3 ps at SS) were still listed in
+`signoff/pending`. Those rows are removed; a new full run is needed to show
+the verdict. The block is about 25,000 placed cells over the planned 47,000
+(`signoff/pending`).
 
 `make signoff` rebuilds the block from a clean checkout to GDS and the
 hand-off views (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC and
