@@ -175,3 +175,196 @@ proc scan_stitch_chains {chain_file {core_chains 23} {max_length 360}} {
   close $chain_list
   puts "scan: wrote $chain_file"
 }
+
+# Find the load on a chain's last net that leads to its scan_out port
+# Repair may have put buffers between the two. The port itself is returned as
+# "port".
+proc scan_out_load {block port_out last_net} {
+  set net [[$block findBTerm $port_out] getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {$net eq $last_net} { return port }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      error "scan: $port_out is driven through [$net getName], not by buffers from the chain"
+    }
+    set input [[$driver getInst] findITerm A]
+    if {[$input getNet] eq $last_net} { return $input }
+    set net [$input getNet]
+  }
+  error "scan: $port_out is more than 16 buffers from its chain"
+}
+
+# Restitch the chains by clock leaf once the tree is built
+# Neighbours on one leaf net share their whole clock path, so a shift path
+# between them sees no skew. Across leaves it sees the skew of two branches,
+# which hold repair pays for with buffers on the scan input. Each clock keeps
+# its chains and ports; the clk chains take whole leaves in equal columns of
+# leaf centres, west to east as before, and run up the west half of their
+# column and down the east half. A leaf's flops follow one another.
+proc scan_restitch_by_clock {chain_in chain_out {max_length 360}} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set by_name {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      dict set by_name [string map {\\ {}} [$inst getName]] $inst
+    }
+  }
+
+  # Read the chains that placement stitched
+  set handle [open $chain_in]
+  set chains {}
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^chain (\d+) (\S+) (\S+) (\S+) (\d+) (\d)} $line -> index port_in port_out clock length inverted]} {
+      lappend chains [list $index $port_in $port_out $clock]
+      set members($index) {}
+    } elseif {$line ne "" && ![string match "#*" $line]} {
+      if {![dict exists $by_name $line]} { error "scan: flop $line of chain $index is not in the database" }
+      lappend members($index) [dict get $by_name $line]
+    }
+  }
+  close $handle
+
+  # Find the flops that may not end a chain
+  set no_end {}
+  foreach index [array names members] {
+    foreach inst $members($index) {
+      set qn [[$inst findITerm QN] getNet]
+      if {[scan_source_port [[$inst findITerm D] getNet] {^(BUF|HB|INV)}] in {rst_n cfg_rst_n}
+          || ($qn ne "NULL" && [llength [$qn getBTerms]])} {
+        lappend no_end $inst
+      }
+    }
+  }
+
+  # Count the leaf changes of the placed order
+  set before 0
+  foreach index [array names members] {
+    set previous ""
+    foreach inst $members($index) {
+      set leaf [[$inst findITerm CLK] getNet]
+      if {$previous ne "" && $leaf ne $previous} { incr before }
+      set previous $leaf
+    }
+  }
+
+  # Group each clock's flops by leaf, with the leaf's centre
+  set clocks {}
+  foreach entry $chains {
+    lassign $entry index port_in port_out clock
+    dict lappend clocks $clock $index
+  }
+  set new_order {}
+  dict for {clock indices} $clocks {
+    set leaves {}
+    foreach index $indices {
+      foreach inst $members($index) {
+        dict lappend leaves [[$inst findITerm CLK] getNet] $inst
+      }
+    }
+    set groups {}
+    set total 0
+    dict for {leaf insts} $leaves {
+      set sx 0.0
+      set sy 0.0
+      set flops {}
+      foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        lappend flops [list $inst [expr {double($y) / $units}]]
+      }
+      set n [llength $insts]
+      lappend groups [list $flops [expr {$sx / $n / $units}] [expr {$sy / $n / $units}] $n]
+      incr total $n
+    }
+
+    # Cut the leaves into columns of about equal count, west to east
+    set groups [lsort -real -index 1 $groups]
+    set count [llength $indices]
+    set column 0
+    set filled 0
+    foreach index [lsort -integer $indices] { set column_groups($index) {} }
+    set sorted_indices [lsort -integer $indices]
+    foreach group $groups {
+      set index [lindex $sorted_indices $column]
+      lappend column_groups($index) $group
+      incr filled [lindex $group 3]
+      if {$column < $count - 1 && $filled >= ($column + 1) * $total / double($count)} { incr column }
+    }
+
+    # Up the west half, down the east half, a leaf at a time
+    foreach index $sorted_indices {
+      set column_list [lsort -real -index 1 $column_groups($index)]
+      set half [expr {[llength $column_list] / 2}]
+      set west [lsort -real -index 2 [lrange $column_list 0 [expr {$half - 1}]]]
+      set east [lsort -real -decreasing -index 2 [lrange $column_list $half end]]
+      set order {}
+      foreach group $west {
+        foreach flop [lsort -real -index 1 [lindex $group 0]] { lappend order [lindex $flop 0] }
+      }
+      foreach group $east {
+        foreach flop [lsort -real -decreasing -index 1 [lindex $group 0]] { lappend order [lindex $flop 0] }
+      }
+      set length [llength $order]
+      if {$length == 0 || $length > $max_length} { error "scan: chain $index has $length flops" }
+
+      # End on a flop that drives no port and is no synchronizer's first stage
+      set end [expr {$length - 1}]
+      while {$end >= 0 && [lindex $order $end] in $no_end} { incr end -1 }
+      if {$end < 0} { error "scan: chain $index has no flop that can drive scan_out" }
+      set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
+      dict set new_order $index $order
+    }
+    array unset column_groups
+  }
+
+  # Find each chain's input net and the load that leads to its scan_out
+  # Chains trade flops, so every scan input comes off before any goes back.
+  set ends {}
+  foreach entry $chains {
+    lassign $entry index port_in port_out clock
+    set old $members($index)
+    set in_net [[[lindex $old 0] findITerm SI] getNet]
+    set old_out [[[lindex $old end] findITerm QN] getNet]
+    dict set ends $index [list $in_net $old_out [scan_out_load $block $port_out $old_out]]
+  }
+  foreach entry $chains {
+    foreach inst $members([lindex $entry 0]) { [$inst findITerm SI] disconnect }
+  }
+
+  # Restitch each chain between its input net and its scan_out
+  set out [open $chain_out w]
+  puts $out "# chain scan_in scan_out clock flops inverted, then the flops from scan_in to scan_out"
+  set after 0
+  foreach entry [lsort -integer -index 0 $chains] {
+    lassign $entry index port_in port_out clock
+    lassign [dict get $ends $index] in_net old_out out_load
+    set order [dict get $new_order $index]
+    set previous $in_net
+    set leaf ""
+    foreach inst $order {
+      [$inst findITerm SI] connect $previous
+      set previous [scan_output_net [$inst findITerm QN]]
+      set this_leaf [[$inst findITerm CLK] getNet]
+      if {$leaf ne "" && $this_leaf ne $leaf} { incr after }
+      set leaf $this_leaf
+    }
+    if {$previous ne $old_out} {
+      if {$out_load eq "port"} {
+        set bterm [$block findBTerm $port_out]
+        $bterm disconnect
+        $bterm connect $previous
+      } else {
+        $out_load disconnect
+        $out_load connect $previous
+      }
+    }
+    set length [llength $order]
+    puts $out "chain $index $port_in $port_out $clock $length [expr {$length % 2}]"
+    foreach inst $order { puts $out [string map {\\ {}} [$inst getName]] }
+    puts "scan: chain $index on $clock, $length flops"
+  }
+  close $out
+  puts "scan: chains restitched by clock leaf, leaf changes $before before and $after after, wrote $chain_out"
+}

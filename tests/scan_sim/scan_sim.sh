@@ -4,7 +4,7 @@ set -u
 here=$(dirname "$0")
 flow_build=${FLOW_BUILD:-build/fde}
 out=${SCAN_SIM_DIR:-build/scan_sim}
-chains=${SCAN_SIM_CHAINS:-$flow_build/scan_chains.txt}
+chains=${SCAN_SIM_CHAINS:-}
 netlist=${SCAN_SIM_NETLIST:-}
 threads=${SCAN_SIM_THREADS:-4}
 seed=${SCAN_SIM_SEED:-1}
@@ -34,6 +34,15 @@ if [ -z "$netlist" ]; then
   fi
 fi
 [ -f "$netlist" ] || fail "$netlist is missing"
+
+# Pick the chain list of the netlist's stage
+# The clock tree stage restitches the chains by clock leaf and writes its own list.
+if [ -z "$chains" ]; then
+  case $(basename "$netlist") in
+    5_*|6_*) chains=$flow_build/scan_chains_cts.txt ;;
+    *) chains=$flow_build/scan_chains.txt ;;
+  esac
+fi
 [ -f "$chains" ] || fail "$chains is missing"
 echo "scan_sim: netlist $netlist ($(date -r "$netlist" '+%F %T'))"
 echo "scan_sim: chains $chains ($(date -r "$chains" '+%F %T'))"

@@ -4,7 +4,6 @@ set -u
 here=$(dirname "$0")
 flow_build=${FLOW_BUILD:-build/fde}
 out=${SCAN_SIM_DIR:-build/scan_sim}
-chains=${SCAN_SIM_CHAINS:-$flow_build/scan_chains.txt}
 chain=${SCAN_SIM_BROKEN_CHAIN:-5}
 mkdir -p "$out/selftest"
 
@@ -13,13 +12,14 @@ echo "selftest: intact netlist"
 SCAN_SIM_DIR=$out "$here/scan_sim.sh" > "$out/selftest/intact.log" 2>&1
 status=$?
 netlist=$(sed -n 's/^scan_sim: netlist \(.*\) (.*$/\1/p' "$out/selftest/intact.log")
-if [ $status -ne 0 ] || [ -z "$netlist" ]; then
+chains=$(sed -n 's/^scan_sim: chains \(.*\) (.*$/\1/p' "$out/selftest/intact.log")
+if [ $status -ne 0 ] || [ -z "$netlist" ] || [ -z "$chains" ]; then
   tail -5 "$out/selftest/intact.log"
   echo "selftest: the intact netlist failed (see $out/selftest/intact.log)"
   echo FAIL
   exit 1
 fi
-echo "selftest: intact netlist $netlist passed"
+echo "selftest: intact netlist $netlist passed with $chains"
 
 # Break one chain in a copy and require the simulation to fail on it
 failures=0
@@ -31,7 +31,7 @@ for fault in swap cut; do
     failures=$((failures + 1))
     continue
   fi
-  if SCAN_SIM_DIR=$out SCAN_SIM_NETLIST=$copy "$here/scan_sim.sh" > "$out/selftest/$fault.log" 2>&1; then
+  if SCAN_SIM_DIR=$out SCAN_SIM_NETLIST=$copy SCAN_SIM_CHAINS=$chains "$here/scan_sim.sh" > "$out/selftest/$fault.log" 2>&1; then
     echo "selftest: $fault passed the simulation"
     failures=$((failures + 1))
   elif ! grep -q "^FAIL chain *$chain " "$out/selftest/$fault.log"; then
