@@ -64,7 +64,8 @@ handoff: flow-final views
 	mkdir -p $(HANDOFF)
 	cp build/fde/6_final.gds build/fde/6_final.def build/fde/6_final.v build/fde/6_final.spef $(HANDOFF)/
 	cp build/fde/views/fde.lef build/fde/views/fde_*.lib $(HANDOFF)/
-	cp constraints/fde_func.sdc constraints/fde_shift.sdc $(HANDOFF)/
+	cp build/fde/views/fde_func.sdc build/fde/views/fde_shift.sdc $(HANDOFF)/
+	cp build/fde/scan_chains_cts.txt $(HANDOFF)/fde_scan_chains.txt
 	cp -r model $(HANDOFF)/model
 	rm -rf $(HANDOFF)/model/__pycache__
 	@echo "handoff: views in $(HANDOFF)"

@@ -3,19 +3,22 @@ PYTHON_EXE ?= python3
 VIEW_CORNERS := SS TT FF
 VIEWS := $(FLOW_BUILD)/views
 
-.PHONY: cts route finish gds views flow-final
+.PHONY: cts route eco finish gds views flow-final
 cts: $(FLOW_BUILD)/5_cts.odb
 route: $(FLOW_BUILD)/5_route.odb
+eco: $(FLOW_BUILD)/5_eco.odb
 finish: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
-views: $(VIEWS)/fde.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/fde_$(corner).lib)
+views: $(VIEWS)/fde.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/fde_$(corner).lib) $(VIEWS)/fde_func.sdc $(VIEWS)/fde_shift.sdc
 flow-final: gds
 
 $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/4_place.odb flow-force
-	$(call flow_stamp,$< $(SDC) flow/setup.tcl flow/cts.tcl flow/report.tcl)
+	$(call flow_stamp,$< $(FLOW_BUILD)/scan_chains.txt $(SDC) flow/setup.tcl flow/cts.tcl flow/scan.tcl flow/report.tcl)
 
 $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/cts.stamp
 	$(call flow_run,cts,$(OPENROAD) flow/cts.tcl)
+
+$(FLOW_BUILD)/scan_chains_cts.txt: $(FLOW_BUILD)/5_cts.odb
 
 $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/5_cts.odb flow-force
 	$(call flow_stamp,$< $(SDC) flow/setup.tcl flow/route.tcl flow/report.tcl)
@@ -23,7 +26,14 @@ $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/5_cts.odb flow-force
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.stamp
 	$(call flow_run,route,$(OPENROAD) flow/route.tcl)
 
-$(FLOW_BUILD)/finish.stamp: $(FLOW_BUILD)/5_route.odb flow-force
+# ECO on the routed database, which passes it through when timing is met
+$(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/5_route.odb flow-force
+	$(call flow_stamp,$< $(SDC) flow/setup.tcl flow/eco.tcl)
+
+$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/eco.stamp
+	$(call flow_run,eco,$(OPENROAD) flow/eco.tcl)
+
+$(FLOW_BUILD)/finish.stamp: $(FLOW_BUILD)/5_eco.odb flow-force
 	$(call flow_stamp,$< $(SDC) flow/setup.tcl flow/finish.tcl flow/report.tcl)
 
 # The database, DEF and netlist are written together
@@ -47,3 +57,10 @@ $(VIEWS)/fde_%.lib: $(FLOW_BUILD)/views.stamp
 	$(call flow_run,views_$*,VIEW_CORNER=$* $(OPENROAD) flow/views.tcl)
 
 $(VIEWS)/fde.lef: $(VIEWS)/fde_TT.lib
+
+# Hand-off constraints with the reference registers named
+$(FLOW_BUILD)/handoff_sdc.stamp: $(FLOW_BUILD)/6_final.odb flow-force
+	$(call flow_stamp,$< constraints/fde_func.sdc constraints/fde_shift.sdc flow/setup.tcl flow/handoff_sdc.tcl)
+
+$(VIEWS)/fde_%.sdc: $(FLOW_BUILD)/handoff_sdc.stamp
+	$(call flow_run,handoff_sdc_$*,HANDOFF_MODE=$* $(OPENROAD) flow/handoff_sdc.tcl)

@@ -8,15 +8,8 @@ read_sdc $::env(FLOW_SDC)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Set wire parasitics
-# Clock wires are estimated on M5, where the tree is routed, rather than with
-# the platform's average clock resistance, which is almost three times higher.
-source $platform/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-set_wire_rc -clock -layer M5
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_dont_use {*_ASAP7_75t_R DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
+# Set wire parasitics, layers and the cells repair may use
+flow_wires
 
 # Take the memory clock pins off the clock net
 # The tree builder would give the memories a tree of their own, clocked well
@@ -200,6 +193,10 @@ while {$added < $needed - $step / 2 && $delay_buffers < 24} {
 set config_latency [mean_clock_arrival cfg_clk slow]
 puts [format "cts: %d delay buffers on cfg_clk, mean latency %.1f ps against %.1f ps" \
   $delay_buffers $config_latency $core_latency]
+
+# Restitch the scan chains by clock leaf
+source [file dirname [info script]]/scan.tcl
+scan_restitch_by_clock $build/scan_chains.txt $build/scan_chains_cts.txt
 
 # Read the constraints again with the tree in place
 # Port delays now count from the mean clock arrival at the registers.

@@ -1,8 +1,8 @@
 # Final database of fde
 source [file dirname [info script]]/setup.tcl
 
-flow_banner "finish: reading $build/5_route.odb and $::env(FLOW_SDC)"
-read_db $build/5_route.odb
+flow_banner "finish: reading $build/5_eco.odb and $::env(FLOW_SDC)"
+read_db $build/5_eco.odb
 set clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set reports $build/reports
@@ -23,8 +23,10 @@ if {$antennas > 0} {
 }
 
 # Count the router's last violations
+# The ECO stage writes the report of its own routing, or a copy of the route
+# stage's where it changed nothing.
 set violations 0
-set drc [open $reports/5_route.drc.rpt]
+set drc [open $reports/5_eco.drc.rpt]
 while {[gets $drc line] >= 0} {
   if {[string match "violation type:*" [string trim $line]]} {
     incr violations
@@ -32,7 +34,7 @@ while {[gets $drc line] >= 0} {
 }
 close $drc
 if {$violations > 0} {
-  lappend failures "$violations routing violations in $reports/5_route.drc.rpt"
+  lappend failures "$violations routing violations in $reports/5_eco.drc.rpt"
 }
 
 # Find signal nets without wires

@@ -32,23 +32,10 @@ foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -s
 puts "route: hold margin widened at [llength $wide_hold_pins] clock pins"
 set_clock_uncertainty -hold 23 $wide_hold_pins
 
-# Set wire parasitics
-source $platform/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-set_wire_rc -clock -layer M5
-set_dont_use {*_ASAP7_75t_R DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
-
-# Route signals on M2 to M7 and the clocks from M4
-set_routing_layers -signal M2-M7 -clock M4-M7
-
-# Reserve room on the lower layers
-# M2 carries most pin access and M3 and M4 the bank wires at the center, so the
-# global router leaves them more slack than the upper layers.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4 0.25
-set_global_routing_layer_adjustment M5-M7 0.15
+# Set wire parasitics, layers and the cells repair may use
+# Signals route on M2 to M7 and the clocks from M4.
+flow_wires
+flow_route_adjustments
 
 # Count the overflow that global routing reports
 proc global_route_overflow {args} {
@@ -120,36 +107,18 @@ puts $summary "global route overflow $overflow, antenna violations $antennas"
 close $summary
 
 # Start detailed routing only from a clean global route with timing nearly met
-set setup_worst [get_property [lindex [find_timing_paths -path_delay max -scenes slow] 0] slack]
-set hold_worst [get_property [lindex [find_timing_paths -path_delay min -scenes fast] 0] slack]
+set setup_worst [get_property [lindex [find_timing_paths -path_delay max -scenes slow -sort_by_slack] 0] slack]
+set hold_worst [get_property [lindex [find_timing_paths -path_delay min -scenes fast -sort_by_slack] 0] slack]
 if {$overflow > 0 || $setup_worst < -50.0 || $hold_worst < -20.0} {
   error [format "route: overflow %d, setup WNS %.1f ps, hold WNS %.1f ps: detailed routing not started" \
     $overflow $setup_worst $hold_worst]
 }
 
 # Fill the rows ahead of detailed routing
-# The decaps carry M1 shapes, so the router must see them rather than meet them
-# afterwards.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-check_placement -verbose
-global_connect
+flow_fill
 
-# Route in detail
-flow_banner "route: detailed_route"
-detailed_route -output_drc $reports/5_route.drc.rpt -verbose 1
-set violations [drt::detailed_route_num_drvs]
-puts "route: $violations violations after detailed routing"
-
-# Repair antennas on the detailed routes
-set antennas [check_antennas -report_file $reports/5_route.antenna.rpt]
-puts "route: $antennas antenna violations on detailed routes"
-if {$antennas > 0} {
-  repair_antennas -jumper_only -iterations 3
-  detailed_route -output_drc $reports/5_route.drc.rpt -verbose 1
-  set violations [drt::detailed_route_num_drvs]
-  set antennas [check_antennas -report_file $reports/5_route.antenna.rpt]
-}
+# Route in detail and repair antennas
+lassign [flow_detailed_route 5_route] violations antennas
 
 write_db $build/5_route.odb
 flow_banner "route: wrote $build/5_route.odb"

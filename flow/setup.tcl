@@ -39,3 +39,57 @@ foreach {corner tag} {slow SS fast FF} {
 proc flow_banner {text} {
   puts "\n== [clock format [clock seconds] -format %H:%M:%S] $text"
 }
+
+# Set wire parasitics, routing layers and the cells repair may use
+# Clock wires are estimated on M5, where the tree is routed, rather than with
+# the platform's average clock resistance, which is almost three times higher.
+# M8 and M9 get the extraction rules' resistance, which the platform leaves out.
+# Repair keeps to LVT, away from the flop without a scan twin and the weak cells.
+proc flow_wires {} {
+  uplevel #0 source $::platform/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_dont_use {*_ASAP7_75t_R DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
+}
+
+# Reserve room on the lower layers for global routing
+# M2 carries most pin access and M3 and M4 the bank wires at the center, so the
+# global router leaves them more slack than the upper layers.
+proc flow_route_adjustments {} {
+  set_global_routing_layer_adjustment M2 0.45
+  set_global_routing_layer_adjustment M3 0.30
+  set_global_routing_layer_adjustment M4 0.25
+  set_global_routing_layer_adjustment M5-M7 0.15
+}
+
+# Fill the rows
+# The decaps carry M1 shapes, so the router must see them rather than meet them
+# afterwards.
+proc flow_fill {} {
+  filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+  check_placement -verbose
+  global_connect
+}
+
+# Route in detail, then repair antennas on the detailed routes
+# The kit has no diode cell, so only jumpers can repair a violation. Returns
+# the router's violations and the antenna violations left.
+proc flow_detailed_route {stage} {
+  set reports $::build/reports
+  flow_banner "$stage: detailed_route"
+  detailed_route -output_drc $reports/$stage.drc.rpt -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  set antennas [check_antennas -report_file $reports/$stage.antenna.rpt]
+  puts "$stage: $violations routing violations, $antennas antenna violations on detailed routes"
+  if {$antennas > 0} {
+    repair_antennas -jumper_only -iterations 3
+    detailed_route -output_drc $reports/$stage.drc.rpt -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+    set antennas [check_antennas -report_file $reports/$stage.antenna.rpt]
+    puts "$stage: $violations routing violations, $antennas antenna violations after antenna repair"
+  }
+  return [list $violations $antennas]
+}
