@@ -70,7 +70,7 @@ figure rests on the typical-only SRAM views and is an estimate.
      - 0
      - 71,081
      - 8,748
-   * - R3 (see README)
+   * - `R3 <r4_make_signoff.rst>`_
      - 4696683, ``WEIGHT_CYCLES`` 8
      - GDS and sign-off
      - +35.3
@@ -80,3 +80,23 @@ figure rests on the typical-only SRAM views and is an estimate.
      - 0
      - 71,855
      - 8,805
+   * - `R4 <r4_make_signoff.rst>`_, ``make signoff``, clean checkout of 334eb98
+     - 4696683, ``WEIGHT_CYCLES`` 8
+     - GDS and sign-off, SIGNOFF PASS
+     - +35.3
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 71,855
+     - 8,805
+   * - `C1 <c1_scan_restitch.rst>`_, chains restitched by clock leaf
+     - 4696683, ``WEIGHT_CYCLES`` 8
+     - clock tree
+     - +3.9
+     - 0
+     - +13.2
+     - not routed
+     - not routed
+     - 67,275
+     - 8,462
