@@ -743,9 +743,13 @@ reach the LLR output's move logic and the enable of its data clock gate.
 The SDC modes are ``func`` and ``shift``. In ``shift`` both clocks run at
 100 MHz with ``scan_en`` at 1. Every flop is swapped for its scan twin after
 floorplanning, and the chains are stitched after global placement in a
-serpentine order by position. The placement run has 6,655 flops, 6,577 on
-``clk`` and 78 on ``cfg_clk``. It shares the ``clk`` flops out over chains 0
-to 22, 285 or 286 flops each, and the ``cfg_clk`` flops form chain 23 on their
-own.
-The longest chain is 114 flops under the limit of 400, and loads in 2.86 us at
-100 MHz.
+serpentine order by position. The design has 6,563 flops, 6,480 on ``clk``
+and 83 on ``cfg_clk``. Placement shares the ``clk`` flops out over chains 0
+to 22, and the ``cfg_clk`` flops form chain 23 on their own. Once the clock
+tree is built, the clock tree stage restitches the chains by clock leaf: each
+``clk`` chain takes whole leaves of the tree, in columns of leaf centres west
+to east, so that neighbours in a chain share their clock path and the shift
+paths need few hold buffers. Chain 23 keeps the ``cfg_clk`` flops, and no
+chain ends on a synchronizer's first stage. The final chain list goes with
+the hand-off. The ``clk`` chains hold 274 to 290 flops, the longest 110 under
+the limit of 400, and load in 2.9 us at 100 MHz.

@@ -27,10 +27,12 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.stamp
 	$(call flow_run,route,$(OPENROAD) flow/route.tcl)
 
 # ECO on the routed database, which passes it through when timing is met
+# Its parasitics are extracted in a session of their own.
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/5_route.odb flow-force
-	$(call flow_stamp,$< $(SDC) flow/setup.tcl flow/eco.tcl)
+	$(call flow_stamp,$< $(SDC) flow/setup.tcl flow/eco_extract.tcl flow/eco.tcl)
 
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/eco.stamp
+	$(call flow_run,eco_extract,$(OPENROAD) flow/eco_extract.tcl)
 	$(call flow_run,eco,$(OPENROAD) flow/eco.tcl)
 
 $(FLOW_BUILD)/finish.stamp: $(FLOW_BUILD)/5_eco.odb flow-force

@@ -1,10 +1,13 @@
 # ECO on the routed database of fde
-# The routed design is extracted and timed as the final report times it, at
-# the slow corner for setup and the fast one for hold. Where the worst slack
-# is under its target, the ECO repairs it in place: fill comes out, repair
-# adds or resizes cells, only those cells are legalised, the nets whose pins
-# changed lose their wires and are routed again, and fill goes back. Where
-# both targets are met, the database passes through unchanged.
+# The routed design is timed on its extracted wires as the final report times
+# it, at the slow corner for setup and the fast one for hold. Where the worst
+# slack is under its target, the ECO repairs it in place: repair adds or
+# resizes cells, fill is cleared around them, only they are legalised, the
+# nets whose pins changed lose their wires and are routed again, and the gaps
+# are filled. Where both targets are met, the database passes through
+# unchanged. Extraction drops the router's patches from the database it runs
+# on, so flow/eco_extract.tcl extracts in a session of its own, and the
+# database is written here before any extraction.
 source [file dirname [info script]]/setup.tcl
 
 set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET)] ? $::env(ECO_SETUP_TARGET) : 0.0}]
@@ -12,52 +15,46 @@ set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TA
 set hold_margin [expr {$hold_target + 3.0}]
 set reports $build/reports
 
-flow_banner "eco: reading $build/5_route.odb and $::env(FLOW_SDC)"
+flow_banner "eco: reading $build/5_route.odb, $build/5_route.spef and $::env(FLOW_SDC)"
 read_db $build/5_route.odb
 set clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set block [ord::get_db_block]
-
 flow_wires
 flow_route_adjustments
-define_process_corner -ext_model_index 0 X
+read_spef -corner slow $build/5_route.spef
+read_spef -corner fast $build/5_route.spef
 
-# Extract the routed wires and time both corners on them
-proc eco_time {spef} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
-  set setup [get_property [lindex [find_timing_paths -path_delay max -scenes slow -sort_by_slack] 0] slack]
-  set hold [get_property [lindex [find_timing_paths -path_delay min -scenes fast -sort_by_slack] 0] slack]
-  return [list $setup $hold]
-}
-
-lassign [eco_time $build/5_eco_before.spef] setup_worst hold_worst
+set setup_worst [get_property [lindex [find_timing_paths -path_delay max -scenes slow -sort_by_slack] 0] slack]
+set hold_worst [get_property [lindex [find_timing_paths -path_delay min -scenes fast -sort_by_slack] 0] slack]
 puts [format "eco: extracted worst setup %.1f ps (target %.1f), worst hold %.1f ps (target %.1f)" \
   $setup_worst $setup_target $hold_worst $hold_target]
 
 if {$setup_worst >= $setup_target && $hold_worst >= $hold_target} {
   puts "eco: both targets met, no repair"
   file copy -force $reports/5_route.drc.rpt $reports/5_eco.drc.rpt
-  write_db $build/5_eco.odb
-  flow_banner "eco: wrote $build/5_eco.odb, unchanged"
+  file copy -force $build/5_route.odb $build/5_eco.odb
+  flow_banner "eco: copied $build/5_route.odb to $build/5_eco.odb"
   exit 0
 }
 
-# Take the fill out, record every cell, and lock the placed ones
-# Legalisation then moves only the cells that repair adds or resizes. Locked
-# fill would stay, so it goes first.
+# Record every cell and lock it, fill included
+# Legalisation then moves only the cells that repair adds or resizes, into
+# room that is cleared for them.
 flow_banner "eco: repair"
-remove_fillers
 set before {}
 set locked {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lappend locked [$inst getName]
   }
+}
+
+set net_pins {}
+foreach net [$block getNets] {
+  dict set net_pins [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
 }
 
 global_route -start_incremental
@@ -67,37 +64,141 @@ if {$hold_worst < $hold_target} {
 if {$setup_worst < $setup_target} {
   repair_timing -setup -setup_margin $setup_target -verbose
 }
-detailed_placement
-foreach inst $locked {
+
+# Find the cells that repair added or resized, and free them
+proc eco_changed {block before} {
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+set repaired [eco_changed $block $before]
+foreach inst $repaired {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
 
-# Take the wires off every net with a new, resized or moved cell
-set changed 0
-set nets {}
+# Clear the fill around each of them
+# The fill is indexed by row and 5 um bins; cells within a row above or below
+# and 4 um to either side come out. The decaps among them carry M1 shapes that
+# the routed wires avoid, so all other fill stays where it is.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set reach [expr {4 * [$block getDbUnitsPerMicron]}]
+set bin [expr {5 * [$block getDbUnitsPerMicron]}]
+set fill_bins {}
 foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  incr changed
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
+  set box [$inst getBBox]
+  dict lappend fill_bins "[$box yMin],[expr {[$box xMin] / $bin}]" $inst
+}
+set cleared 0
+foreach inst $repaired {
+  set box [$inst getBBox]
+  set left [expr {[$box xMin] - $reach}]
+  set right [expr {[$box xMax] + $reach}]
+  foreach dy [list -$row_height 0 $row_height] {
+    set y [expr {[$box yMin] + $dy}]
+    for {set b [expr {$left / $bin - 1}]} {$b <= $right / $bin} {incr b} {
+      if {![dict exists $fill_bins "$y,$b"]} continue
+      set kept {}
+      foreach fill [dict get $fill_bins "$y,$b"] {
+        set fill_box [$fill getBBox]
+        if {[$fill_box xMin] < $right && [$fill_box xMax] > $left} {
+          odb::dbInst_destroy $fill
+          incr cleared
+        } else {
+          lappend kept $fill
+        }
+      }
+      dict set fill_bins "$y,$b" $kept
+    }
+  }
+}
+puts "eco: [llength $repaired] cells added or resized, $cleared fill cells cleared around them"
+detailed_placement
+# Cleared fill is gone, so the locked cells are found again by name.
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+
+# Take the wires off every net with a new, resized or moved cell, and every
+# net that gained or lost a pin
+set changed [eco_changed $block $before]
+set nets {}
+foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets $net 1 }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {[$net getSigType] ni {POWER GROUND} && (![dict exists $net_pins $name] || [dict get $net_pins $name] != $pins)} {
+    dict set nets $net 1
   }
 }
 foreach net [dict keys $nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "eco: $changed cells added, resized or moved, [dict size $nets] nets to route again"
+puts "eco: [llength $changed] cells added, resized or moved, [dict size $nets] nets to route again"
 global_route -end_incremental
+
+# Fill the gaps with plain filler, which has only the rails
+# filler_placement would fill over the fill that stayed, so each row's gaps
+# are found and filled here.
+proc eco_fill_gaps {block} {
+  set db [ord::get_db]
+  set wide [$db findMaster FILLER_ASAP7_75t_L]
+  set narrow [$db findMaster FILLERxp5_ASAP7_75t_L]
+  set taken {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      foreach row [$block getRows] {
+        set y [lindex [$row getOrigin] 1]
+        if {$y >= [$box yMin] && $y < [$box yMax]} { dict lappend taken $y [list [$box xMin] [$box xMax]] }
+      }
+    } else {
+      dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  set placed 0
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] x0 y
+    set site [[$row getSite] getWidth]
+    set x1 [expr {$x0 + [$row getSiteCount] * $site}]
+    set spans [expr {[dict exists $taken $y] ? [lsort -integer -index 0 [dict get $taken $y]] : {}}]
+    set x $x0
+    foreach span [concat $spans [list [list $x1 $x1]]] {
+      lassign $span start end
+      if {$end <= $x0 || $start >= $x1 + 1} continue
+      set start [expr {min(max($start, $x0), $x1)}]
+      while {$x + $site <= $start} {
+        set master [expr {$start - $x >= 2 * $site ? $wide : $narrow}]
+        set inst [odb::dbInst_create $block $master "ECO_FILLER_$placed"]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        set x [expr {$x + [$master getWidth]}]
+        incr placed
+      }
+      set x [expr {max($x, $end)}]
+    }
+  }
+  return $placed
+}
+puts "eco: [eco_fill_gaps $block] filler cells put in the gaps"
 check_placement -verbose
+global_connect
 
-# Fill again and route the changed nets
-flow_fill
+# Route the changed nets
 lassign [flow_detailed_route 5_eco] violations antennas
-
-lassign [eco_time $build/5_eco_after.spef] setup_after hold_after
-puts [format "eco: after repair worst setup %.1f ps, worst hold %.1f ps" $setup_after $hold_after]
 write_db $build/5_eco.odb
 flow_banner "eco: wrote $build/5_eco.odb"
