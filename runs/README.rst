@@ -100,3 +100,13 @@ figure rests on the typical-only SRAM views and is an estimate.
      - not routed
      - 67,275
      - 8,462
+   * - `R5 <r5_restitch_release.rst>`_, ``make signoff``, clean checkout of 29b57be
+     - 4696683, ``WEIGHT_CYCLES`` 8
+     - GDS and sign-off, SIGNOFF PASS
+     - +18.1
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 69,290
+     - 8,618

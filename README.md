@@ -7,7 +7,7 @@ transforms them with a 256-point FFT, weights every bin by
 symbols to 6-bit max-log LLRs for Gray QPSK or 16-QAM. It is one flat ASAP7
 block, `fde`, clocked at 1.0 GHz, with eight SRAM macros.
 
-![Routed and filled block, run R1](runs/r1_final.png)
+![Routed and filled block, run R5](runs/r5_final.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and the plan's review findings with their tests are in
@@ -51,9 +51,22 @@ placed netlist, and `signoff run --early` on the placed database. It prints
 | `model` | Reference model checks |
 | `cases` | Regenerates `tests/cases/` from the model |
 | `bench`, `mutants`, `coverage` | `signoff` on the RTL |
-| `synth`, `floorplan`, `pdn`, `place`, `flow-place` | Flow stages, one database each in `build/fde/` |
-| `check-floorplan`, `slvt`, `scan-sim`, `xcheck` | The project's own checks, each with a `-selftest` that fails on a planted fault |
+| `synth`, `floorplan`, `pdn`, `place`, `flow-place` | Flow stages to placement, one database each in `build/fde/` |
+| `cts`, `route`, `eco`, `finish`, `gds`, `flow-final` | Flow stages from the clock tree to GDS |
+| `views`, `handoff` | Hand-off views, and the hand-off collected in `build/handoff/` |
+| `check-floorplan`, `slvt`, `scan-sim`, `xcheck`, `clock-report` | The project's own checks, each with a `-selftest` that fails on a planted fault |
 | `early` | `signoff run --early` on the placed database |
+| `signoff` | Everything from a clean checkout to GDS, then `signoff` and the project's own checks |
+
+The flow's stages are Tcl scripts in `flow/`: synthesis with Yosys, then
+floorplan (macros, pins and the scan swap), power grid, placement with scan
+stitching by position, clock trees (the memories hung on the register tree,
+`cfg_clk` balanced to `clk`, and the scan chains restitched by clock leaf),
+global and detailed routing with fill and antenna repair, an ECO stage and
+the finish. The ECO stage (`flow/eco.tcl`) times the routed design on its
+extracted wires at SS and FF; where setup or hold is under its target (0 and
++2 ps) it repairs the design in place and reroutes only the nets it changed,
+and otherwise passes the routed database through unchanged.
 
 A stage reruns when the content of one of its inputs changes, never for a new
 date alone. `build/` may be a link to a cache folder.
@@ -62,51 +75,61 @@ date alone. `build/` may be a link to a cache folder.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `clk` setup, routed, SS 0.63 V 100 C, 5% OCV | 1.0 ns | +38.6 ps slack | R1, `signoff` |
-| `cfg_clk` setup, routed, SS | 2.0 ns | +586.7 ps slack | R1, flow report |
-| Hold, routed, FF, both modes | 0 ps | -0.5 ps on 2 of 14,299 endpoints | R1, `signoff` |
+| `clk` setup, routed, SS 0.63 V 100 C, 5% OCV | 1.0 ns | +18.1 ps slack | R5, `signoff` |
+| `cfg_clk` setup, routed, SS | 2.0 ns | +587.9 ps slack | R5, flow report |
+| Hold, routed, FF, both modes | 0 ps | +3.4 ps slack | R5, `signoff` |
 | Throughput | at most 600 cycles a block | 512 | bench run `test=workload` |
 | Latency | at most 700 cycles | 640 | bench run `test=workload` |
 | Weight set ready time | 300 to 2,100 cycles | 2,090 to 2,091 at `WEIGHT_CYCLES` 8 | bench run `test=headers` |
-| Placed cells | about 47,000 | 62,607 at placement, 70,150 routed | P2, R1 |
-| SLVT share | at most 25% | 0% | P2, `make slvt` |
-| Scan chains | at most 400 flops, `cfg_clk` apart | 24 chains, 286 at most, chain 23 holds the 83 `cfg_clk` flops | R1, `make scan-sim` |
-| Clock-pin slew | 60 ps at TT | 46.5 ps at TT, 54.1 ps at SS | R1, `make clock-report` |
-| Static IR drop | 3% per rail | 1.67% | R1, `signoff` |
-| DRC, LVS, routing | clean | clean | R1, `signoff` |
-| Outline | 1.25:1 at 46% | core 192.402 x 153.900 um from the synthesized area | R1 |
-| Coverage | 90% lines and branches | 99.8% lines, 99.2% branches | `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `signoff --only mutants` |
+| Placed cells | about 47,000 | 62,607 at placement, 69,290 routed | P2, R5 |
+| SLVT share | at most 25% | 0% | R5, `make slvt` |
+| Scan chains | at most 400 flops, `cfg_clk` apart | 24 chains, 290 at most, chain 23 holds the 83 `cfg_clk` flops | R5, `make scan-sim` |
+| Clock-pin slew | 60 ps at TT | 54.1 ps at SS, the slower corner | R5, `make clock-report` |
+| Clock skew, `clk` | plan 100 ps | 72.8 ps at SS, 51.4 at TT, 39.9 at FF | R5, `make clock-report` |
+| Static IR drop | 3% per rail | 1.67% | R5, `signoff` |
+| Power, TT | none | 73.1 mW, 53.6 of it in the SRAMs | R5, `signoff` |
+| DRC, LVS, routing | clean | clean | R5, `signoff` |
+| Outline | 1.25:1 at 46% | core 192.402 x 153.900 um from the synthesized area; 202.44 x 162.38 um die from the routed area | R5 |
+| Coverage | 90% lines and branches | 99.8% lines, 99.2% branches | R5, `signoff` |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | R5, `signoff` |
 
 Runs are recorded in `runs/`, each with the commit it was made from. All
 timing rests on the SRAMs' typical-only views, derated by 10%, and is an
-estimate.
+estimate. `runs/signoff.csv` holds the main figures that sign-off's `record`
+check compares against; it was written from run R2, and R5 lies within its
+2% bars.
 
 The block is flat, so its flat timing is the `signoff` run itself; no separate
 flat timing run is needed.
 
 ## Status
 
-The block is not signed off yet. Run R3 widened the route stage's hold margin
-at input-register clock pins as well as memories; its full `signoff` run
-passed every check but `slack`, which failed only because the two hold rows it
-fixed (hold +8.6 ps at FF, setup +35.3 ps at SS) were still listed in
-`signoff/pending`. Those rows are removed; a new full run is needed to show
-the verdict. The block is about 25,000 placed cells over the planned 47,000
-(`signoff/pending`).
+Run R5, `make signoff` on a clean checkout of commit 29b57be, ended with
+`SIGNOFF PASS` in modes `func` and `shift` at SS, TT and FF, and every one of
+the project's own checks and self-tests passed (`runs/r5_restitch_release.rst`).
+Run R4 had done the same on commit 334eb98, before the scan chains were
+restitched by clock leaf. The one miss outside sign-off's limits is the cell
+count: 69,290 placed cells against the planned 47,000, listed in
+`signoff/pending` with its cause.
 
 `make signoff` rebuilds the block from a clean checkout to GDS and the
-hand-off views (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC and
-the reference model, collected by `make handoff` in `build/handoff/`), then
-runs `signoff` and the project's own checks: the scan shift simulation, the
-four-state reset simulation, the floorplan, pin-side and utilization check,
-the clock report (insertion delay, skew and slew of both trees) and the SLVT
-share, each with its self-test. The SDC sets no clock-path transition limit,
-so no per-pin clock slew check applies beyond sign-off's own. It takes about
-an hour and a half on 8 threads and is not part of CI.
+hand-off views, then runs `signoff` and the project's own checks: the scan
+shift simulation on the final netlist, the four-state reset simulation, the
+floorplan, pin-side and utilization check, the clock report (insertion
+delay, skew and slew of both trees) and the SLVT share, each with its
+self-test. The SDC sets no clock-path transition limit, so no per-pin clock
+slew check applies beyond sign-off's own. It takes about 76 minutes on 8
+threads and is not part of CI.
+
+The hand-off in `build/handoff/` holds the GDS, DEF, netlist and SPEF of the
+final layout, the abstract LEF, Liberty views for SS, TT and FF (each written
+in a session of its own corner), the constraints of both modes with their
+reference registers named (`flow/handoff_sdc.tcl`), the final scan chain
+list and the reference model.
 
 ## RTL freeze
 
 The RTL is frozen at commit 4696683. No later run called for an RTL change:
-the misses of runs R1 and R2 are in the layout. The figures in this README
+the misses of runs R1 and R2 were in the layout, and runs R3 to R5 changed
+only the flow. The figures in this README
 come from the runs named in the table, whose records give their commits.
