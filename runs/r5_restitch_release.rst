@@ -97,9 +97,17 @@ a die of 202.44 x 162.38 um (32,872 um2). The layout's core is
 192.402 x 153.900 um, sized from the synthesized area.
 
 The ECO stage's repair path was run on R3's routed database with a hold
-target raised to 12 ps: it inserted 119 hold buffers, cleared 8,701 fill
-cells around the 321 cells that repair added or resized, legalised them with
-2.8 um of largest displacement and put 30,779 filler cells back in the gaps.
+target raised to 12 ps (``ECO_HOLD_TARGET=12``, 4 threads): it inserted 119
+hold buffers, cleared 8,701 fill cells around the 321 cells that repair added
+or resized, legalised them with 2.8 um of largest displacement, put 30,779
+filler cells back in the gaps and rerouted 638 nets in 49 minutes, with 0
+router and 0 antenna violations. Timed again on its own extraction
+(``flow/eco_extract.tcl``, then ``flow/eco.tcl`` with no target to meet),
+worst hold went from +8.6 to +11.5 ps at FF and worst setup from +35.3 to
++35.0 ps at SS. The hold figure falls 0.5 ps short of the raised target:
+repair judged the new nets on estimated wires, and the stage makes one round
+only, without timing its own result. No ``signoff`` run was made on that
+database.
 Two earlier versions failed there: one locked the fill before taking it out,
 so no cell could be legalised (``DPL-0036``), and one wrote its database
 after extraction, which drops the router's patches, and refilled with decaps;

@@ -96,8 +96,8 @@ date alone. `build/` may be a link to a cache folder.
 Runs are recorded in `runs/`, each with the commit it was made from. All
 timing rests on the SRAMs' typical-only views, derated by 10%, and is an
 estimate. `runs/signoff.csv` holds the main figures that sign-off's `record`
-check compares against; it was written from run R2, and R5 lies within its
-2% bars.
+check compares against; it was written by `signoff run --record` on run R5's
+database, which gave `SIGNOFF PASS` again.
 
 The block is flat, so its flat timing is the `signoff` run itself; no separate
 flat timing run is needed.
