@@ -66,7 +66,10 @@ global and detailed routing with fill and antenna repair, an ECO stage and
 the finish. The ECO stage (`flow/eco.tcl`) times the routed design on its
 extracted wires at SS and FF; where setup or hold is under its target (0 and
 +2 ps) it repairs the design in place and reroutes only the nets it changed,
-and otherwise passes the routed database through unchanged.
+and otherwise passes the routed database through unchanged. It makes one
+round and does not time its own result; its repair path, run once on a
+routed database with a raised hold target, came 0.5 ps short of that target
+(`runs/r5_restitch_release.rst`).
 
 A stage reruns when the content of one of its inputs changes, never for a new
 date alone. `build/` may be a link to a cache folder.
