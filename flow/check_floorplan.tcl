@@ -35,34 +35,31 @@ report [expr {abs($ratio - 1.25) <= 0.0125}] outline \
   [format "core %.2f x %.2f um, %.3f:1 (1.25:1 within 1%%)" $core_width $core_height $ratio]
 
 # Check utilization
-# The floorplan sizes the core at 46% of the synthesized cells and macros, so
-# scan flops count at their plain twin's size and taps are left out. The figure
-# may lie 1 point below for row rounding, and 4 above for repair buffers.
+# Every placed standard cell but fill counts, taps, scan flops, the clock tree
+# and repair buffers among them, with the macros, over the core. The final
+# layout must stand at 46% within a point. A placed database lacks the clock
+# tree and the hold buffers, which added 2.3 points in R5, so it may lie up to
+# 4 points lower.
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
 set macros {}
 set cell_area 0.0
 set macro_area 0.0
-set placed_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
     set macro_area [expr {$macro_area + $area}]
-    continue
+  } elseif {[$master getType] ne "CORE_SPACER" && ![regexp {^(FILLER|DECAP)} [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
   }
-  if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
-  set placed_area [expr {$placed_area + $area}]
-  if {[regsub {^SDFH} [$master getName] DFFHQN plain]} {
-    set master [[ord::get_db] findMaster $plain]
-    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-  }
-  set cell_area [expr {$cell_area + $area}]
 }
 set core_area [expr {$core_width * $core_height}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-report [expr {$utilization >= 45.0 && $utilization <= 50.0}] utilization \
-  [format "%.1f%% without scan and taps, 45%% to 50%% (placed %.1f%%)" \
-    $utilization [expr {100.0 * ($placed_area + $macro_area) / $core_area}]]
+set low [expr {$stage eq "final" ? 45.0 : 42.0}]
+report [expr {$utilization >= $low && $utilization <= 47.0}] utilization \
+  [format "%.2f%% of the core at the %s stage (%.1f um2 of cells, %.1f um2 of macros), %.0f%% to 47%%" \
+    $utilization $stage $cell_area $macro_area $low]
 
 # Check macro keep-outs
 # Every macro needs a ring free of cells at least as wide as the floorplan's

@@ -2,9 +2,10 @@
 
 CHECK_DB ?= build/fde/4_place.odb
 CHECK_CHAINS ?= build/fde/scan_chains.txt
+CHECK_STAGE ?= placed
 NUM_THREADS ?= 4
 CHECK_OPENROAD = openroad -threads $(NUM_THREADS) -no_init -exit
-CHECK_ENV = CHECK_DB=$(CHECK_DB) CHECK_CHAINS=$(CHECK_CHAINS) NUM_THREADS=$(NUM_THREADS)
+CHECK_ENV = CHECK_DB=$(CHECK_DB) CHECK_CHAINS=$(CHECK_CHAINS) CHECK_STAGE=$(CHECK_STAGE) NUM_THREADS=$(NUM_THREADS)
 
 .PHONY: check-floorplan check-floorplan-selftest slvt slvt-selftest early ci-flow-checks
 

@@ -7,20 +7,6 @@ link_design fde
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Sum cell and macro area
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
-puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
-
 # Find each memory by its instance and master
 proc find_memory {name master_name} {
   set found {}
@@ -46,22 +32,22 @@ foreach {name master_name} {
   set height($name) [expr {double([$master getHeight]) / $dbu}]
 }
 
-# Size the core at 46% utilization, 1.25 times wider than tall
-# Memories go on a 2.16 um grid in y, where rows and M4 tracks meet, so the row
-# count nearest the target that brings u_wgt and u_llr0 within a row of the
-# north edge is taken.
+# Fix the outline frozen at RTL freeze
+# The routed cells and macros of the last full layout before the freeze,
+# 8,617.9 and 6,143.0 um2, give 32,089 um2 at 46% and 1.25:1. The height is
+# rounded to 594 rows, the nearest count that brings u_wgt and u_llr0 within a
+# row of the north edge on the 2.16 um memory grid, and the width to 3,709 sites.
 set site_width 0.054
 set row_height 0.270
 set memory_grid 2.16
 set margin 1.08
-set core_area [expr {($cell_area + $macro_area) / 0.46}]
-set target_rows [expr {round(sqrt($core_area / 1.25) / $row_height)}]
-foreach step {0 1 -1 2 -2 3 -3 4 -4} {
-  set rows [expr {$target_rows + $step}]
-  if {fmod($margin + $rows * $row_height - $height(u_wgt) + 1e-6, $memory_grid) < $row_height} break
-}
+set rows 594
+set sites 3709
 set core_height [expr {$rows * $row_height}]
-set core_width [expr {round($core_height * 1.25 / $site_width) * $site_width}]
+set core_width [expr {$sites * $site_width}]
+if {fmod($margin + $core_height - $height(u_wgt) + 1e-6, $memory_grid) >= $row_height} {
+  error "floorplan: $rows rows leave u_wgt off the memory grid"
+}
 set x0 $margin
 set y0 $margin
 set x1 [expr {$x0 + $core_width}]
@@ -69,8 +55,9 @@ set y1 [expr {$y0 + $core_height}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$x1 + $margin}] [expr {$y1 + $margin}]] \
   -core_area [list $x0 $y0 $x1 $y1]
-puts [format "floorplan: core %.3f x %.3f um, %.1f%% utilization" \
-  $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "floorplan: core %.3f x %.3f um, %.3f:1, die %.3f x %.3f um" \
+  $core_width $core_height [expr {$core_width / $core_height}] \
+  [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
 
 source $platform/openRoad/make_tracks.tcl
 
@@ -85,13 +72,12 @@ proc snap_y {y} {
 }
 
 # Columns from west to east: framer, west banks, engine, east banks, demapper, LLR memories
-set framer_width [expr {0.21 * $core_width}]
-set demap_width [expr {0.14 * $core_width}]
-set south_band [expr {0.20 * $core_height}]
-if {$demap_width < 20.0} {
-  error "floorplan: demapper column [format %.1f $demap_width] um is under 20 um"
-}
-
+# The framer column keeps its 40.4 um. The room the frozen outline adds goes to
+# the engine between the bank pairs and to the demapper column in front of the
+# LLR memories' pin faces, where the bank wires and the LLR pins crowd.
+set framer_width 40.4
+set demap_width 31.0
+set south_band 33.0
 set llr_x [snap_x [expr {$x1 - $width(u_llr0)}]]
 set llr0_y [snap_y [expr {$y1 - $height(u_llr0)}]]
 set llr1_y [snap_y [expr {$llr0_y - $height(u_llr1)}]]

@@ -55,6 +55,18 @@ switch $fault {
     }
     if {!$cut} { error "faults: found no SI behind scan_in\[5\]" }
   }
+  cells_added {
+    # Add buffers worth 6% of the core, which lifts utilization out of its band
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set core [$block getCoreArea]
+    set target [expr {0.06 * [$core dx] * [$core dy]}]
+    set added 0
+    for {set area 0} {$area < $target} {set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]} {
+      odb::dbInst_create $block $master "fault_buffer_$added"
+      incr added
+    }
+    puts "faults: added $added unconnected BUFx4 cells"
+  }
   default {
     error "faults: unknown fault $fault"
   }

@@ -25,7 +25,7 @@ expect_fail() {
 
 case $what in
   floorplan)
-    for entry in macro_flipped:macro pin_moved:pin_sides chain_broken:chain; do
+    for entry in macro_flipped:macro pin_moved:pin_sides chain_broken:chain cells_added:utilization; do
       fault=${entry%%:*}
       echo "selftest: $fault"
       if ! CHECK_DB=$database FAULT=$fault FAULT_DB=$out/$fault.odb \
@@ -34,7 +34,8 @@ case $what in
         exit 1
       fi
       expect_fail "$fault" "${entry#*:}" "$out/$fault.log" \
-        env CHECK_DB="$out/$fault.odb" CHECK_CHAINS="$chains" $openroad flow/check_floorplan.tcl
+        env CHECK_DB="$out/$fault.odb" CHECK_CHAINS="$chains" CHECK_STAGE="${CHECK_STAGE:-placed}" \
+        $openroad flow/check_floorplan.tcl
     done
     ;;
   slvt)
