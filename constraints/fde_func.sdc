@@ -50,43 +50,49 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set config [at_mean_arrival cfg_clk]
 
+# Take extra hold margin at the ports in the flow
+# The flow sets flow_port_hold_margin while it repairs, so that the port
+# registers keep that much hold slack beyond these budgets. Sign-off and the
+# hand-off read the budgets as they stand.
+set port_hold [expr {[info exists ::flow_port_hold_margin] ? -$::flow_port_hold_margin : 0}]
+
 # Samples, AXI4-Stream slave
 set_input_delay {*}$core -max 400 [get_ports {smp_tdata[*] smp_tvalid smp_tlast}]
-set_input_delay {*}$core -min 0 [get_ports {smp_tdata[*] smp_tvalid smp_tlast}]
+set_input_delay {*}$core -min $port_hold [get_ports {smp_tdata[*] smp_tvalid smp_tlast}]
 set_output_delay {*}$core -max 400 [get_ports smp_tready]
-set_output_delay {*}$core -min 0 [get_ports smp_tready]
+set_output_delay {*}$core -min $port_hold [get_ports smp_tready]
 
 # Channel link
 set_input_delay {*}$core -max 350 [get_ports {chn_data[*] chn_valid chn_hdr}]
-set_input_delay {*}$core -min 0 [get_ports {chn_data[*] chn_valid chn_hdr}]
+set_input_delay {*}$core -min $port_hold [get_ports {chn_data[*] chn_valid chn_hdr}]
 set_output_delay {*}$core -max 350 [get_ports chn_ready]
-set_output_delay {*}$core -min 0 [get_ports chn_ready]
+set_output_delay {*}$core -min $port_hold [get_ports chn_ready]
 
 # LLRs, AXI4-Stream master
 set_input_delay {*}$core -max 500 [get_ports llr_tready]
-set_input_delay {*}$core -min 0 [get_ports llr_tready]
+set_input_delay {*}$core -min $port_hold [get_ports llr_tready]
 set_output_delay {*}$core -max 500 [get_ports {llr_tdata[*] llr_tvalid llr_tlast}]
-set_output_delay {*}$core -min 0 [get_ports {llr_tdata[*] llr_tvalid llr_tlast}]
+set_output_delay {*}$core -min $port_hold [get_ports {llr_tdata[*] llr_tvalid llr_tlast}]
 
 # Pass-through
 set_input_delay {*}$core -max 450 [get_ports {pt_in_data[*] pt_in_valid}]
-set_input_delay {*}$core -min 0 [get_ports {pt_in_data[*] pt_in_valid}]
+set_input_delay {*}$core -min $port_hold [get_ports {pt_in_data[*] pt_in_valid}]
 set_output_delay {*}$core -max 450 [get_ports {pt_out_data[*] pt_out_valid}]
-set_output_delay {*}$core -min 0 [get_ports {pt_out_data[*] pt_out_valid}]
+set_output_delay {*}$core -min $port_hold [get_ports {pt_out_data[*] pt_out_valid}]
 
 # Configuration, AXI4-Lite on cfg_clk
 set axil_inputs [get_ports {axil_awaddr[*] axil_awvalid axil_wdata[*] axil_wstrb[*] axil_wvalid axil_bready axil_araddr[*] axil_arvalid axil_rready}]
 set axil_outputs [get_ports {axil_awready axil_wready axil_bresp[*] axil_bvalid axil_arready axil_rdata[*] axil_rresp[*] axil_rvalid}]
 set_input_delay {*}$config -max 1100 $axil_inputs
-set_input_delay {*}$config -min 0 $axil_inputs
+set_input_delay {*}$config -min $port_hold $axil_inputs
 set_output_delay {*}$config -max 1100 $axil_outputs
-set_output_delay {*}$config -min 0 $axil_outputs
+set_output_delay {*}$config -min $port_hold $axil_outputs
 
 # Resets, each in its own domain
 set_input_delay {*}$core -max 500 [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$core -min $port_hold [get_ports rst_n]
 set_input_delay {*}$config -max 500 [get_ports cfg_rst_n]
-set_input_delay {*}$config -min 0 [get_ports cfg_rst_n]
+set_input_delay {*}$config -min $port_hold [get_ports cfg_rst_n]
 
 # Scan ports
 # Chain 23 holds the cfg_clk flops, so its ends are timed on cfg_clk.
@@ -97,10 +103,10 @@ for {set chain 0} {$chain < 23} {incr chain} {
   lappend scan_outputs {*}[get_ports "scan_out\[$chain\]"]
 }
 set_input_delay {*}$core -max 500 $scan_inputs
-set_input_delay {*}$core -min 0 $scan_inputs
+set_input_delay {*}$core -min $port_hold $scan_inputs
 set_output_delay {*}$core -max 500 $scan_outputs
-set_output_delay {*}$core -min 0 $scan_outputs
+set_output_delay {*}$core -min $port_hold $scan_outputs
 set_input_delay {*}$config -max 500 [get_ports {scan_in[23]}]
-set_input_delay {*}$config -min 0 [get_ports {scan_in[23]}]
+set_input_delay {*}$config -min $port_hold [get_ports {scan_in[23]}]
 set_output_delay {*}$config -max 500 [get_ports {scan_out[23]}]
-set_output_delay {*}$config -min 0 [get_ports {scan_out[23]}]
+set_output_delay {*}$config -min $port_hold [get_ports {scan_out[23]}]

@@ -48,6 +48,12 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set config [at_mean_arrival cfg_clk]
 
+# Take extra hold margin at the ports in the flow
+# The flow sets flow_port_hold_margin while it repairs, so that the port
+# registers keep that much hold slack beyond these budgets. Sign-off and the
+# hand-off read the budgets as they stand.
+set port_hold [expr {[info exists ::flow_port_hold_margin] ? -$::flow_port_hold_margin : 0}]
+
 # Ports on clk
 set core_inputs [get_ports {smp_tdata[*] smp_tvalid smp_tlast chn_data[*] chn_valid chn_hdr llr_tready pt_in_data[*] pt_in_valid rst_n scan_en}]
 set core_outputs [get_ports {smp_tready chn_ready llr_tdata[*] llr_tvalid llr_tlast pt_out_data[*] pt_out_valid}]
@@ -56,15 +62,15 @@ for {set chain 0} {$chain < 23} {incr chain} {
   lappend core_outputs {*}[get_ports "scan_out\[$chain\]"]
 }
 set_input_delay {*}$core -max 4000 $core_inputs
-set_input_delay {*}$core -min 0 $core_inputs
+set_input_delay {*}$core -min $port_hold $core_inputs
 set_output_delay {*}$core -max 4000 $core_outputs
-set_output_delay {*}$core -min 0 $core_outputs
+set_output_delay {*}$core -min $port_hold $core_outputs
 
 # Ports on cfg_clk
 # Chain 23 holds the cfg_clk flops, so its ends are timed on cfg_clk.
 set config_inputs [get_ports {axil_awaddr[*] axil_awvalid axil_wdata[*] axil_wstrb[*] axil_wvalid axil_bready axil_araddr[*] axil_arvalid axil_rready cfg_rst_n scan_in[23]}]
 set config_outputs [get_ports {axil_awready axil_wready axil_bresp[*] axil_bvalid axil_arready axil_rdata[*] axil_rresp[*] axil_rvalid scan_out[23]}]
 set_input_delay {*}$config -max 4000 $config_inputs
-set_input_delay {*}$config -min 0 $config_inputs
+set_input_delay {*}$config -min $port_hold $config_inputs
 set_output_delay {*}$config -max 4000 $config_outputs
-set_output_delay {*}$config -min 0 $config_outputs
+set_output_delay {*}$config -min $port_hold $config_outputs

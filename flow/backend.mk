@@ -26,21 +26,22 @@ $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/5_cts.odb flow-force
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.stamp
 	$(call flow_run,route,$(OPENROAD) flow/route.tcl)
 
-# ECO on the routed database, which passes it through when timing is met
-# Its parasitics are extracted in a session of their own.
+# ECO rounds on the routed database, each timed as sign-off times it
+# A round that meets every target passes its database on.
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/5_route.odb flow-force
-	$(call flow_stamp,$< $(SDC) flow/setup.tcl flow/eco_extract.tcl flow/eco.tcl)
+	$(call flow_stamp,$< constraints/fde_func.sdc constraints/fde_shift.sdc flow/setup.tcl flow/extract.tcl flow/time.tcl flow/time.sh flow/eco.tcl flow/eco.sh)
 
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/eco.stamp
-	$(call flow_run,eco_extract,$(OPENROAD) flow/eco_extract.tcl)
-	$(call flow_run,eco,$(OPENROAD) flow/eco.tcl)
+	$(call flow_run,eco,flow/eco.sh)
 
 $(FLOW_BUILD)/finish.stamp: $(FLOW_BUILD)/5_eco.odb flow-force
-	$(call flow_stamp,$< $(SDC) flow/setup.tcl flow/finish.tcl flow/report.tcl)
+	$(call flow_stamp,$< $(SDC) constraints/fde_shift.sdc flow/setup.tcl flow/finish.tcl flow/report.tcl flow/time.tcl flow/time.sh)
 
-# The database, DEF and netlist are written together
+# The database, DEF and netlist are written together, and then timed one
+# corner and mode at a time
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/finish.stamp
 	$(call flow_run,finish,$(OPENROAD) flow/finish.tcl)
+	$(call flow_run,finish_timing,flow/time.sh $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef $(FLOW_BUILD)/reports/6_final.time)
 
 $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v: $(FLOW_BUILD)/6_final.odb
 

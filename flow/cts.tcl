@@ -4,7 +4,7 @@ source [file dirname [info script]]/setup.tcl
 flow_banner "cts: reading $build/4_place.odb and $::env(FLOW_SDC)"
 read_db $build/4_place.odb
 set clock_tree_built 0
-read_sdc $::env(FLOW_SDC)
+flow_read_sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -201,7 +201,7 @@ scan_restitch_by_clock $build/scan_chains.txt $build/scan_chains_cts.txt
 # Read the constraints again with the tree in place
 # Port delays now count from the mean clock arrival at the registers.
 set clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+flow_read_sdc
 estimate_parasitics -placement
 
 # Report the tree before repair

@@ -1,42 +1,31 @@
-# ECO on the routed database of fde
-# The routed design is timed on its extracted wires as the final report times
-# it, at the slow corner for setup and the fast one for hold. Where the worst
-# slack is under its target, the ECO repairs it in place: repair adds or
-# resizes cells, fill is cleared around them, only they are legalised, the
-# nets whose pins changed lose their wires and are routed again, and the gaps
-# are filled. Where both targets are met, the database passes through
-# unchanged. Extraction drops the router's patches from the database it runs
-# on, so flow/eco_extract.tcl extracts in a session of its own, and the
-# database is written here before any extraction.
+# ECO repair of a routed database of fde
+# One round repairs hold at the fast corner or setup at the slow one, in a
+# session that loads that corner alone and reads the round's extracted wires,
+# so that repair sees the slack that flow/time.tcl and sign-off see. Repair
+# adds or resizes cells, fill is cleared around them, only they are legalised,
+# the nets whose pins changed lose their wires and are routed again, and the
+# gaps are filled. flow/eco.sh times the result and decides on another round.
+set repair $::env(ECO_REPAIR)
+set ::env(FLOW_CORNERS) [dict get {hold fast setup slow} $repair]
 source [file dirname [info script]]/setup.tcl
 
-set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET)] ? $::env(ECO_SETUP_TARGET) : 0.0}]
-set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 2.0}]
-set hold_margin [expr {$hold_target + 3.0}]
+set setup_target $::env(ECO_SETUP_TARGET)
+set hold_target $::env(ECO_HOLD_TARGET)
+set port_target $::env(ECO_PORT_HOLD_TARGET)
 set reports $build/reports
 
-flow_banner "eco: reading $build/5_route.odb, $build/5_route.spef and $::env(FLOW_SDC)"
-read_db $build/5_route.odb
-set clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+# Read the constraints with the port registers' higher target
+# The wires come first, because the constraints pick each port's reference
+# register from the clock arrivals when they are read.
+flow_banner "eco: reading $::env(ECO_INPUT), $::env(ECO_SPEF) and $::env(FLOW_SDC) to repair $repair"
+read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 flow_wires
 flow_route_adjustments
-read_spef -corner slow $build/5_route.spef
-read_spef -corner fast $build/5_route.spef
-
-set setup_worst [get_property [lindex [find_timing_paths -path_delay max -scenes slow -sort_by_slack] 0] slack]
-set hold_worst [get_property [lindex [find_timing_paths -path_delay min -scenes fast -sort_by_slack] 0] slack]
-puts [format "eco: extracted worst setup %.1f ps (target %.1f), worst hold %.1f ps (target %.1f)" \
-  $setup_worst $setup_target $hold_worst $hold_target]
-
-if {$setup_worst >= $setup_target && $hold_worst >= $hold_target} {
-  puts "eco: both targets met, no repair"
-  file copy -force $reports/5_route.drc.rpt $reports/5_eco.drc.rpt
-  file copy -force $build/5_route.odb $build/5_eco.odb
-  flow_banner "eco: copied $build/5_route.odb to $build/5_eco.odb"
-  exit 0
-}
+read_spef $::env(ECO_SPEF)
+set clock_tree_built 1
+set flow_port_hold_margin [expr {max(0.0, $port_target - $hold_target)}]
+read_sdc $::env(FLOW_SDC)
 
 # Record every cell and lock it, fill included
 # Legalisation then moves only the cells that repair adds or resizes, into
@@ -57,12 +46,12 @@ foreach net [$block getNets] {
   dict set net_pins [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
 }
 
+# Repair to 1 ps beyond the targets
 global_route -start_incremental
-if {$hold_worst < $hold_target} {
-  repair_timing -hold -hold_margin $hold_margin -verbose
-}
-if {$setup_worst < $setup_target} {
-  repair_timing -setup -setup_margin $setup_target -verbose
+if {$repair eq "hold"} {
+  repair_timing -hold -hold_margin [expr {$hold_target + 1.0}] -verbose
+} else {
+  repair_timing -setup -setup_margin [expr {$setup_target + 1.0}] -repair_tns 100 -verbose
 }
 
 # Find the cells that repair added or resized, and free them
@@ -118,7 +107,13 @@ foreach inst $repaired {
   }
 }
 puts "eco: [llength $repaired] cells added or resized, $cleared fill cells cleared around them"
+# Keep a site free on either side of each repaired cell
+# A new cell that abuts a routed one can take its pin access, and the router
+# then stops on that pin (DRT-1231).
+set padded [lmap inst $repaired { sta::find_instance [string map {\\ {}} [$inst getName]] }]
+set_placement_padding -instances $padded -left 1 -right 1
 detailed_placement
+set_placement_padding -instances $padded -left 0 -right 0
 # Cleared fill is gone, so the locked cells are found again by name.
 foreach name $locked {
   set inst [$block findInst $name]
@@ -199,6 +194,17 @@ check_placement -verbose
 global_connect
 
 # Route the changed nets
-lassign [flow_detailed_route 5_eco] violations antennas
-write_db $build/5_eco.odb
-flow_banner "eco: wrote $build/5_eco.odb"
+# The router can still stop on a pin without an access point on a net that
+# repair did not touch. That net loses its wires and routing starts again.
+for {set attempt 1} {[catch {flow_detailed_route 5_eco} result]} {incr attempt} {
+  if {$attempt >= 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $result -> inst_name pin_name]} {
+    error $result
+  }
+  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+  puts "eco: no access point at $inst_name/$pin_name, routing [$net getName] again"
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+lassign $result violations antennas
+write_db $::env(ECO_OUTPUT)
+flow_banner "eco: wrote $::env(ECO_OUTPUT)"

@@ -70,9 +70,10 @@ write_verilog -remove_cells $physical $build/6_final.v
 flow_banner "finish: wrote $build/6_final.odb, 6_final.def and 6_final.v"
 
 # Extract parasitics for the final report
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
+# With both corners loaded, the port budgets count from a reference register
+# picked for both, so this report's slack is an estimate. flow/time.sh times
+# each corner alone afterwards, as sign-off does.
+flow_extract $build/6_final.spef
 read_spef -corner slow $build/6_final.spef
 read_spef -corner fast $build/6_final.spef
 

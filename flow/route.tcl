@@ -4,7 +4,7 @@ source [file dirname [info script]]/setup.tcl
 flow_banner "route: reading $build/5_cts.odb and $::env(FLOW_SDC)"
 read_db $build/5_cts.odb
 set clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+flow_read_sdc
 set reports $build/reports
 
 # Widen the hold margin at the memories and the input registers

@@ -18,9 +18,12 @@ foreach macro $macros {
 }
 
 # Read the slow and fast corners
-# The macros have one typical view, so it stands in both corners.
-define_corners slow fast
+# The macros have one typical view, so it stands in both corners. A session may
+# load one corner alone (FLOW_CORNERS), as sign-off times each corner apart.
+set flow_corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : {slow fast}}]
+define_corners {*}$flow_corners
 foreach {corner tag} {slow SS fast FF} {
+  if {$corner ni $flow_corners} continue
   foreach lib [list \
       AO_LVT_${tag}_nldm_211120.lib.gz \
       INVBUF_LVT_${tag}_nldm_220122.lib.gz \
@@ -92,4 +95,24 @@ proc flow_detailed_route {stage} {
     puts "$stage: $violations routing violations, $antennas antenna violations after antenna repair"
   }
   return [list $violations $antennas]
+}
+
+# Read the constraints with the flow's port hold margin
+# Repair then leaves the port registers 5 ps of hold beyond the budgets.
+proc flow_read_sdc {} {
+  set ::flow_port_hold_margin 5.0
+  uplevel #0 [list read_sdc $::env(FLOW_SDC)]
+}
+
+# Extract parasitics into a SPEF
+# The cuts get the platform's via resistance per cut, which its technology LEF
+# leaves out, so that the flow and sign-off time the same wires. V9 takes V8's.
+proc flow_extract {spef} {
+  set tech [[ord::get_db] getTech]
+  foreach {via ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [$tech findLayer $via] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
 }
