@@ -1,0 +1,646 @@
+Grassland-FDE integration notes
+===============================
+
+``fde`` is the frequency-domain MMSE equalizer and soft demapper of the UWB
+ranging receiver, hardened as one flat ASAP7 block with eight SRAM macros. It
+takes radio samples on its west edge and sends LLRs to the LDPC decoder from
+its east edge, runs on a 1.0 GHz core clock and a 500 MHz configuration clock,
+and passes the second antenna's sample bus through from west to east. The
+ports and registers are specified in the Grassland-FDE interface document, and
+the arithmetic in the Grassland-FDE specification.
+
+Every figure in these notes names the run that produced it. The runs are
+recorded in ``runs/``, and the figures here come from run R5, whose layout
+passed sign-off (``SIGNOFF PASS``) in modes ``func`` and ``shift`` at SS, TT
+and FF.
+
+Deliverables
+------------
+
+``make handoff`` builds the block from a clean checkout to GDS and collects the
+hand-off in ``build/handoff/``. ``make handoff-check`` then reads it back as
+you will (see Hand-off check below).
+
+.. list-table:: Hand-off files
+   :header-rows: 1
+   :widths: 24 40 18 18
+
+   * - File
+     - Contents
+     - Corner or mode
+     - Written by
+   * - ``6_final.gds``
+     - Layout with the kit's standard cells merged. The eight SRAMs are empty
+       cells named by their macro, because the kit's SRAMs have no layout.
+     -
+     - ``flow/gds.py``
+   * - ``fde.lef``
+     - Abstract with pins, supply pins and blockages
+     -
+     - ``flow/views.tcl``
+   * - ``6_final.v``
+     - Final netlist with scan, clock tree and hold buffers
+     -
+     - ``flow/finish.tcl``
+   * - ``6_final.def``
+     - Placed and routed design
+     -
+     - ``flow/finish.tcl``
+   * - ``fde_SS.lib``, ``fde_TT.lib``, ``fde_FF.lib``
+     - Timing views, one session of its own corner each
+     - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
+     - ``flow/views.tcl``
+   * - ``fde.spef``
+     - Parasitics of the final layout
+     - every corner
+     - ``flow/extract.tcl``
+   * - ``fde_func.sdc``, ``fde_shift.sdc``
+     - Constraints of both modes with their reference registers named
+     - ``func``, ``shift``
+     - ``flow/handoff_sdc.tcl``
+   * - ``fde_scan_chains.txt``
+     - Scan chains in shift order
+     - ``shift``
+     - ``flow/cts.tcl``
+   * - ``model/``
+     - Bit-exact reference model
+     -
+     - committed source
+   * - ``MANIFEST.txt``
+     - Every file above with its view, corner or mode, script and SHA-256
+     -
+     - ``flow/handoff_manifest.py``
+
+The manifest names the commit that the hand-off was built from and says
+whether the working tree differed from it. The views are generated and never
+committed, so the manifest is how you tie a delivery to its sources. You can
+check a delivery with ``sha256sum`` against the manifest's last column.
+
+The kit's extraction rules hold one RC corner, so ``fde.spef`` serves SS, TT
+and FF alike. It is extracted with the via resistances that sign-off sets,
+and in run R5 its content equalled sign-off's own parasitics byte for byte,
+apart from the date line.
+
+The constraints use ``BUFx4_ASAP7_75t_R`` as the input driver, which is in the
+kit's RVT INVBUF library. Read that library with the LVT ones when you time
+the block on its own.
+
+Abstract
+--------
+
+The block is a rectangle with its origin at the lower left corner. The core
+starts 1.08 um in from every edge.
+
+.. list-table:: Outline, run R5
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Die
+     - 194.562 x 156.060 um, origin (0, 0)
+   * - Core
+     - 192.402 x 153.900 um, from (1.080, 1.080)
+   * - Class
+     - ``BLOCK``
+
+Pins are placed by interface. The span below is measured along the pin's
+edge, from the block's origin.
+
+.. list-table:: Signal pins of the abstract, run R5
+   :header-rows: 1
+   :widths: 12 40 10 10 28
+
+   * - Side
+     - Ports
+     - Pins
+     - Layer
+     - Span (um)
+   * - West
+     - ``pt_in_*``
+     - 129
+     - M4
+     - y 19.488 to 31.800
+   * - West
+     - ``smp_*``
+     - 67
+     - M4
+     - y 62.688 to 69.048
+   * - East
+     - ``pt_out_*``
+     - 129
+     - M4
+     - y 19.488 to 31.800
+   * - East
+     - ``llr_*``
+     - 67
+     - M4
+     - y 52.608 to 58.968
+   * - North
+     - ``axil_*``
+     - 106
+     - M5
+     - x 29.856 to 39.960
+   * - North
+     - ``chn_*``
+     - 67
+     - M5
+     - x 92.448 to 99.000
+   * - North
+     - ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``
+     - 4
+     - M5
+     - x 92.256 to 95.640
+   * - South
+     - ``scan_en``, ``scan_in[23:0]``, ``scan_out[23:0]``
+     - 49
+     - M5
+     - x 0.768 to 99.096
+
+The pass-through pins sit at the same height on both edges, so the bus can run
+straight across the chip past the block. Inside the block signals are routed
+on M2 to M7, within the specification's M1 to M7. The abstract blocks M1 to M8
+over the whole block, so the chip may route nothing across it on those
+layers. M9 is open, and over the block it may carry
+only the chip's supply straps, which must land on the block's supply pins.
+
+The block's own M8 and M9 straps are 1.6 um wide at a pitch of 21.6 um, the
+chip grid's own. The supply pins are the M9 straps. They run from y 1.071 to
+154.989 um. Your M9 straps must lie exactly on them, and your M8 straps end at
+the block's edge, because the block's M8 straps take their place inside. The
+offsets below are strap centres from the block's origin.
+
+.. list-table:: Supply straps, run R5
+   :header-rows: 1
+   :widths: 12 14 14 30 30
+
+   * - Layer
+     - Direction
+     - Net
+     - Centres (um)
+     - Count
+   * - M9, pins
+     - vertical
+     - VSS
+     - x = 5.080 + 21.6 n
+     - 9 (n = 0 to 8)
+   * - M9, pins
+     - vertical
+     - VDD
+     - x = 8.280 + 21.6 n
+     - 9 (n = 0 to 8)
+   * - M8
+     - horizontal
+     - VSS
+     - y = 5.080 + 21.6 n
+     - 7 (n = 0 to 6)
+   * - M8
+     - horizontal
+     - VDD
+     - y = 8.280 + 21.6 n
+     - 7 (n = 0 to 6)
+
+Place the block so that its origin falls on your grid's pattern, or offset
+your grid so that these centres land on your straps. Note that the abstract
+carries no antenna data, so check the antenna rules on the merged GDS, not on
+the abstract.
+
+Clocks
+------
+
+``clk`` is the 1.0 GHz core clock. ``cfg_clk`` is ``clk`` divided by 2
+outside the block, with its rising edges aligned to ``clk``'s. The two clocks
+are timed together as one synchronous pair, and paths between them carry no
+synchronizer. In shift both ports run at 100 MHz, again with rising edges
+aligned.
+
+Your clock tree must reach each clock port at the time that balances the
+block's insertion delay against your own registers. The block's port budgets
+count from the mean arrival at its registers, so balance to the mean. The
+figures are midway between early and late arrival with the block's 5% derates
+and are given for registers and SRAM clock pins together.
+
+.. list-table:: Insertion delay from the clock port, run R5 (``make clock-report``)
+   :header-rows: 1
+   :widths: 12 10 18 30 30
+
+   * - Clock
+     - Corner
+     - Mean (ps)
+     - Earliest to latest (ps)
+     - Port registers (ps)
+   * - ``clk``
+     - SS
+     - 278.8
+     - 251.1 to 323.9
+     - 256.5 to 298.9
+   * - ``clk``
+     - TT
+     - 204.7
+     - 184.9 to 236.2
+     - 188.5 to 222.6
+   * - ``clk``
+     - FF
+     - 162.8
+     - 147.0 to 186.9
+     - 150.1 to 179.9
+   * - ``cfg_clk``
+     - SS
+     - 302.6
+     - 300.0 to 306.1
+     - 300.0 to 306.1
+   * - ``cfg_clk``
+     - TT
+     - 224.1
+     - 221.8 to 227.5
+     - 221.8 to 227.5
+   * - ``cfg_clk``
+     - FF
+     - 177.6
+     - 175.4 to 181.2
+     - 175.4 to 181.2
+
+The block balances ``cfg_clk`` to ``clk`` inside, so the two ports must see
+their rising edges together. In run R5 the tightest hold between the clocks at
+FF was +18.4 ps from ``clk`` to ``cfg_clk`` and +20.3 ps the other way, with
+the 8 ps hold uncertainty already taken. Keep the skew between the two clock
+ports below 18 ps at FF, including the divider's own.
+
+The constraints drive each clock port through ``BUFx4_ASAP7_75t_R`` from an
+ideal edge. In run R5 that gave a slew of 53.3 ps at SS and 31.4 ps at FF at
+the first pins of the ``clk`` tree, and 16.0 ps and 7.2 ps on ``cfg_clk``. Your
+clock should arrive no slower than that. The timing views were written with an
+ideal edge at the clock ports, so a slower edge shifts every arc by what it
+adds to the delay of the tree's first buffer.
+
+Port timing
+-----------
+
+Every port is timed against a budget from the mean clock arrival at the
+block's registers. The part outside the block is yours.
+
+.. list-table:: Port budgets from the mean clock arrival
+   :header-rows: 1
+   :widths: 34 14 16 18 18
+
+   * - Ports
+     - Clock
+     - Period (ps)
+     - Outside, yours (ps)
+     - Inside (ps)
+   * - ``smp_*``
+     - ``clk``
+     - 1,000
+     - 400
+     - 600
+   * - ``chn_*``
+     - ``clk``
+     - 1,000
+     - 350
+     - 650
+   * - ``llr_*``
+     - ``clk``
+     - 1,000
+     - 500
+     - 500
+   * - ``pt_*``
+     - ``clk``
+     - 1,000
+     - 450
+     - 550
+   * - ``axil_*``
+     - ``cfg_clk``
+     - 2,000
+     - 1,100
+     - 900
+   * - ``rst_n``, ``scan_en``, ``scan_in[22:0]``, ``scan_out[22:0]``
+     - ``clk``
+     - 1,000
+     - 500
+     - 500
+   * - ``cfg_rst_n``, ``scan_in[23]``, ``scan_out[23]``
+     - ``cfg_clk``
+     - 2,000
+     - 500
+     - 1,500
+   * - Every port in ``shift``
+     - both
+     - 10,000
+     - 4,000
+     - 6,000
+
+The minimum delay of every port is 0 ps from the same reference. Your inputs
+may change at the mean clock arrival and no earlier. Inputs are driven by
+``BUFx4_ASAP7_75t_R`` and outputs load 10 fF. The hand-off SDC files name the
+register nearest the mean arrival as each delay's ``-reference_pin``, so they
+read in any STA without the project's helpers. In run R5 these were
+``eng_wr_data[202]_reg/CLK`` for ``clk`` and ``status_clear[0]_reg/CLK`` for
+``cfg_clk`` in ``func``, and ``u_engine.g_cmul[0].u_cmul.valid_reg/CLK`` and
+``status_clear[0]_reg/CLK`` in ``shift``.
+
+The table below gives the worst slack of each interface with the hand-off SDC,
+setup at SS and hold at FF. The hold figures are the margin that your clock
+skew to the block may use up at its port registers.
+
+.. list-table:: Port slack with the hand-off SDC, mode ``func``, run R5
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Interface
+     - Input setup, SS (ps)
+     - Input hold, FF (ps)
+     - Output setup, SS (ps)
+     - Output hold, FF (ps)
+   * - Samples
+     - +203.2
+     - +24.1
+     - +252.1
+     - +90.7
+   * - Channel link
+     - +357.3
+     - +26.7
+     - +239.1
+     - +82.1
+   * - LLRs
+     - +86.2
+     - +23.7
+     - +120.1
+     - +48.3
+   * - Pass-through
+     - +131.4
+     - +22.9
+     - +116.5
+     - +52.3
+   * - AXI4-Lite
+     - +617.4
+     - +24.2
+     - +594.9
+     - +52.2
+   * - Resets
+     - +205.0
+     - +33.0
+     -
+     -
+   * - Scan
+     - +261.5
+     - +4.1
+     - +236.7
+     - +50.8
+
+The tightest functional input is ``llr_tready``, whose 500 ps reach the LLR
+output's beat logic and its clock gate. The tightest hold is
+``scan_in[15]``. Sign-off measured it at +3.4 ps, against +4.1 ps here, because
+sign-off picks its reference register at each corner alone while the hand-off
+SDC names one for SS and FF together. In ``shift`` every port has at least
++5,573 ps of setup at SS and +24.2 ps of hold at FF.
+
+The timing views hold the block's arcs at their corner as ``write_timing_model``
+writes them, with these conditions:
+
+* Setup and hold at each input and clock-to-output at each output are measured
+  from an ideal edge at the clock port, for a rising clock.
+* No derate and no clock uncertainty is included. You apply your own.
+* Inputs have an ideal slew. Outputs are tabled against load from 1.44 to
+  92.16 fF, and each output's table holds the arrival and slew at the pin
+  itself. ``write_timing_model`` alone models an output by its last cell and
+  leaves out the wire to the pin, which made its clock-to-output up to 5.2 ps
+  early at 11.52 fF and 17.2 ps at 92.16 fF at SS in run R5.
+* The clock pins carry ``min_clock_tree_path`` and ``max_clock_tree_path``
+  arcs, the nominal insertion delay to the earliest and latest sink.
+* The views are of mode ``func``, in which ``scan_en`` is held at 0, so
+  ``scan_en`` has no arcs.
+
+Resets
+------
+
+Each clock domain has its own active-low reset. ``rst_n`` is sampled on
+``clk`` and ``cfg_rst_n`` on ``cfg_clk``, and each enters a two-flop
+``fde_reset_sync`` in its own domain. The synchronizer's output resets every
+control register of the domain synchronously, because the kit's scan flops
+have no asynchronous reset. Your reset may therefore be asynchronous to the
+clock, as long as it stays low long enough.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Port
+     - Minimum low
+     - What it resets alone
+   * - ``rst_n``
+     - 4 ``clk`` cycles (4 ns)
+     - Every block in flight, the sample framer, the channel link and both
+       weight sets, the LLR output (``llr_tvalid`` falls, even mid-block) and
+       the pass-through stages. ``CTRL`` keeps its value, and ``STATUS``,
+       ``BLOCK``, ``WEIGHTS`` and ``STARTED`` read 0.
+   * - ``cfg_rst_n``
+     - 4 ``cfg_clk`` cycles (8 ns)
+     - The AXI4-Lite slave, which drops a transfer under way without a
+       response, and ``CTRL``, which returns to 0x1 (16-QAM). Blocks in
+       flight continue.
+
+The two resets may come in any order and overlap in any way. Each domain
+follows its own. Because ``cfg_rst_n`` drops an AXI4-Lite transfer without a
+response, reset the AXI4-Lite master with it. While a domain is in reset its
+ready and valid outputs are held low. After the reset is released the first
+transfer is taken at the fourth edge (AXI4-Lite, channel link) or the fifth
+edge (samples) that samples the port high. The interface document, section
+Resets, gives the cycle-by-cycle behaviour.
+
+Power
+-----
+
+The block's supply pins are VDD and VSS on M9. Sign-off analysed the static IR
+drop of each rail with the nine M9 pins of the rail as ideal sources, at the
+power of the sustained workload (bench run ``test=workload``) at TT, 0.70 V.
+The specification allows 3% per rail for the block and the chip's grid
+together, so your grid may drop the rest between your bumps and the block's
+pins.
+
+.. list-table:: Static IR drop and the chip's share, run R5
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Rail
+     - Block, pins to cells
+     - Limit, both levels
+     - Left for the chip's grid
+   * - VDD
+     - 1.67% (11.7 mV)
+     - 3% (21.0 mV)
+     - 1.33% (9.3 mV)
+   * - VSS
+     - 1.55% (10.8 mV)
+     - 3% (21.0 mV)
+     - 1.45% (10.2 mV)
+
+.. list-table:: Power at TT on the sustained workload, run R5
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Power
+   * - Total
+     - 73.1 mW, about 104 mA at 0.70 V
+   * - SRAMs, from their Liberty views
+     - 53.6 mW (7.6 mW each 128x64, 6.3 mW each 64x256, 4.3 mW the 256x32)
+   * - Leakage
+     - 1.1 mW
+
+The specification's own SRAM figures at full rate are 2.0 mW per 128x64, 3.5
+mW per 64x256 and 1.5 mW for the 256x32, 20 mW in all. The drop above was
+computed with the higher Liberty figures, so it is the larger of the two.
+Activity comes from a simulation without cell delays, so glitch power is left
+out.
+
+Scan
+----
+
+Every flop is a scan flop, and the design is stitched into 24 chains after
+placement. In shift you hold ``scan_en`` at 1 and run both clocks at 100 MHz
+with their rising edges aligned. ``scan_en`` also opens every clock gate
+through its test enable. In functional operation you hold ``scan_en`` at 0.
+
+.. list-table:: Scan chains, run R5
+   :header-rows: 1
+   :widths: 24 16 20 40
+
+   * - Chains
+     - Clock
+     - Flops
+     - Note
+   * - 0 to 22
+     - ``clk``
+     - 274 to 290 each
+     - Restitched by clock leaf of the tree
+   * - 23
+     - ``cfg_clk``
+     - 83
+     - Every ``cfg_clk`` flop
+
+Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The longest chain
+loads in 290 cycles, 2.9 us at 100 MHz. The kit's scan flop
+``SDFHx1_ASAP7_75t_L`` has only an inverting output (QN), so a chain with an
+odd number of flops inverts. In run R5, chains 1, 2, 4, 7, 12, 13, 14, 17, 20,
+22 and 23 deliver the complement of what was shifted in, and the others
+deliver it unchanged. ``fde_scan_chains.txt`` lists each chain on a line
+``chain k scan_in[k] scan_out[k] clock flops inverted``, followed by the
+chain's flops from ``scan_in`` to ``scan_out``. Use it for pattern generation
+and chain tests. The list belongs to this netlist, because the chains are
+stitched again whenever the layout changes.
+
+Pass-through
+------------
+
+``pt_in_data[127:0]`` and ``pt_in_valid`` pass through two registers on
+``clk`` to ``pt_out_data`` and ``pt_out_valid``, a fixed latency of two
+cycles. There is no ready. A stage loads when the valid bit at its input is
+high or the core is in reset, and holds otherwise, so ``pt_out_data`` keeps
+the last valid word. While the core is in reset ``pt_out_valid`` is low and
+``pt_out_data`` follows ``pt_in_data`` two cycles late. The pins of the two
+ends sit at the same height on the west and east edges, in the block's south
+band.
+
+Estimates and limits
+--------------------
+
+The kit's SRAM macros have typical views only. The block's timing uses them at
+every corner, derated by 10%, so every timing figure in these notes is an
+estimate, and so are the timing views. No port path passes through an SRAM in
+run R5, so the port arcs themselves do not use the SRAM views, but the
+block's internal closure at SS and FF does. When real SRAM views exist, the
+block must be timed again and its views rewritten.
+
+These items are open:
+
+* Run R5's die (194.562 x 156.060 um) is smaller than the outline set at RTL
+  freeze (202.44 x 162.38 um). A layout at that outline changes the die,
+  the pin spans and the number of supply straps, and its views replace R5's.
+* The timing views are of mode ``func`` only. Time scan shift with the
+  netlist, ``fde.spef`` and ``fde_shift.sdc``.
+* The timing views assume an ideal slew at every input. With the SDC's driver
+  the block's own sign-off saw slightly later arrivals.
+* The abstract has no antenna data.
+* The SRAM cells in the GDS are empty. Their layout must come from the SRAM
+  supplier when the kit's placeholder macros are replaced.
+* The SPEF is one RC corner, because the kit's rules hold no other.
+
+Reference model
+---------------
+
+``model/`` is the bit-exact reference model in Python with NumPy. Run it from
+the folder that holds ``model/``. It gives you both the stimulus for the
+block's ports and the LLR beats that the block must send:
+
+.. code-block:: python
+
+   from model import fde_model as fde
+   from model import scenario
+
+   # Draw a 16-QAM multipath link at 22 dB and its channel set
+   link = scenario.make_link(seed=1, mod16=True, snr_db=22.0)
+   weight_set = fde.compute_set(link.bins, link.sigma2, link.scale)
+
+   # Beats for smp_tdata/smp_tlast and chn_data/chn_hdr (target block 0)
+   sample_beats = fde.pack_block(link.samples[0])
+   set_beats = fde.pack_set(link.bins, link.sigma2, 0, link.scale)
+
+   # Expected llr_tdata/llr_tlast beats, 128 for 16-QAM
+   expected = fde.process_block(link.samples[0], weight_set, mod16=True)
+
+A block is 320 sample pairs, the cyclic prefix first. If you have captured the
+block's sample beats instead, ``fde.frame_block(beats)`` gives the transform
+data, ``fde.equalize(data, weight_set.weights)`` the equalized symbols and
+``fde.llr_beats(fde.demap(symbols, weight_set.threshold, mod16))`` the LLR
+beats. Compare them with the block's ``llr_tdata`` beat for beat. A block uses
+the weight set that is current when it starts, so send the set with a target
+at or before the block's number (register ``BLOCK``) and wait for
+``WEIGHTS.CURRENT_VALID``, or compare against zero weights
+(``weight_set=None``) before any set. ``model/check.py`` runs the project's own
+model checks and needs the whole repository.
+
+Hand-off check
+--------------
+
+``make handoff-check`` reads the hand-off in fresh OpenROAD sessions, one
+corner to a session, with the kit's technology, cell and SRAM views. It
+fails on any warning after the kit is read. It checks that:
+
+* the manifest's SHA-256 sums match every file,
+* the abstract loads with the kit's LEF, has the DEF's die, and its signal
+  pins equal the netlist's ports by name and direction, each on its side and
+  layer as the floorplan places them, with the supply pins on M9 and M1 to M8
+  blocked,
+* each timing view loads, its pins equal the netlist's ports, the netlist
+  links against the kit's cells and the SRAMs' views, and the SPEF annotates
+  every net that has a load,
+* both SDC files read on the netlist and SPEF at SS and FF (``func`` also at
+  TT),
+* at SS and FF every setup, hold and clock-to-output arc of the view equals the
+  block's own timing, from the netlist, SPEF and the ``func`` SDC under the
+  view's conditions, within 0.5 ps. The outputs are compared at 11.52 fF, the
+  table load nearest the SDC's 10 fF, and at 92.16 fF.
+
+The view and the check time the same netlist and parasitics with the same
+tool, so they agree to the view's printed precision. The tolerance of 0.5 ps
+lies far below what the check must catch, for example a driving cell left on a
+clock port, which moves every arc by about 25 ps, or a view written with
+another corner loaded, which moves them by tens of ps.
+
+``make handoff-check-selftest`` damages copies of the views and requires the
+check to fail on each, in the named item and no other. It removes the pin
+``llr_tvalid`` from the abstract, moves ``smp_tvalid`` to the east edge, makes
+one setup arc 2 ps longer in ``fde_SS.lib`` and adds an SDC line that names a
+port the block does not have.
+
+.. list-table:: Hand-off check on run R5's database
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - ``make handoff-check``
+     - PASS, 56 items and none failed, in 2 minutes on 4 threads. 2,252 arcs
+       compared at SS and at FF, the worst 0.001 ps from the block's timing
+   * - ``make handoff-check-selftest``
+     - PASS. Each of the four damaged copies failed its own item and no other
