@@ -430,12 +430,266 @@ own slots. The sample port is held off only when a fifth block needs a slot,
 which is at least ``3P - 636`` cycles after the sink stopped (1,164 cycles at
 600, 1,287 at 641). Three slots would allow one block period less.
 
+Size
+----
+
+The requirement estimates the block at about 47,000 placed cells. The design
+itself is larger. At its smallest setting (``WEIGHT_CYCLES`` = 8) it
+synthesizes to 61,777 cells, and run R5 placed and routed 69,290. The four
+16x12 complex multipliers alone take 27,686 cells, 59% of the estimate, and
+together with the weight unit (14,211) and the demapper (5,739) they hold 77%
+of the netlist.
+
+The table gives the netlist of run R5's synthesis by unit, as
+``make size-report`` counts it. The netlist is flat, so only the registers
+carry their unit in their names. Every other cell takes the unit of the
+registers that it feeds through logic, or else of the registers that feed it
+(the memory port multiplexers, for example). Areas are Liberty areas at the
+slow corner, which equal the cells' placement areas. The column "Kept apart"
+is a second synthesis of the same RTL with the same script, in which every
+unit stays a module of its own. The last column counts the routed cells of run R5 by the same rule
+(``make size-layout``), so a hold or repair buffer counts in the unit whose
+registers it serves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 10 12 14 18
+
+   * - Unit
+     - Cells
+     - Flops
+     - Area (um²)
+     - Kept apart
+     - Routed, run R5
+   * - Input framer
+     - 633
+     - 254
+     - 107.1
+     - 726
+     - 1,296
+   * - Transform engine, without the units below
+     - 2,712
+     - 1,101
+     - 450.6
+     - 2,804
+     - 3,104
+   * - Complex multiplier 0 (``g_cmul[0]``)
+     - 6,981
+     - 297
+     - 802.2
+     - 11,677
+     - 6,930
+   * - Complex multiplier 1
+     - 6,991
+     - 292
+     - 803.4
+     - 11,677
+     - 6,974
+   * - Complex multiplier 2
+     - 6,878
+     - 292
+     - 790.9
+     - 11,677
+     - 6,879
+   * - Complex multiplier 3
+     - 6,836
+     - 292
+     - 790.5
+     - 11,677
+     - 6,782
+   * - Butterfly
+     - 2,176
+     - 275
+     - 262.2
+     - 3,314
+     - 2,198
+   * - Bank networks
+     - 2,781
+     - 0
+     - 230.0
+     - 3,392
+     - 2,578
+   * - Twiddle ROMs, three
+     - 931
+     - 95
+     - 101.4
+     - 1,421
+     - 946
+   * - Weight unit
+     - 14,211
+     - 1,555
+     - 1,656.3
+     - 14,418
+     - 16,180
+   * - Demapper
+     - 5,739
+     - 852
+     - 693.6
+     - 7,451
+     - 6,551
+   * - LLR output
+     - 2,368
+     - 672
+     - 344.4
+     - 2,548
+     - 2,585
+   * - Control and reset synchronizers
+     - 1,523
+     - 247
+     - 181.6
+     - 1,806
+     - 2,022
+   * - Registers
+     - 412
+     - 81
+     - 51.3
+     - 479
+     - 654
+   * - Pass-through
+     - 520
+     - 258
+     - 86.9
+     - 521
+     - 1,334
+   * - Clock gates
+     - 84
+     - 0
+     - 22.0
+     - 84
+     - 84
+   * - Top level (memory port multiplexers, handshake gating)
+     - in the units
+     - 0
+     - in the units
+     - 564
+     - in the units
+   * - Clock tree
+     -
+     -
+     -
+     -
+     - 1,555
+   * - Not attributed (tie cells, scan ports)
+     - 1
+     - 0
+     - 0.0
+     -
+     - 638
+   * - Total
+     - 61,777
+     - 6,563
+     - 7,374.5
+     - 86,236
+     - 69,290
+
+Kept apart, the units come to 86,236 cells. ABC then maps each unit against
+that unit's own longest path, where in the flat netlist it maps against the
+longest path of the whole block (721.9 ps for a multiplier alone and 2,091.2
+ps for the flat netlist, in ABC's reports). Each complex multiplier is
+therefore mapped for speed and grows from about 6,900 to 11,677 cells. The
+rest of the difference is optimisation across unit boundaries, which removes
+29 flops among other cells. The flat netlist's figures are the design's size.
+
+Layout adds 7,513 cells to the netlist in run R5. Repair removes 2,250 of the
+2,254 buffers that synthesis inserted and puts in its own, and clock tree
+synthesis, hold repair and port buffering add theirs. Areas below are
+placement areas.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Kind, run R5
+     - Cells
+     - Area (um²)
+   * - Logic from synthesis
+     - 52,878
+     - 5,272.6
+   * - Tie cells
+     - 325
+     - 14.2
+   * - Scan flops
+     - 6,563
+     - 2,392.3
+   * - Clock gates
+     - 84
+     - 22.0
+   * - Clock tree buffers and inverters
+     - 1,555
+     - 283.8
+   * - Hold buffers
+     - 5,488
+     - 400.1
+   * - Port buffers
+     - 435
+     - 31.7
+   * - Other repair buffers
+     - 1,962
+     - 201.0
+   * - Placed standard cells
+     - 69,290
+     - 8,617.9
+   * - Tap cells
+     - 3,996
+     - 116.5
+   * - Macros
+     - 8
+     - 6,143.0
+   * - Fill and decap, not counted as placed
+     - 110,705
+     - 14,012.6
+
+Each hold buffer is classed by the pins that its chain finally drives, which
+``make size-layout`` finds by following the chain forward through any logic
+to register, clock gate and memory pins. A buffer that reaches more than one
+class (354 of them) counts in the first of memory, scan and port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Pins served, run R5
+     - Hold buffers
+     - Share
+   * - Memory inputs
+     - 2,613
+     - 48%
+   * - Scan inputs (``SI``), the shift paths
+     - 1,283
+     - 23%
+   * - Data inputs of port registers, which an input port reaches through
+       logic
+     - 884
+     - 16%
+   * - Other register data inputs and clock gate enables
+     - 708
+     - 13%
+   * - Total
+     - 5,488
+     -
+
+Memory inputs are the largest class but take less than half of the hold
+buffers. The shift paths take a quarter, even with the chains restitched by
+clock leaf, and the port registers a sixth. Counted against the room that the
+floorplan keeps in front of each pin face, five buffers an input pin, no memory
+needs more than its room. ``u_wgt`` has the most, 1,121 against room for
+1,320, followed by ``u_llr1`` with 693 and ``u_llr0`` with 566, and the banks
+have 43 to 258 each against 720. A buffer that reaches both LLR memories
+counts for each.
+
 Floorplan
 ---------
 
-The outline is sized from the synthesized netlist. The floorplan run read
-7,553.8 um² of standard cells. The macro area follows from the kit's LEF
-abstracts:
+The outline was frozen at RTL freeze from the routed areas of the last full
+layout before it (run R5): 8,617.9 um² of standard cells and 6,143.0 um² of
+macros. At 46% utilization they need a core of 32,089 um², which at 1.25:1 is
+200.28 x 160.22 um. The floorplan script holds the core at fixed numbers
+rounded to the grids. The height is 594 rows of 0.27 um (160.380 um), the
+nearest row count that puts ``u_wgt`` and ``u_llr0`` on the 2.16 um memory
+grid within a row of the north edge. The width is 3,709 sites of 0.054 um
+(200.286 um). The core is therefore 200.286 x 160.380 um (1.249:1, 32,122 um²),
+and with a 1.08 um margin all round the die is 202.446 x 162.540 um
+(32,906 um²). The macro area follows from the kit's LEF abstracts:
 
 .. list-table::
    :header-rows: 1
@@ -462,22 +716,35 @@ abstracts:
      -
      - 6,143.0
 
-At 46% utilization the core needs (7,553.8 + 6,143.0) / 0.46 = 29,776 um². At
-1.25:1 that is 154.3 um tall, or 572 rows of 0.27 um. The floorplan script
-takes the nearest row count that puts ``u_wgt`` and ``u_llr0`` on the 2.16 um
-memory grid within a row of the north edge. That is 570 rows, so the core is
-153.900 um tall and 192.402 um (3,563 sites) wide, at 46.3% utilization. A
-1.08 um margin surrounds the core.
+Utilization counts every placed standard cell except fill (taps, scan flops,
+clock tree, hold and repair buffers included) plus the macros, over the core
+area. The final layout must stand at 46% within one point, which
+``make check-floorplan`` holds it to.
 
-Data flows west to east in columns, and the script derives each column from
-the core width. The framer takes the west 21% (40.4 um). The west bank pair
-follows, then the engine (75.1 um between the bank pairs), the east bank pair,
-a demapper column of 14% (27.0 um, at least 20 um), and the LLR memories
-against the east edge. The south 20% of the core height (30.8 um) is kept for
-the pass-through, with its first stage near the west pins and its second near
-the east pins, away from the bank wires at the center. Each bank brings 144
-signal pins to the engine, 576 in all. Each LLR memory brings 520 to the
-demapper column, which is why no macro stands in front of their pin faces.
+Data flows west to east in columns. The framer takes the west 40.4 um. The
+west bank pair follows, then the engine (78.9 um between the bank pairs), the
+east bank pair, a demapper column of 31.0 um, and the LLR memories against the
+east edge. The south 33.0 um of the core is kept for the pass-through, with
+its first stage near the west pins and its second near the east pins, away
+from the bank wires at the center. Each bank brings 144 signal pins to the
+engine, 576 in all. Each LLR memory brings 520 to the demapper column, which
+is why no macro stands in front of their pin faces.
+
+Placement has no regions. The columns fix where the macros stand, and the
+placer fills the space between them by connectivity. In run R5 the complex
+multipliers filled most of the west column and the south band, with the
+framer's own cells at the west pins and the pass-through registers at both
+ends (``runs/r5_floorplan.png``).
+
+The frozen outline is 7.9 um wider and 6.5 um taller than the layout of run
+R5, whose core was sized from the synthesized netlist. In R5 the congestion
+map peaked in two places: the center, where the bank wires meet the engine and
+the pass-through crosses, and the demapper column in front of the LLR
+memories' pin faces. The extra width therefore goes to the engine column
+(75.1 to 78.9 um) and the demapper column (27.0 to 31.0 um), and the framer
+keeps its width. The extra height goes to the pass-through band (30.8 to
+33.0 um) and to the engine rows, because the bank pairs stay centred between
+the band and the north memories.
 
 Every macro has its pins on its west edge, so the west pair and ``u_chan`` are
 mirrored (MY) to face east. Macro corners are on the site grid in x and the
@@ -494,42 +761,42 @@ mirrored (MY) to face east. Macro corners are on the site grid in x and the
      - Pin face
    * - ``u_bank0``
      - ``fakeregfile_128x64``
-     - 41.472, 69.120
+     - 41.472, 73.440
      - MY
      - east, to the engine
    * - ``u_bank1``
      - ``fakeregfile_128x64``
-     - 41.472, 34.560
+     - 41.472, 38.880
      - MY
      - east, to the engine
    * - ``u_bank2``
      - ``fakeregfile_128x64``
-     - 124.902, 69.120
+     - 128.736, 73.440
      - R0
      - west, to the engine
    * - ``u_bank3``
      - ``fakeregfile_128x64``
-     - 124.902, 34.560
+     - 128.736, 38.880
      - R0
      - west, to the engine
    * - ``u_chan``
      - ``fakeram7_256x32``
-     - 41.472, 112.320
+     - 41.472, 118.800
      - MY
      - east, to the weight unit
    * - ``u_wgt``
      - ``fakeram7_64x256``
-     - 100.008, 108.000
+     - 103.842, 114.480
      - R0
      - west, to the weight unit
    * - ``u_llr0``
      - ``fakeram7_64x256``
-     - 160.218, 108.000
+     - 168.102, 114.480
      - R0
      - west, to the demapper column
    * - ``u_llr1``
      - ``fakeram7_64x256``
-     - 160.218, 60.480
+     - 168.102, 66.960
      - R0
      - west, to the demapper column
 
@@ -537,7 +804,9 @@ Standard cells keep a halo of 1.08 um east and west of each macro and 0.54 um
 north and south. In front of each pin face a soft blockage keeps global
 placement out and leaves room for hold buffers, sized at five buffers an input
 pin at half density. It is 4.83 um deep at a bank, 6.01 um at a 64x256 and
-1.95 um at ``u_chan``.
+1.95 um at ``u_chan``. The depth follows from a memory's input count and
+height alone, so the frozen outline leaves it as it was, and the room it adds
+in front of the LLR memories goes to the demapper column.
 
 Pins are placed by interface on M4 (west and east) and M5 (north and south).
 
@@ -552,11 +821,11 @@ Pins are placed by interface on M4 (west and east) and M5 (north and south).
    * - West
      - ``pt_in_*``
      - 129
-     - South band, y 1.08 to 31.86 um
+     - South band, y 1.08 to 34.08 um
    * - West
      - ``smp_*``
      - 67
-     - y 31.86 to 69.12 um
+     - y 34.08 to 73.44 um
    * - East
      - ``pt_out_*``
      - 129
@@ -564,7 +833,7 @@ Pins are placed by interface on M4 (west and east) and M5 (north and south).
    * - East
      - ``llr_*``
      - 67
-     - y 31.86 um to below ``u_llr1``
+     - y 34.08 um to below ``u_llr1``
    * - North
      - ``axil_*``
      - 106
@@ -578,7 +847,7 @@ Pins are placed by interface on M4 (west and east) and M5 (north and south).
      - 49
      - Whole edge
 
-The narrowest span holds 129 pass-through pins in 30.8 um, 0.24 um a pin or
+The narrowest span holds 129 pass-through pins in 33.0 um, 0.26 um a pin or
 five M4 tracks.
 
 Signals use M2 to M7, and only M1 to M4 are blocked over the macros, so M5 to
@@ -617,27 +886,27 @@ M7 carry wires across them. The power grid is:
 The static IR drop limit is 3% per rail, with the macros at 2.0 mW per
 128x64, 3.5 mW per 64x256 and 1.5 mW for the 256x32, 20 mW in all.
 
-The placed database (flow stage ``4_place``) gives the figures below. Timing
-rests on the SRAMs' typical-only views, derated by 10%, so every slack is an
-estimate.
+The placed database of run R6 (flow stage ``4_place``) gives the figures
+below. Timing rests on the SRAMs' typical-only views, derated by 10%, so every
+slack is an estimate.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Item
-     - Placed
+     - Placed, run R6
    * - Cells
-     - 64,348 (6,655 flops, 87 clock gates), 3,996 taps, 8 macros
+     - 62,457 (6,563 flops, 84 clock gates), 4,585 taps, 8 macros
    * - Area
-     - 8,107.8 um² cells, 116.5 um² taps, 6,143.0 um² macros, 48.5% of
+     - 8,020.4 um² cells, 133.7 um² taps, 6,143.0 um² macros, 44.5% of
        the core
    * - Setup, slow corner
-     - ``clk`` WNS +67.3 ps, ``cfg_clk`` WNS +390.8 ps (estimates)
+     - ``clk`` WNS +48.7 ps, ``cfg_clk`` WNS +586.3 ps (estimates)
    * - Hold, fast corner, ideal clocks
-     - WNS -12.5 ps at 294 endpoints, before the clock tree
+     - WNS -12.4 ps at 314 endpoints, before the clock tree
    * - Congestion (RUDY, outside macros)
-     - Peak 118%, 0.02% of bins over 100%
+     - Peak 122%, 0.09% of bins over 100%
    * - Threshold voltage
      - LVT only, so SLVT is 0% against the limit of 25%
 
