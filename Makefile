@@ -31,6 +31,7 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/checks.mk
 include flow/clock.mk
+include flow/size.mk
 include tests/checks.mk
 
 clean:
@@ -58,24 +59,13 @@ ci:
 	test $$failed -eq 0
 
 # Hand-off views for chip integration
-HANDOFF := build/handoff
-
-handoff: flow-final views
-	mkdir -p $(HANDOFF)
-	cp build/fde/6_final.gds build/fde/6_final.def build/fde/6_final.v build/fde/6_final.spef $(HANDOFF)/
-	cp build/fde/views/fde.lef build/fde/views/fde_*.lib $(HANDOFF)/
-	cp build/fde/views/fde_func.sdc build/fde/views/fde_shift.sdc $(HANDOFF)/
-	cp build/fde/scan_chains_cts.txt $(HANDOFF)/fde_scan_chains.txt
-	cp -r model $(HANDOFF)/model
-	rm -rf $(HANDOFF)/model/__pycache__
-	@echo "handoff: views in $(HANDOFF)"
+include flow/handoff.mk
 
 # Sign-off: rebuild to GDS, then the sign-off command and the project's own checks
-# The floorplan check judges the placed database, where its targets apply; the
-# others judge the final layout.
-SIGNOFF_OWN := scan-sim scan-sim-selftest xcheck xcheck-selftest check-floorplan check-floorplan-selftest \
-               clock-report clock-report-selftest
+SIGNOFF_OWN := scan-sim scan-sim-selftest xcheck xcheck-selftest clock-report clock-report-selftest \
+               handoff-check handoff-check-selftest
 FINAL_DB := build/fde/6_final.odb
+FINAL_CHECK := CHECK_DB=$(FINAL_DB) CHECK_CHAINS=build/fde/scan_chains_cts.txt CHECK_STAGE=final
 
 signoff: handoff
 	@status=0; \
@@ -84,6 +74,8 @@ signoff: handoff
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check FAILED"; }; \
 	done; \
+	echo "signoff: check-floorplan"; \
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-selftest $(FINAL_CHECK) || { status=1; echo "signoff: check-floorplan FAILED"; }; \
 	echo "signoff: slvt"; \
 	$(MAKE) --no-print-directory slvt slvt-selftest CHECK_DB=$(FINAL_DB) || { status=1; echo "signoff: slvt FAILED"; }; \
 	exit $$status

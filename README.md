@@ -53,9 +53,13 @@ placed netlist, and `signoff run --early` on the placed database. It prints
 | `bench`, `mutants`, `coverage` | `signoff` on the RTL |
 | `synth`, `floorplan`, `pdn`, `place`, `flow-place` | Flow stages to placement, one database each in `build/fde/` |
 | `cts`, `route`, `eco`, `finish`, `gds`, `flow-final` | Flow stages from the clock tree to GDS |
-| `views`, `handoff` | Hand-off views, and the hand-off collected in `build/handoff/` |
+| `views`, `handoff` | Hand-off views, and the hand-off with its manifest collected in `build/handoff/` |
+| `handoff-check`, `handoff-check-selftest` | Reads the hand-off back as the integrator does, one corner to a session, and holds the Liberty arcs to the block's own timing. The self-test damages copies of the views and requires the check to fail on each |
 | `check-floorplan`, `slvt`, `scan-sim`, `xcheck`, `clock-report` | The project's own checks, each with a `-selftest` that fails on a planted fault |
 | `early` | `signoff run --early` on the placed database |
+| `size-report` | Synthesized cells, flops and area by unit, from the flat netlist and from a synthesis that keeps the units apart, in `build/size/synth/` |
+| `size-layout` | Cells of a layout (`SIZE_DB`, the final one by default) by kind and unit, and hold buffers by the pins they serve, in `build/size/layout/` |
+| `picture` | Floorplan picture of `PICTURE_DB` with cells coloured by unit, macros named and pins by interface, written to `PICTURE` |
 | `signoff` | Everything from a clean checkout to GDS, then `signoff` and the project's own checks |
 
 The flow's stages are Tcl scripts in `flow/`: synthesis with Yosys, then
@@ -63,13 +67,17 @@ floorplan (macros, pins and the scan swap), power grid, placement with scan
 stitching by position, clock trees (the memories hung on the register tree,
 `cfg_clk` balanced to `clk`, and the scan chains restitched by clock leaf),
 global and detailed routing with fill and antenna repair, an ECO stage and
-the finish. The ECO stage (`flow/eco.tcl`) times the routed design on its
-extracted wires at SS and FF; where setup or hold is under its target (0 and
-+2 ps) it repairs the design in place and reroutes only the nets it changed,
-and otherwise passes the routed database through unchanged. It makes one
-round and does not time its own result; its repair path, run once on a
-routed database with a raised hold target, came 0.5 ps short of that target
-(`runs/r5_restitch_release.rst`).
+the finish. The ECO stage (`flow/eco.sh`) works in rounds. Each round
+extracts the routed database (`flow/extract.tcl`) and times it as sign-off
+does, one corner and mode to an OpenSTA session (`flow/time.sh`, SS and FF in
+modes `func` and `shift`). Where setup is under 0 ps, hold under +2 ps, or
+hold at a port register under +5 ps, the round repairs the design in place in
+a session of the corner concerned (`flow/eco.tcl`), reroutes only the nets it
+changed, and hands the result to the next round. The stage passes the first
+database that meets every target, and fails with the figures printed after
+three rounds without. The finish stage times the final database the same way
+(`build/fde/reports/6_final.time.*`). On R5's database these figures equal
+sign-off's to the report's last digit (`runs/t1_flow_timing.rst`).
 
 A stage reruns when the content of one of its inputs changes, never for a new
 date alone. `build/` may be a link to a cache folder.
