@@ -2,9 +2,9 @@
 # One round repairs hold at the fast corner or setup at the slow one, in a
 # session that loads that corner alone and reads the round's extracted wires,
 # so that repair sees the slack that flow/time.tcl and sign-off see. Repair
-# adds or resizes cells, fill is cleared around them, only they are legalised,
-# the nets whose pins changed lose their wires and are routed again, and the
-# gaps are filled. flow/eco.sh times the result and decides on another round.
+# adds or resizes cells, only they are legalised, the nets whose pins changed
+# lose their wires and are routed again, and the rows are filled. flow/eco.sh
+# times the result and decides on another round.
 set repair $::env(ECO_REPAIR)
 set ::env(FLOW_CORNERS) [dict get {hold fast setup slow} $repair]
 source [file dirname [info script]]/setup.tcl
@@ -27,17 +27,30 @@ set clock_tree_built 1
 set flow_port_hold_margin [expr {max(0.0, $port_target - $hold_target)}]
 read_sdc $::env(FLOW_SDC)
 
-# Record every cell and lock it, fill included
-# Legalisation then moves only the cells that repair adds or resizes, into
-# room that is cleared for them.
+# Take out the fill
+# The router works out pin access again for every cell, and next to a decap's
+# M1 some pins lose it (DRT-1231) or cost hundreds of violations. The route
+# stage found pin access before the fill went in, so the ECO routes without
+# fill as well, and plain filler goes back afterwards.
 flow_banner "eco: repair"
+set removed 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "eco: $removed fill cells taken out"
+
+# Record every cell and lock it
+# Legalisation then moves only the cells that repair adds or resizes.
 set before {}
 set locked {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend locked [$inst getName]
+    lappend locked $inst
   }
 }
 
@@ -69,55 +82,16 @@ set repaired [eco_changed $block $before]
 foreach inst $repaired {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
+puts "eco: [llength $repaired] cells added or resized"
 
-# Clear the fill around each of them
-# The fill is indexed by row and 5 um bins; cells within a row above or below
-# and 4 um to either side come out. The decaps among them carry M1 shapes that
-# the routed wires avoid, so all other fill stays where it is.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set reach [expr {4 * [$block getDbUnitsPerMicron]}]
-set bin [expr {5 * [$block getDbUnitsPerMicron]}]
-set fill_bins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
-  set box [$inst getBBox]
-  dict lappend fill_bins "[$box yMin],[expr {[$box xMin] / $bin}]" $inst
-}
-set cleared 0
-foreach inst $repaired {
-  set box [$inst getBBox]
-  set left [expr {[$box xMin] - $reach}]
-  set right [expr {[$box xMax] + $reach}]
-  foreach dy [list -$row_height 0 $row_height] {
-    set y [expr {[$box yMin] + $dy}]
-    for {set b [expr {$left / $bin - 1}]} {$b <= $right / $bin} {incr b} {
-      if {![dict exists $fill_bins "$y,$b"]} continue
-      set kept {}
-      foreach fill [dict get $fill_bins "$y,$b"] {
-        set fill_box [$fill getBBox]
-        if {[$fill_box xMin] < $right && [$fill_box xMax] > $left} {
-          odb::dbInst_destroy $fill
-          incr cleared
-        } else {
-          lappend kept $fill
-        }
-      }
-      dict set fill_bins "$y,$b" $kept
-    }
-  }
-}
-puts "eco: [llength $repaired] cells added or resized, $cleared fill cells cleared around them"
 # Keep a site free on either side of each repaired cell
-# A new cell that abuts a routed one can take its pin access, and the router
-# then stops on that pin (DRT-1231).
+# A new cell that abuts a routed one can take its pin access.
 set padded [lmap inst $repaired { sta::find_instance [string map {\\ {}} [$inst getName]] }]
 set_placement_padding -instances $padded -left 1 -right 1
 detailed_placement
 set_placement_padding -instances $padded -left 0 -right 0
-# Cleared fill is gone, so the locked cells are found again by name.
-foreach name $locked {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+foreach inst $locked {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
 
 # Take the wires off every net with a new, resized or moved cell, and every
@@ -144,60 +118,15 @@ foreach net [dict keys $nets] {
 puts "eco: [llength $changed] cells added, resized or moved, [dict size $nets] nets to route again"
 global_route -end_incremental
 
-# Fill the gaps with plain filler, which has only the rails
-# filler_placement would fill over the fill that stayed, so each row's gaps
-# are found and filled here.
-proc eco_fill_gaps {block} {
-  set db [ord::get_db]
-  set wide [$db findMaster FILLER_ASAP7_75t_L]
-  set narrow [$db findMaster FILLERxp5_ASAP7_75t_L]
-  set taken {}
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-      foreach row [$block getRows] {
-        set y [lindex [$row getOrigin] 1]
-        if {$y >= [$box yMin] && $y < [$box yMax]} { dict lappend taken $y [list [$box xMin] [$box xMax]] }
-      }
-    } else {
-      dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
-    }
-  }
-  set placed 0
-  foreach row [$block getRows] {
-    lassign [$row getOrigin] x0 y
-    set site [[$row getSite] getWidth]
-    set x1 [expr {$x0 + [$row getSiteCount] * $site}]
-    set spans [expr {[dict exists $taken $y] ? [lsort -integer -index 0 [dict get $taken $y]] : {}}]
-    set x $x0
-    foreach span [concat $spans [list [list $x1 $x1]]] {
-      lassign $span start end
-      if {$end <= $x0 || $start >= $x1 + 1} continue
-      set start [expr {min(max($start, $x0), $x1)}]
-      while {$x + $site <= $start} {
-        set master [expr {$start - $x >= 2 * $site ? $wide : $narrow}]
-        set inst [odb::dbInst_create $block $master "ECO_FILLER_$placed"]
-        $inst setOrient [$row getOrient]
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        set x [expr {$x + [$master getWidth]}]
-        incr placed
-      }
-      set x [expr {max($x, $end)}]
-    }
-  }
-  return $placed
-}
-puts "eco: [eco_fill_gaps $block] filler cells put in the gaps"
-check_placement -verbose
-global_connect
-
 # Route the changed nets
-# The router can still stop on a pin without an access point on a net that
-# repair did not touch. That net loses its wires and routing starts again.
-for {set attempt 1} {[catch {flow_detailed_route 5_eco} result]} {incr attempt} {
-  if {$attempt >= 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $result -> inst_name pin_name]} {
+# The router can still stop on a pin without an access point (DRT-1231). The
+# net of that pin loses its wires and routing starts again.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {flow_detailed_route 5_eco} result]
+  set log [utl::teeStringEnd]
+  if {!$failed} break
+  if {$attempt >= 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name]} {
     error $result
   }
   set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
@@ -206,5 +135,10 @@ for {set attempt 1} {[catch {flow_detailed_route 5_eco} result]} {incr attempt} 
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 lassign $result violations antennas
+
+# Fill the rows again with plain filler, which has only the rails
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
 write_db $::env(ECO_OUTPUT)
 flow_banner "eco: wrote $::env(ECO_OUTPUT)"
