@@ -199,10 +199,12 @@ source [file dirname [info script]]/scan.tcl
 scan_restitch_by_clock $build/scan_chains.txt $build/scan_chains_cts.txt
 
 # Read the constraints again with the tree in place
-# Port delays now count from the mean clock arrival at the registers.
+# Port delays now count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read, so the wires are estimated
+# first.
 set clock_tree_built 1
-flow_read_sdc
 estimate_parasitics -placement
+flow_read_sdc
 
 # Report the tree before repair
 foreach scene {slow fast} {

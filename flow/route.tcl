@@ -1,36 +1,9 @@
 # Routing of fde
 source [file dirname [info script]]/setup.tcl
 
-flow_banner "route: reading $build/5_cts.odb and $::env(FLOW_SDC)"
+flow_banner "route: reading $build/5_cts.odb"
 read_db $build/5_cts.odb
-set clock_tree_built 1
-flow_read_sdc
 set reports $build/reports
-
-# Widen the hold margin at the memories and the input registers
-# Extraction moves a memory's clock up to 15 ps against its launching registers,
-# and an input register's clock up to 15 ps against the register that sets the
-# port delays, both the late way for hold, from where the global-route estimate
-# puts them. Repair here sees 15 ps more hold uncertainty at those clock pins.
-# The finished design is timed with the constraints alone.
-set wide_hold_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-      lappend wide_hold_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-    }
-  }
-}
-foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -scenes fast \
-    -group_path_count 100000 -endpoint_path_count 1] {
-  set clock_pin [get_pins -quiet "[get_full_name [get_cells -of_objects [get_property $path endpoint]]]/CLK"]
-  if {[llength $clock_pin]} {
-    lappend wide_hold_pins $clock_pin
-  }
-}
-puts "route: hold margin widened at [llength $wide_hold_pins] clock pins"
-set_clock_uncertainty -hold 23 $wide_hold_pins
 
 # Set wire parasitics, layers and the cells repair may use
 # Signals route on M2 to M7 and the clocks from M4.
@@ -70,6 +43,42 @@ if {$overflow > 0} {
   write_db $build/5_grt.odb
   error "route: global routing left an overflow of $overflow, see $reports/5_grt.congestion.rpt"
 }
+
+# Read the constraints on the global routes
+# Port delays count from the register nearest the mean clock arrival, which
+# the constraints pick when they are read, so the wires come first.
+flow_banner "route: reading $::env(FLOW_SDC)"
+estimate_parasitics -global_routing
+set clock_tree_built 1
+flow_read_sdc
+
+# Widen the hold margin at the memories and the input registers
+# Extraction moves a memory's clock up to 15 ps against its launching
+# registers, the late way for hold, from where the global-route estimate puts
+# it. An input register moved up to 28 ps against the register that sets the
+# port delays in R6 (scan_in[16] read +28.5 ps here and +0.2 ps extracted).
+# Repair here sees 15 and 22 ps more hold uncertainty at those clock pins. The
+# finished design is timed with the constraints alone.
+set memory_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      lappend memory_clock_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+}
+set input_clock_pins {}
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -scenes fast \
+    -group_path_count 100000 -endpoint_path_count 1] {
+  set clock_pin [get_pins -quiet "[get_full_name [get_cells -of_objects [get_property $path endpoint]]]/CLK"]
+  if {[llength $clock_pin]} {
+    lappend input_clock_pins $clock_pin
+  }
+}
+puts "route: hold margin widened at [llength $memory_clock_pins] memory and [llength $input_clock_pins] input register clock pins"
+set_clock_uncertainty -hold 23 $memory_clock_pins
+set_clock_uncertainty -hold 30 $input_clock_pins
 
 # Repair slew, capacitance and fanout on global routes
 # The margins cover long nets of many loads, whose extracted slew came out 30%
