@@ -158,10 +158,12 @@ dict for {inst iterms} $memory_pins {
 
 # Delay cfg_clk to the latency of clk
 # The clocks are timed together, so the configuration tree is lengthened at its
-# root until its mean latency at the slow corner is within half a buffer of the
-# core tree's. The tree's own skew is small, so one register follows the mean.
-# The second buffer's delay sets how many more go in, because the first also
-# relieves the port's driver.
+# root until its mean latency at the slow corner is within half a buffer of its
+# target. The tree's own skew is small, so one register follows the mean. The
+# second buffer's delay sets how many more go in, because the first also
+# relieves the port's driver. The target is 29 ps under the core tree's
+# latency, because routing took that much more off the core tree's estimate
+# than off the short configuration tree (27 ps in run R5, 31 ps in R6).
 set port_box [[lindex [[$block findBTerm cfg_clk] getBPins] 0] getBBox]
 set core [$block getCoreArea]
 set root_location [list [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}] \
@@ -171,7 +173,7 @@ set config_latency [mean_clock_arrival cfg_clk slow]
 puts [format "cts: mean latency at the slow corner clk %.1f ps, cfg_clk %.1f ps" $core_latency $config_latency]
 set probe [lindex [all_registers -clock cfg_clk -clock_pins] 0]
 set probe_start [get_property $probe arrival_max_rise]
-set needed [expr {1.05 * ($core_latency - $config_latency)}]
+set needed [expr {$core_latency - 29.0 - $config_latency}]
 set added 0.0
 set step $buffer_delay
 set delay_buffers 0
@@ -191,8 +193,8 @@ while {$added < $needed - $step / 2 && $delay_buffers < 24} {
   set count [expr {$delay_buffers < 2 ? 1 : max(1, round(($needed - $added) / $step))}]
 }
 set config_latency [mean_clock_arrival cfg_clk slow]
-puts [format "cts: %d delay buffers on cfg_clk, mean latency %.1f ps against %.1f ps" \
-  $delay_buffers $config_latency $core_latency]
+puts [format "cts: %d delay buffers on cfg_clk, mean latency %.1f ps against %.1f ps, target %.1f ps" \
+  $delay_buffers $config_latency $core_latency [expr {$core_latency - 29.0}]]
 
 # Restitch the scan chains by clock leaf
 source [file dirname [info script]]/scan.tcl
