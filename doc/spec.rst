@@ -941,6 +941,14 @@ the core state into the read data register (``STATUS``, ``BLOCK``,
 ``WEIGHTS`` and ``STARTED``). They need no synchronizer. The SRAM instances
 are derated by 10% because the kit has typical views only.
 
+Because the clocks are timed together, the two trees must reach their
+registers at the same mean time, within 30 ps at every corner. The clock tree
+stage lengthens the ``cfg_clk`` tree at its root with ``BUFx4_ASAP7_75t_L``
+delay buffers, about 23 ps each at SS. Routing takes 27 to 31 ps more off the
+large ``clk`` tree's estimated insertion delay than off the short ``cfg_clk``
+tree's (runs R5 and R6), so the chain aims 29 ps under ``clk``'s estimate.
+Without that offset run R6 ended 40.4 ps apart at SS.
+
 ``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the ``cfg_clk`` domain.
 Each enters a two-flop ``fde_reset_sync`` in its own domain, whose output
 resets every control register synchronously, because ASAP7 scan flops have no

@@ -110,3 +110,23 @@ figure rests on the typical-only SRAM views and is an estimate.
      - 0
      - 69,290
      - 8,618
+   * - `T1 <t1_flow_timing.rst>`_, the flow's timing against sign-off's on R5
+     - 4696683, ``WEIGHT_CYCLES`` 8
+     - timing of R5's final database
+     - +18.1
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 69,290
+     - 8,618
+   * - `R6 <r6_frozen_outline.rst>`_, frozen outline, ECO rounds
+     - 4696683, ``WEIGHT_CYCLES`` 8
+     - GDS, sign-off in part
+     - +26.8
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 68,522
+     - 8,637
