@@ -82,10 +82,14 @@ set_clock_uncertainty -hold 30 $input_clock_pins
 
 # Repair slew, capacitance and fanout on global routes
 # The margins cover long nets of many loads, whose extracted slew came out 30%
-# above the global-route estimate on M2.
+# above the global-route estimate on M2. Mode func holds scan_en at 0, and
+# repair_design leaves a constant net alone, so the case is lifted while it
+# runs: in R6 the scan enable tree reached 361 ps of slew against 320.
 flow_banner "route: repair_design"
 estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 30 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
 legalize_and_reroute
 
 # Repair setup and hold on global routes
