@@ -164,5 +164,28 @@ passed. The delay chain on ``cfg_clk`` now aims 29 ps under the core tree's
 estimate (commit 756e0d4). The rest of R6's clock report passed: ``clk``
 skew 82.7, 56.5 and 43.0 ps at SS, TT and FF, clock-pin slew 52.1 ps at SS.
 
+Full sign-off
+-------------
+
+``make signoff`` on R6's build (commit 6cc33ac with R6's ``runs/signoff.csv``)
+gave ``SIGNOFF FAIL`` on one check, with the die-area goal and every other
+check passing::
+
+  FAIL  electrical   7 of 13 items passed, 216 s
+          fail slew/func/SS: 42 pins over; worst clone4206/A 0.3548 ns (at most 0.32), load_slew201/A 0.3523 ns (at most 0.32)
+  PASS  goals        4 of 4 items passed, 0 s
+  SIGNOFF FAIL fde (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every pin over the limit is on the scan enable tree: the ``SE`` pins of the
+``g_cmul[0]`` product registers and two buffers behind one ``BUFx24`` with 87
+loads. The routed database before the ECO round had 32 of them, up to
+362.8 ps, so the route stage left them. Its ``repair_design`` skips a net held
+constant by case analysis, and mode ``func`` holds ``scan_en`` at 0. On R6's
+global routes, lifting the case for ``repair_design`` took the worst pin from
+361 to 143 ps with one buffer (commit 024a965). Of the project's own checks,
+the clock report failed its balance item as above, and the scan shift
+simulation, the four-state simulation, the hand-off check and their
+self-tests passed.
+
 R6 was not a clean checkout and is not the release run. Run R7 repeated the
 block from a clean checkout with the fixes that R6 called for.
