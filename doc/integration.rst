@@ -9,10 +9,11 @@ and passes the second antenna's sample bus through from west to east. The
 ports and registers are specified in the Grassland-FDE interface document, and
 the arithmetic in the Grassland-FDE specification.
 
-Every figure in these notes names the run that produced it. The runs are
-recorded in ``runs/``, and the figures here come from run R5, whose layout
-passed sign-off (``SIGNOFF PASS``) in modes ``func`` and ``shift`` at SS, TT
-and FF.
+Every figure in these notes names the run that produced it, and the runs are
+recorded in ``runs/``. The figures come from run R7, ``make signoff`` on a
+clean checkout of commit 024a965, whose layout passed sign-off (``SIGNOFF
+PASS``) in modes ``func`` and ``shift`` at SS, TT and FF. A figure that names
+run R5 was not measured again in R7.
 
 Deliverables
 ------------
@@ -78,7 +79,7 @@ check a delivery with ``sha256sum`` against the manifest's last column.
 
 The kit's extraction rules hold one RC corner, so ``fde.spef`` serves SS, TT
 and FF alike. It is extracted with the via resistances that sign-off sets,
-and in run R5 its content equalled sign-off's own parasitics byte for byte,
+and in run R7 its content equalled sign-off's own parasitics byte for byte,
 apart from the date line.
 
 The constraints use ``BUFx4_ASAP7_75t_R`` as the input driver, which is in the
@@ -91,23 +92,23 @@ Abstract
 The block is a rectangle with its origin at the lower left corner. The core
 starts 1.08 um in from every edge.
 
-.. list-table:: Outline, run R5
+.. list-table:: Outline, run R7
    :header-rows: 1
    :widths: 40 60
 
    * - Item
      - Value
    * - Die
-     - 194.562 x 156.060 um, origin (0, 0)
+     - 202.446 x 162.540 um, origin (0, 0)
    * - Core
-     - 192.402 x 153.900 um, from (1.080, 1.080)
+     - 200.286 x 160.380 um, from (1.080, 1.080)
    * - Class
      - ``BLOCK``
 
 Pins are placed by interface. The span below is measured along the pin's
 edge, from the block's origin.
 
-.. list-table:: Signal pins of the abstract, run R5
+.. list-table:: Signal pins of the abstract, run R7
    :header-rows: 1
    :widths: 12 40 10 10 28
 
@@ -120,22 +121,22 @@ edge, from the block's origin.
      - ``pt_in_*``
      - 129
      - M4
-     - y 19.488 to 31.800
+     - y 21.696 to 34.008
    * - West
      - ``smp_*``
      - 67
      - M4
-     - y 62.688 to 69.048
+     - y 67.008 to 73.368
    * - East
      - ``pt_out_*``
      - 129
      - M4
-     - y 19.488 to 31.800
+     - y 21.696 to 34.008
    * - East
      - ``llr_*``
      - 67
      - M4
-     - y 52.608 to 58.968
+     - y 58.560 to 64.920
    * - North
      - ``axil_*``
      - 106
@@ -145,17 +146,17 @@ edge, from the block's origin.
      - ``chn_*``
      - 67
      - M5
-     - x 92.448 to 99.000
+     - x 95.424 to 101.976
    * - North
      - ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``
      - 4
      - M5
-     - x 92.256 to 95.640
+     - x 95.232 to 101.208
    * - South
      - ``scan_en``, ``scan_in[23:0]``, ``scan_out[23:0]``
      - 49
      - M5
-     - x 0.768 to 99.096
+     - x 0.768 to 102.360
 
 The pass-through pins sit at the same height on both edges, so the bus can run
 straight across the chip past the block. Inside the block signals are routed
@@ -166,11 +167,11 @@ only the chip's supply straps, which must land on the block's supply pins.
 
 The block's own M8 and M9 straps are 1.6 um wide at a pitch of 21.6 um, the
 chip grid's own. The supply pins are the M9 straps. They run from y 1.071 to
-154.989 um. Your M9 straps must lie exactly on them, and your M8 straps end at
+161.469 um. Your M9 straps must lie exactly on them, and your M8 straps end at
 the block's edge, because the block's M8 straps take their place inside. The
 offsets below are strap centres from the block's origin.
 
-.. list-table:: Supply straps, run R5
+.. list-table:: Supply straps, run R7
    :header-rows: 1
    :widths: 12 14 14 30 30
 
@@ -183,7 +184,7 @@ offsets below are strap centres from the block's origin.
      - vertical
      - VSS
      - x = 5.080 + 21.6 n
-     - 9 (n = 0 to 8)
+     - 10 (n = 0 to 9)
    * - M9, pins
      - vertical
      - VDD
@@ -193,12 +194,12 @@ offsets below are strap centres from the block's origin.
      - horizontal
      - VSS
      - y = 5.080 + 21.6 n
-     - 7 (n = 0 to 6)
+     - 8 (n = 0 to 7)
    * - M8
      - horizontal
      - VDD
      - y = 8.280 + 21.6 n
-     - 7 (n = 0 to 6)
+     - 8 (n = 0 to 7)
 
 Place the block so that its origin falls on your grid's pattern, or offset
 your grid so that these centres land on your straps. Note that the abstract
@@ -220,7 +221,7 @@ count from the mean arrival at its registers, so balance to the mean. The
 figures are midway between early and late arrival with the block's 5% derates
 and are given for registers and SRAM clock pins together.
 
-.. list-table:: Insertion delay from the clock port, run R5 (``make clock-report``)
+.. list-table:: Insertion delay from the clock port, run R7 (``make clock-report``)
    :header-rows: 1
    :widths: 12 10 18 30 30
 
@@ -231,44 +232,44 @@ and are given for registers and SRAM clock pins together.
      - Port registers (ps)
    * - ``clk``
      - SS
-     - 278.8
-     - 251.1 to 323.9
-     - 256.5 to 298.9
+     - 292.4
+     - 257.1 to 340.6
+     - 257.1 to 340.6
    * - ``clk``
      - TT
-     - 204.7
-     - 184.9 to 236.2
-     - 188.5 to 222.6
+     - 214.9
+     - 190.6 to 247.5
+     - 191.8 to 247.5
    * - ``clk``
      - FF
-     - 162.8
-     - 147.0 to 186.9
-     - 150.1 to 179.9
+     - 171.4
+     - 152.4 to 195.7
+     - 154.5 to 195.7
    * - ``cfg_clk``
      - SS
-     - 302.6
-     - 300.0 to 306.1
-     - 300.0 to 306.1
+     - 280.7
+     - 276.4 to 284.6
+     - 277.6 to 284.6
    * - ``cfg_clk``
      - TT
-     - 224.1
-     - 221.8 to 227.5
-     - 221.8 to 227.5
+     - 207.8
+     - 204.0 to 210.9
+     - 205.2 to 210.9
    * - ``cfg_clk``
      - FF
-     - 177.6
-     - 175.4 to 181.2
-     - 175.4 to 181.2
+     - 164.7
+     - 161.0 to 167.6
+     - 162.3 to 167.5
 
 The block balances ``cfg_clk`` to ``clk`` inside, so the two ports must see
-their rising edges together. In run R5 the tightest hold between the clocks at
-FF was +18.4 ps from ``clk`` to ``cfg_clk`` and +20.3 ps the other way, with
+their rising edges together. In run R7 the tightest hold between the clocks at
+FF was +41.55 ps from ``clk`` to ``cfg_clk`` and +26.48 ps the other way, with
 the 8 ps hold uncertainty already taken. Keep the skew between the two clock
-ports below 18 ps at FF, including the divider's own.
+ports below 26 ps at FF, including the divider's own.
 
 The constraints drive each clock port through ``BUFx4_ASAP7_75t_R`` from an
-ideal edge. In run R5 that gave a slew of 53.3 ps at SS and 31.4 ps at FF at
-the first pins of the ``clk`` tree, and 16.0 ps and 7.2 ps on ``cfg_clk``. Your
+ideal edge. In run R7 that gave a slew of 57.66 ps at SS and 34.45 ps at FF at
+the first pins of the ``clk`` tree, and 16.00 ps and 7.25 ps on ``cfg_clk``. Your
 clock should arrive no slower than that. The timing views were written with an
 ideal edge at the clock ports, so a slower edge shifts every arc by what it
 adds to the delay of the tree's first buffer.
@@ -333,16 +334,16 @@ The minimum delay of every port is 0 ps from the same reference. Your inputs
 may change at the mean clock arrival and no earlier. Inputs are driven by
 ``BUFx4_ASAP7_75t_R`` and outputs load 10 fF. The hand-off SDC files name the
 register nearest the mean arrival as each delay's ``-reference_pin``, so they
-read in any STA without the project's helpers. In run R5 these were
-``eng_wr_data[202]_reg/CLK`` for ``clk`` and ``status_clear[0]_reg/CLK`` for
-``cfg_clk`` in ``func``, and ``u_engine.g_cmul[0].u_cmul.valid_reg/CLK`` and
-``status_clear[0]_reg/CLK`` in ``shift``.
+read in any STA without the project's helpers. In run R7 these were
+``u_engine.operands[90]_reg/CLK`` for ``clk`` and ``axil_rdata[26]_reg/CLK``
+for ``cfg_clk`` in ``func``, and ``u_weight.u_thresh.round_reg/CLK`` and
+``axil_rdata[26]_reg/CLK`` in ``shift``.
 
 The table below gives the worst slack of each interface with the hand-off SDC,
 setup at SS and hold at FF. The hold figures are the margin that your clock
 skew to the block may use up at its port registers.
 
-.. list-table:: Port slack with the hand-off SDC, mode ``func``, run R5
+.. list-table:: Port slack with the hand-off SDC, mode ``func``, run R7
    :header-rows: 1
    :widths: 24 19 19 19 19
 
@@ -352,47 +353,47 @@ skew to the block may use up at its port registers.
      - Output setup, SS (ps)
      - Output hold, FF (ps)
    * - Samples
-     - +203.2
-     - +24.1
-     - +252.1
-     - +90.7
+     - +269.8
+     - +40.4
+     - +234.4
+     - +87.0
    * - Channel link
-     - +357.3
-     - +26.7
-     - +239.1
-     - +82.1
+     - +310.6
+     - +41.4
+     - +391.7
+     - +87.9
    * - LLRs
-     - +86.2
-     - +23.7
-     - +120.1
-     - +48.3
+     - +26.4
+     - +33.9
+     - +134.6
+     - +34.1
    * - Pass-through
-     - +131.4
-     - +22.9
-     - +116.5
-     - +52.3
+     - +93.1
+     - +34.1
+     - +83.3
+     - +42.0
    * - AXI4-Lite
-     - +617.4
-     - +24.2
-     - +594.9
-     - +52.2
+     - +564.0
+     - +45.4
+     - +557.4
+     - +53.7
    * - Resets
-     - +205.0
-     - +33.0
+     - +209.1
+     - +40.2
      -
      -
    * - Scan
-     - +261.5
-     - +4.1
-     - +236.7
-     - +50.8
+     - +234.5
+     - +12.9
+     - +243.5
+     - +48.7
 
 The tightest functional input is ``llr_tready``, whose 500 ps reach the LLR
-output's beat logic and its clock gate. The tightest hold is
-``scan_in[15]``. Sign-off measured it at +3.4 ps, against +4.1 ps here, because
-sign-off picks its reference register at each corner alone while the hand-off
-SDC names one for SS and FF together. In ``shift`` every port has at least
-+5,573 ps of setup at SS and +24.2 ps of hold at FF.
+output's beat logic and its clock gate. The tightest hold is ``scan_in[11]``.
+The flow's own timing, which picks the reference register at each corner alone
+as sign-off does, read it at +13.3 ps, against +12.9 ps here, because the
+hand-off SDC names one register for SS and FF together. In ``shift`` every port
+has at least +5,516 ps of setup at SS and +41.7 ps of hold at FF.
 
 The timing views hold the block's arcs at their corner as ``write_timing_model``
 writes them, with these conditions:
@@ -451,13 +452,14 @@ Power
 -----
 
 The block's supply pins are VDD and VSS on M9. Sign-off analysed the static IR
-drop of each rail with the nine M9 pins of the rail as ideal sources, at the
-power of the sustained workload (bench run ``test=workload``) at TT, 0.70 V.
+drop of each rail with its M9 pins as ideal sources (nine for VDD and ten for
+VSS), at the power of the sustained workload (bench run ``test=workload``) at
+TT, 0.70 V.
 The specification allows 3% per rail for the block and the chip's grid
 together, so your grid may drop the rest between your bumps and the block's
 pins.
 
-.. list-table:: Static IR drop and the chip's share, run R5
+.. list-table:: Static IR drop and the chip's share, run R7
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -466,30 +468,31 @@ pins.
      - Limit, both levels
      - Left for the chip's grid
    * - VDD
-     - 1.67% (11.7 mV)
+     - 1.435% (10.0 mV)
      - 3% (21.0 mV)
-     - 1.33% (9.3 mV)
+     - 1.565% (11.0 mV)
    * - VSS
-     - 1.55% (10.8 mV)
+     - 1.413% (9.9 mV)
      - 3% (21.0 mV)
-     - 1.45% (10.2 mV)
+     - 1.587% (11.1 mV)
 
-.. list-table:: Power at TT on the sustained workload, run R5
+.. list-table:: Power at TT on the sustained workload, run R7
    :header-rows: 1
    :widths: 50 50
 
    * - Item
      - Power
    * - Total
-     - 73.1 mW, about 104 mA at 0.70 V
-   * - SRAMs, from their Liberty views
+     - 73.2 mW, about 105 mA at 0.70 V
+   * - SRAMs, Liberty views and the specification's figures together
      - 53.6 mW (7.6 mW each 128x64, 6.3 mW each 64x256, 4.3 mW the 256x32)
    * - Leakage
      - 1.1 mW
 
 The specification's own SRAM figures at full rate are 2.0 mW per 128x64, 3.5
-mW per 64x256 and 1.5 mW for the 256x32, 20 mW in all. The drop above was
-computed with the higher Liberty figures, so it is the larger of the two.
+mW per 64x256 and 1.5 mW for the 256x32, 20 mW in all. Sign-off adds them to
+the 33.6 mW that the SRAMs' Liberty views give for the workload, so the power
+and the drop above count both and err high.
 Activity comes from a simulation without cell delays, so glitch power is left
 out.
 
@@ -501,7 +504,7 @@ placement. In shift you hold ``scan_en`` at 1 and run both clocks at 100 MHz
 with their rising edges aligned. ``scan_en`` also opens every clock gate
 through its test enable. In functional operation you hold ``scan_en`` at 0.
 
-.. list-table:: Scan chains, run R5
+.. list-table:: Scan chains, run R7
    :header-rows: 1
    :widths: 24 16 20 40
 
@@ -511,7 +514,7 @@ through its test enable. In functional operation you hold ``scan_en`` at 0.
      - Note
    * - 0 to 22
      - ``clk``
-     - 274 to 290 each
+     - 269 to 289 each
      - Restitched by clock leaf of the tree
    * - 23
      - ``cfg_clk``
@@ -519,11 +522,11 @@ through its test enable. In functional operation you hold ``scan_en`` at 0.
      - Every ``cfg_clk`` flop
 
 Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The longest chain
-loads in 290 cycles, 2.9 us at 100 MHz. The kit's scan flop
+loads in 289 cycles, 2.89 us at 100 MHz. The kit's scan flop
 ``SDFHx1_ASAP7_75t_L`` has only an inverting output (QN), so a chain with an
-odd number of flops inverts. In run R5, chains 1, 2, 4, 7, 12, 13, 14, 17, 20,
-22 and 23 deliver the complement of what was shifted in, and the others
-deliver it unchanged. ``fde_scan_chains.txt`` lists each chain on a line
+odd number of flops inverts. In run R7, chains 2, 3, 4, 7, 9, 10, 11, 12, 13,
+16, 19, 22 and 23 deliver the complement of what was shifted in, and the
+others deliver it unchanged. ``fde_scan_chains.txt`` lists each chain on a line
 ``chain k scan_in[k] scan_out[k] clock flops inverted``, followed by the
 chain's flops from ``scan_in`` to ``scan_out``. Use it for pattern generation
 and chain tests. The list belongs to this netlist, because the chains are
@@ -547,15 +550,18 @@ Estimates and limits
 The kit's SRAM macros have typical views only. The block's timing uses them at
 every corner, derated by 10%, so every timing figure in these notes is an
 estimate, and so are the timing views. No port path passes through an SRAM in
-run R5, so the port arcs themselves do not use the SRAM views, but the
+run R7, so the port arcs themselves do not use the SRAM views, but the
 block's internal closure at SS and FF does. When real SRAM views exist, the
 block must be timed again and its views rewritten.
 
 These items are open:
 
-* Run R5's die (194.562 x 156.060 um) is smaller than the outline set at RTL
-  freeze (202.44 x 162.38 um). A layout at that outline changes the die,
-  the pin spans and the number of supply straps, and its views replace R5's.
+* The block has been timed alone, not flat inside the receiver. A chip's flat
+  timing commonly reads hold at a block's ports a few ps worse than the
+  block's own, and the port registers keep at least +5 ps of hold at FF to
+  absorb that. In run R7 the finish stage's timing at FF in mode ``func`` read
+  +13.3 ps from the inputs (``scan_in[11]``) and +33.7 ps to the outputs
+  (``llr_tdata[40]``).
 * The timing views are of mode ``func`` only. Time scan shift with the
   netlist, ``fde.spef`` and ``fde_shift.sdc``.
 * The timing views assume an ideal slew at every input. With the SDC's driver
@@ -633,14 +639,14 @@ check to fail on each, in the named item and no other. It removes the pin
 one setup arc 2 ps longer in ``fde_SS.lib`` and adds an SDC line that names a
 port the block does not have.
 
-.. list-table:: Hand-off check on run R5's database
+.. list-table:: Hand-off check on run R7's database
    :header-rows: 1
    :widths: 40 60
 
    * - Check
      - Result
    * - ``make handoff-check``
-     - PASS, 56 items and none failed, in 2 minutes on 4 threads. 2,252 arcs
+     - PASS, 55 items and none failed, in 134 s on 12 threads. 2,252 arcs
        compared at SS and at FF, the worst 0.001 ps from the block's timing
    * - ``make handoff-check-selftest``
      - PASS. Each of the four damaged copies failed its own item and no other

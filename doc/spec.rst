@@ -435,7 +435,7 @@ Size
 
 The requirement estimates the block at about 47,000 placed cells. The design
 itself is larger. At its smallest setting (``WEIGHT_CYCLES`` = 8) it
-synthesizes to 61,777 cells, and run R5 placed and routed 69,290. The four
+synthesizes to 61,777 cells, and run R7 placed and routed 69,045. The four
 16x12 complex multipliers alone take 27,686 cells, 59% of the estimate, and
 together with the weight unit (14,211) and the demapper (5,739) they hold 77%
 of the netlist.
@@ -447,7 +447,7 @@ registers that it feeds through logic, or else of the registers that feed it
 (the memory port multiplexers, for example). Areas are Liberty areas at the
 slow corner, which equal the cells' placement areas. The column "Kept apart"
 is a second synthesis of the same RTL with the same script, in which every
-unit stays a module of its own. The last column counts the routed cells of run R5 by the same rule
+unit stays a module of its own. The last column counts the routed cells of run R7 by the same rule
 (``make size-layout``), so a hold or repair buffer counts in the unit whose
 registers it serves.
 
@@ -460,97 +460,97 @@ registers it serves.
      - Flops
      - Area (um²)
      - Kept apart
-     - Routed, run R5
+     - Routed, run R7
    * - Input framer
      - 633
      - 254
      - 107.1
      - 726
-     - 1,296
+     - 1,326
    * - Transform engine, without the units below
      - 2,712
      - 1,101
      - 450.6
      - 2,804
-     - 3,104
+     - 3,218
    * - Complex multiplier 0 (``g_cmul[0]``)
      - 6,981
      - 297
      - 802.2
      - 11,677
-     - 6,930
+     - 6,949
    * - Complex multiplier 1
      - 6,991
      - 292
      - 803.4
      - 11,677
-     - 6,974
+     - 6,948
    * - Complex multiplier 2
      - 6,878
      - 292
      - 790.9
      - 11,677
-     - 6,879
+     - 6,851
    * - Complex multiplier 3
      - 6,836
      - 292
      - 790.5
      - 11,677
-     - 6,782
+     - 6,771
    * - Butterfly
      - 2,176
      - 275
      - 262.2
      - 3,314
-     - 2,198
+     - 2,203
    * - Bank networks
      - 2,781
      - 0
      - 230.0
      - 3,392
-     - 2,578
+     - 2,574
    * - Twiddle ROMs, three
      - 931
      - 95
      - 101.4
      - 1,421
-     - 946
+     - 933
    * - Weight unit
      - 14,211
      - 1,555
      - 1,656.3
      - 14,418
-     - 16,180
+     - 15,948
    * - Demapper
      - 5,739
      - 852
      - 693.6
      - 7,451
-     - 6,551
+     - 6,402
    * - LLR output
      - 2,368
      - 672
      - 344.4
      - 2,548
-     - 2,585
+     - 2,575
    * - Control and reset synchronizers
      - 1,523
      - 247
      - 181.6
      - 1,806
-     - 2,022
+     - 1,703
    * - Registers
      - 412
      - 81
      - 51.3
      - 479
-     - 654
+     - 752
    * - Pass-through
      - 520
      - 258
      - 86.9
      - 521
-     - 1,334
+     - 1,314
    * - Clock gates
      - 84
      - 0
@@ -568,19 +568,19 @@ registers it serves.
      -
      -
      -
-     - 1,555
+     - 1,556
    * - Not attributed (tie cells, scan ports)
      - 1
      - 0
      - 0.0
      -
-     - 638
+     - 938
    * - Total
      - 61,777
      - 6,563
      - 7,374.5
      - 86,236
-     - 69,290
+     - 69,045
 
 Kept apart, the units come to 86,236 cells. ABC then maps each unit against
 that unit's own longest path, where in the flat netlist it maps against the
@@ -590,8 +590,8 @@ therefore mapped for speed and grows from about 6,900 to 11,677 cells. The
 rest of the difference is optimisation across unit boundaries, which removes
 29 flops among other cells. The flat netlist's figures are the design's size.
 
-Layout adds 7,513 cells to the netlist in run R5. Repair removes 2,250 of the
-2,254 buffers that synthesis inserted and puts in its own, and clock tree
+Layout adds 7,268 cells to the netlist in run R7. Repair removes nearly all
+of the buffers that synthesis inserted and puts in its own, and clock tree
 synthesis, hold repair and port buffering add theirs. Areas below are
 placement areas.
 
@@ -599,83 +599,90 @@ placement areas.
    :header-rows: 1
    :widths: 56 22 22
 
-   * - Kind, run R5
+   * - Kind, run R7
      - Cells
      - Area (um²)
    * - Logic from synthesis
      - 52,878
-     - 5,272.6
+     - 5,272.7
    * - Tie cells
      - 325
      - 14.2
    * - Scan flops
      - 6,563
-     - 2,392.3
+     - 2,392.4
    * - Clock gates
      - 84
      - 22.0
    * - Clock tree buffers and inverters
-     - 1,555
-     - 283.8
+     - 1,556
+     - 282.0
    * - Hold buffers
-     - 5,488
-     - 400.1
+     - 4,988
+     - 363.6
    * - Port buffers
-     - 435
-     - 31.7
+     - 436
+     - 32.0
    * - Other repair buffers
-     - 1,962
-     - 201.0
+     - 2,215
+     - 296.7
    * - Placed standard cells
-     - 69,290
-     - 8,617.9
+     - 69,045
+     - 8,675.6
    * - Tap cells
-     - 3,996
-     - 116.5
+     - 4,585
+     - 133.7
    * - Macros
      - 8
      - 6,143.0
    * - Fill and decap, not counted as placed
-     - 110,705
-     - 14,012.6
+     - 117,663
+     - 16,448.9
 
 Each hold buffer is classed by the pins that its chain finally drives, which
 ``make size-layout`` finds by following the chain forward through any logic
 to register, clock gate and memory pins. A buffer that reaches more than one
-class (354 of them) counts in the first of memory, scan and port.
+class (176 of them) counts in the first of memory, scan and port.
 
 .. list-table::
    :header-rows: 1
-   :widths: 64 18 18
+   :widths: 40 20 20 20
 
-   * - Pins served, run R5
-     - Hold buffers
-     - Share
+   * - Pins served
+     - Run R5
+     - Run R7
+     - Share in R7
    * - Memory inputs
      - 2,613
-     - 48%
+     - 1,834
+     - 37%
    * - Scan inputs (``SI``), the shift paths
      - 1,283
-     - 23%
+     - 1,353
+     - 27%
    * - Data inputs of port registers, which an input port reaches through
        logic
      - 884
-     - 16%
+     - 1,425
+     - 29%
    * - Other register data inputs and clock gate enables
      - 708
-     - 13%
+     - 376
+     - 8%
    * - Total
      - 5,488
+     - 4,988
      -
 
-Memory inputs are the largest class but take less than half of the hold
-buffers. The shift paths take a quarter, even with the chains restitched by
-clock leaf, and the port registers a sixth. Counted against the room that the
-floorplan keeps in front of each pin face, five buffers an input pin, no memory
-needs more than its room. ``u_wgt`` has the most, 1,121 against room for
-1,320, followed by ``u_llr1`` with 693 and ``u_llr0`` with 566, and the banks
-have 43 to 258 each against 720. A buffer that reaches both LLR memories
-counts for each.
+The claim that most hold buffers serve the memory inputs does not hold. In
+run R5 the memory inputs were the largest class at 48%, and in run R7, whose
+core is larger, they take 37%. The shift paths take about a quarter in both.
+The port registers take more in R7 (29%), because the route stage gives them
+30 ps of extra hold uncertainty so that they keep their own target of +5 ps.
+Counted against the room that the floorplan keeps in front of each pin face,
+five buffers an input pin, no memory needs more than its room: ``u_wgt`` has
+the most, 891 against room for 1,320, followed by ``u_llr1`` with 511 and
+``u_llr0`` with 414, and the banks have 37 to 187 each against 720.
 
 Floorplan
 ---------

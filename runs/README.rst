@@ -130,3 +130,13 @@ figure rests on the typical-only SRAM views and is an estimate.
      - 0
      - 68,522
      - 8,637
+   * - `R7 <r7_release.rst>`_, ``make signoff``, clean checkout of 024a965, release 1.0
+     - 4696683, ``WEIGHT_CYCLES`` 8
+     - GDS and sign-off, SIGNOFF PASS
+     - +19.8
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 69,045
+     - 8,676

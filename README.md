@@ -7,11 +7,99 @@ transforms them with a 256-point FFT, weights every bin by
 symbols to 6-bit max-log LLRs for Gray QPSK or 16-QAM. It is one flat ASAP7
 block, `fde`, clocked at 1.0 GHz, with eight SRAM macros.
 
-![Routed and filled block, run R5](runs/r5_final.png)
+![Floorplan of run R7: macros named, cells coloured by unit, pins by interface](runs/r7_floorplan.png)
 
+The picture is drawn by `make picture` from run R7's final layout, with the
+routing left out. The routed and filled layout is in `runs/r7_final.png`.
 The specification is `doc/spec.rst`, the ports and registers are in
-`doc/interface.rst`, and the plan's review findings with their tests are in
-`doc/design_review.rst`. The bit-exact reference model is in `model/`.
+`doc/interface.rst`, the integration notes are in `doc/integration.rst`, and
+the plan's review findings with their tests are in `doc/design_review.rst`.
+The bit-exact reference model is in `model/`.
+
+## Targets and results
+
+Every figure below comes from run R7, `make signoff` on a clean checkout of
+commit 024a965 (`runs/r7_release.rst`), unless the row names another run.
+All timing rests on the SRAMs' typical-only views, derated by 10%, and is an
+estimate.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| `clk` setup, routed, SS 0.63 V 100 C, 5% OCV | 1.0 ns | +19.8 ps slack (flow +19.76) | R7, `signoff` |
+| `cfg_clk` setup, routed, SS | 2.0 ns | +538.1 ps slack | R7, `flow/time.sh` |
+| Hold, routed, FF, both modes | 0 ps | +7.3 ps slack (flow +7.32) | R7, `signoff` |
+| Hold at the port registers, FF | +5 ps (the ECO stage's target) | +13.3 ps from input ports, +33.7 ps to output ports | R7, `flow/time.sh` |
+| Throughput | at most 600 cycles a block | 512 | bench run `test=workload` |
+| Latency | at most 700 cycles | 640 | bench run `test=workload` |
+| Weight set ready time | 300 to 2,100 cycles | 2,090 to 2,091 at `WEIGHT_CYCLES` 8 | bench run `test=headers` |
+| Outline | 1.25:1 at 46% | core 200.286 x 160.380 um (1.249:1), die 202.446 x 162.540 um | R7, floorplan |
+| Die area | 32,540 to 33,200 um² (goal) | 32,906 um² | R7, `signoff` |
+| Utilization, every placed cell but fill with the macros | 46% within a point | 46.55% | R7, `make check-floorplan` |
+| Placed cells | about 47,000 (the requirement's estimate) | 69,045 routed, 61,777 synthesized | R7, `signoff`; spec section Size |
+| SLVT share | at most 25% | 0% | R7, `make slvt` |
+| Scan chains | at most 400 flops, `cfg_clk` apart | 24 chains, 289 at most, chain 23 holds the 83 `cfg_clk` flops | R7, `make scan-sim` |
+| Clock-pin slew | 60 ps at TT | 51.7 ps at SS, the slower corner | R7, `make clock-report` |
+| Clock skew, `clk` | plan 100 ps | 83.5 ps at SS, 56.9 at TT, 43.3 at FF | R7, `make clock-report` |
+| Static IR drop | 3% per rail | 1.44% (VDD), 1.41% (VSS) | R7, `signoff` |
+| Power, TT | none | 73.2 mW, 53.6 of it in the SRAMs | R7, `signoff` |
+| DRC, LVS, routing | clean | clean | R7, `signoff` |
+| Coverage | 90% lines and branches | 99.8% lines, 99.2% branches | R7, `signoff` |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | R7, `signoff` |
+
+The requirement estimated the block at about 47,000 placed cells. The design
+synthesizes to 61,777 cells at its smallest setting, because its four 16x12
+complex multipliers alone take 27,686 of them (`doc/spec.rst`, section Size).
+
+## Release 1.0
+
+This is release 1.0 of `fde`. Its design and flow are commit 024a965, and
+its figures come from run R7, `make signoff` on a clean checkout of that
+commit with an empty build folder. Later commits change only documents and
+run records.
+
+Signed off: run R7 ended with `SIGNOFF PASS` in modes `func` and `shift` at
+SS, TT and FF, the die-area goal included, and `signoff run --release` on its
+final database gave `SIGNOFF PASS` with nothing open. Every one of the
+project's own checks passed in the same run, each with its self-test failing
+on its planted fault: the scan shift simulation through all 24 chains of the
+final netlist, the four-state reset simulation, the floorplan check
+(utilization, outline, keep-outs, pin sides, macro faces, chains, layers), the
+clock report, the SLVT share and the hand-off check.
+
+Open, or resting on estimates:
+
+- All timing rests on the SRAMs' typical-only views with a 10% derate, and
+  their power on the specification's figures. Every slack, power and IR
+  figure is therefore an estimate.
+- The GDS holds the SRAMs as empty cells, because the kit has no SRAM layout.
+  DRC and LVS judge the standard cells and the routing around them.
+- The block has not been timed flat inside the receiver. A chip commonly reads
+  hold at a block's ports a few ps worse than the block alone, so the flow
+  holds the port registers to +5 ps at FF, and run R7 left them +13.3 ps.
+- Port-register skew on `clk` at SS is 48.1 ps against sign-off's limit of
+  50 ps, and input setup on `llr_tready` is +26.4 ps at SS (run R7). Both
+  pass with little to spare and were not traced further.
+- The route stage's hold estimate at the scan inputs differs from the
+  extracted figure by up to 28 ps (run R6), so the ECO stage may need a round
+  (about 40 minutes, one full detailed route) to reach its targets.
+
+To rebuild the block and its hand-off from a clean checkout, link `build/`
+to an empty folder and run:
+
+```
+make signoff NUM_THREADS=12 SIGNOFF_JOBS=10
+```
+
+It took 80 minutes on 12 threads in run R7. `make handoff` alone builds the
+hand-off, and `make handoff-check` reads it back.
+
+The hand-off in `build/handoff/` holds the GDS, the abstract LEF, Liberty
+views at SS, TT and FF (each written in a session of its own corner), the
+final netlist with scan, the DEF, the SPEF (the kit has one RC corner), the
+SDC of both modes with their reference registers named, the scan chain list,
+the reference model, and `MANIFEST.txt`, which names each file's corner or
+mode, the script that wrote it, its SHA-256 and the commit.
+`doc/integration.rst` is the integrator's guide to it.
 
 ## Tools
 
@@ -71,9 +159,10 @@ the finish. The ECO stage (`flow/eco.sh`) works in rounds. Each round
 extracts the routed database (`flow/extract.tcl`) and times it as sign-off
 does, one corner and mode to an OpenSTA session (`flow/time.sh`, SS and FF in
 modes `func` and `shift`). Where setup is under 0 ps, hold under +2 ps, or
-hold at a port register under +5 ps, the round repairs the design in place in
-a session of the corner concerned (`flow/eco.tcl`), reroutes only the nets it
-changed, and hands the result to the next round. The stage passes the first
+hold at a port register under +5 ps, the round repairs the design in a
+session of the corner concerned (`flow/eco.tcl`), legalises only the cells
+that repair added or resized, routes the whole design again from its global
+routes, and hands the result to the next round. The stage passes the first
 database that meets every target, and fails with the figures printed after
 three rounds without. The finish stage times the final database the same way
 (`build/fde/reports/6_final.time.*`). On R5's database these figures equal
@@ -82,65 +171,11 @@ sign-off's to the report's last digit (`runs/t1_flow_timing.rst`).
 A stage reruns when the content of one of its inputs changes, never for a new
 date alone. `build/` may be a link to a cache folder.
 
-## Targets and results
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| `clk` setup, routed, SS 0.63 V 100 C, 5% OCV | 1.0 ns | +18.1 ps slack | R5, `signoff` |
-| `cfg_clk` setup, routed, SS | 2.0 ns | +587.9 ps slack | R5, flow report |
-| Hold, routed, FF, both modes | 0 ps | +3.4 ps slack | R5, `signoff` |
-| Throughput | at most 600 cycles a block | 512 | bench run `test=workload` |
-| Latency | at most 700 cycles | 640 | bench run `test=workload` |
-| Weight set ready time | 300 to 2,100 cycles | 2,090 to 2,091 at `WEIGHT_CYCLES` 8 | bench run `test=headers` |
-| Placed cells | about 47,000 | 62,607 at placement, 69,290 routed | P2, R5 |
-| SLVT share | at most 25% | 0% | R5, `make slvt` |
-| Scan chains | at most 400 flops, `cfg_clk` apart | 24 chains, 290 at most, chain 23 holds the 83 `cfg_clk` flops | R5, `make scan-sim` |
-| Clock-pin slew | 60 ps at TT | 54.1 ps at SS, the slower corner | R5, `make clock-report` |
-| Clock skew, `clk` | plan 100 ps | 72.8 ps at SS, 51.4 at TT, 39.9 at FF | R5, `make clock-report` |
-| Static IR drop | 3% per rail | 1.67% | R5, `signoff` |
-| Power, TT | none | 73.1 mW, 53.6 of it in the SRAMs | R5, `signoff` |
-| DRC, LVS, routing | clean | clean | R5, `signoff` |
-| Outline | 1.25:1 at 46% | core 192.402 x 153.900 um from the synthesized area; 202.44 x 162.38 um die from the routed area | R5 |
-| Coverage | 90% lines and branches | 99.8% lines, 99.2% branches | R5, `signoff` |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | R5, `signoff` |
-
-Runs are recorded in `runs/`, each with the commit it was made from. All
-timing rests on the SRAMs' typical-only views, derated by 10%, and is an
-estimate. `runs/signoff.csv` holds the main figures that sign-off's `record`
-check compares against; it was written by `signoff run --record` on run R5's
-database, which gave `SIGNOFF PASS` again.
-
-The block is flat, so its flat timing is the `signoff` run itself; no separate
-flat timing run is needed.
-
-## Status
-
-Run R5, `make signoff` on a clean checkout of commit 29b57be, ended with
-`SIGNOFF PASS` in modes `func` and `shift` at SS, TT and FF, and every one of
-the project's own checks and self-tests passed (`runs/r5_restitch_release.rst`).
-Run R4 had done the same on commit 334eb98, before the scan chains were
-restitched by clock leaf. The one miss outside sign-off's limits is the cell
-count: 69,290 placed cells against the planned 47,000, listed in
-`signoff/pending` with its cause.
-
-`make signoff` rebuilds the block from a clean checkout to GDS and the
-hand-off views, then runs `signoff` and the project's own checks: the scan
-shift simulation on the final netlist, the four-state reset simulation, the
-floorplan, pin-side and utilization check, the clock report (insertion
-delay, skew and slew of both trees) and the SLVT share, each with its
-self-test. The SDC sets no clock-path transition limit, so no per-pin clock
-slew check applies beyond sign-off's own. It takes about 76 minutes on 8
-threads and is not part of CI.
-
-The hand-off in `build/handoff/` holds the GDS, DEF, netlist and SPEF of the
-final layout, the abstract LEF, Liberty views for SS, TT and FF (each written
-in a session of its own corner), the constraints of both modes with their
-reference registers named (`flow/handoff_sdc.tcl`), the final scan chain
-list and the reference model.
-
 ## RTL freeze
 
 The RTL is frozen at commit 4696683. No later run called for an RTL change:
-the misses of runs R1 and R2 were in the layout, and runs R3 to R5 changed
-only the flow. The figures in this README
-come from the runs named in the table, whose records give their commits.
+the misses of runs R1 and R2 were in the layout, and runs R3 to R7 changed
+only the flow and the floorplan. Runs are recorded in `runs/`, each with the
+commit it was made from, and `runs/README.rst` tables them. `runs/signoff.csv`
+holds the main figures that sign-off's `record` check compares against,
+written by `signoff run --record`.
