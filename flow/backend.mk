@@ -13,7 +13,7 @@ views: $(VIEWS)/fde.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/fde_$(corner).
 flow-final: gds
 
 $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/4_place.odb flow-force
-	$(call flow_stamp,$< $(FLOW_BUILD)/scan_chains.txt $(SDC) flow/setup.tcl flow/cts.tcl flow/scan.tcl flow/report.tcl)
+	$(call flow_stamp,$< $(FLOW_BUILD)/scan_chains.txt $(SDC) flow/setup.tcl flow/cts.tcl flow/clock_balance.tcl flow/scan.tcl flow/report.tcl)
 
 $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/cts.stamp
 	$(call flow_run,cts,$(OPENROAD) flow/cts.tcl)

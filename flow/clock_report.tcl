@@ -88,23 +88,25 @@ puts "clock_report: arrivals are midway between early and late, as the port dela
 proc walk_tree {port} {
   set tree [dict create register {} memory {} gate {} buffer 0 inverter 0 load 0 other {} pins {}]
   set net [[[ord::get_db_block] findBTerm $port] getNet]
-  set queue [list [list [get_nets [$net getName]] 0]]
+  set queue [list [list [get_nets [$net getName]] 0 0 0]]
   while {[llength $queue]} {
     set queue [lassign $queue entry]
-    lassign $entry net inverted
+    lassign $entry net inverted depth gated
     foreach pin [get_pins -quiet -of_objects $net] {
       if {[get_property $pin direction] ne "input"} continue
       dict lappend tree pins $pin
       set cell [get_cells -of_objects $pin]
       set master [[ord::get_db] findMaster [get_property $cell ref_name]]
       set next_inverted $inverted
+      set next_gated $gated
       set outputs {}
       foreach output [get_pins -of_objects $cell -filter "direction == output"] {
         set next [get_nets -quiet -of_objects $output]
         if {$next ne "NULL" && [llength $next]} { lappend outputs $output $next }
       }
       if {[get_property $cell is_clock_gate]} {
-        dict lappend tree gate [list $pin $inverted]
+        dict lappend tree gate [list $pin $inverted $depth $gated]
+        set next_gated 1
       } elseif {[get_property $cell is_buffer]} {
         dict incr tree buffer
       } elseif {[get_property $cell is_inverter] && ![llength $outputs]} {
@@ -115,16 +117,16 @@ proc walk_tree {port} {
       } else {
         set outputs {}
         if {$master ne "NULL" && [$master isBlock]} {
-          dict lappend tree memory [list $pin $inverted]
+          dict lappend tree memory [list $pin $inverted $depth $gated]
         } elseif {[get_property $pin is_register_clock]} {
-          dict lappend tree register [list $pin $inverted]
+          dict lappend tree register [list $pin $inverted $depth $gated]
         } else {
           dict lappend tree other [get_full_name $pin]
         }
       }
       foreach {output next} $outputs {
         dict lappend tree pins $output
-        lappend queue [list $next $next_inverted]
+        lappend queue [list $next $next_inverted [expr {$depth + 1}] $next_gated]
       }
     }
   }
@@ -144,13 +146,19 @@ proc latency {sink period} {
 # Find the registers on port paths
 # Paths, unlike a plain fan-out, leave out scan_en under case analysis.
 set port_registers {}
+set input_registers {}
+set output_registers {}
 foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
     -group_path_count 1000000 -endpoint_path_count 1] {
-  dict set port_registers [get_full_name [get_cells -quiet -of_objects [get_property $path endpoint]]] 1
+  set name [get_full_name [get_cells -quiet -of_objects [get_property $path endpoint]]]
+  dict set port_registers $name 1
+  dict set input_registers $name 1
 }
 foreach path [find_timing_paths -to [all_outputs] -path_delay max \
     -group_path_count 1000000 -endpoint_path_count 100 -unique_paths_to_endpoint] {
-  dict set port_registers [get_full_name [get_cells -quiet -of_objects [get_property $path startpoint]]] 1
+  set name [get_full_name [get_cells -quiet -of_objects [get_property $path startpoint]]]
+  dict set port_registers $name 1
+  dict set output_registers $name 1
 }
 puts "clock_report: [dict size $port_registers] cells on paths from inputs or to outputs"
 
@@ -169,8 +177,15 @@ foreach clock {clk cfg_clk} {
   puts [format "%-8s tree: %d buffers, %d inverters, %d dummy loads, %d pins" $clock \
     [dict get $tree buffer] [dict get $tree inverter] [dict get $tree load] [llength [dict get $tree pins]]]
   set others [dict get $tree other]
-  report [expr {[llength $others] == 0 && [llength $registers] > 0}] tree_$clock \
-    [string trim "[llength $registers] registers reached, [llength $others] pins of other cells [lrange $others 0 4]"]
+  set reached [dict create]
+  foreach sink [concat $registers $memories] { dict set reached [get_full_name [lindex $sink 0]] 1 }
+  set missed {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![dict exists $reached [get_full_name $pin]]} { lappend missed [get_full_name $pin] }
+  }
+  report [expr {[llength $others] == 0 && [llength $registers] > 0 && [llength $missed] == 0}] tree_$clock \
+    [string trim "[llength $registers] registers reached, [llength $missed] missed [lrange $missed 0 4],\
+    [llength $others] pins of other cells [lrange $others 0 4]"]
 
   # Sum insertion delay at register and memory clock pins
   set latencies {}
@@ -190,6 +205,38 @@ foreach clock {clk cfg_clk} {
   if {[llength $memories]} {
     set values [lsort -real [lmap sink $memories {latency $sink $period}]]
     puts [format "%-8s memories: %.1f to %.1f ps" $clock [lindex $values 0] [lindex $values end]]
+  }
+
+  # Break the arrivals down by kind of sink and by depth
+  # Depth counts the cells from the port to the sink, clock gates included. A
+  # register on both an input and an output path counts as an input register.
+  set classes [dict create]
+  foreach sink $registers {
+    lassign $sink pin inverted depth gated
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $input_registers $cell]} {
+      set kind "input port registers"
+    } elseif {[dict exists $output_registers $cell]} {
+      set kind "output port registers"
+    } elseif {$gated} {
+      set kind "gated registers"
+    } else {
+      set kind "free registers"
+    }
+    dict lappend classes $kind [latency $sink $period]
+    dict lappend classes "depth $depth" [latency $sink $period]
+  }
+  foreach sink $memories {
+    dict lappend classes "memories" [latency $sink $period]
+    dict lappend classes "depth [lindex $sink 2]" [latency $sink $period]
+  }
+  foreach kind [lsort [dict keys $classes]] {
+    set values [lsort -real [dict get $classes $kind]]
+    set sum 0.0
+    foreach value $values { set sum [expr {$sum + $value}] }
+    puts [format "%-8s %-22s %5d sinks, min %.1f mean %.1f max %.1f ps, spread %.1f ps" $clock $kind \
+      [llength $values] [lindex $values 0] [expr {$sum / [llength $values]}] [lindex $values end] \
+      [expr {[lindex $values end] - [lindex $values 0]}]]
   }
 
   # Compare port registers with the mean register arrival

@@ -34,6 +34,121 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets
 
+# Balance the register clock pins
+# The tree builder leaves clock gates and leaves at different depths, 20 ps a
+# level at the slow corner, and its own delay buffers overshoot, so sinks
+# spread over 84 ps in R7. The highest node whose registers are all early is
+# padded, and the highest whose registers are all late skips a buffer or moves
+# to an earlier net, until every register is within a window of the target.
+# Input port registers aim early and output port registers late, which their
+# hold budgets favour.
+source [file dirname [info script]]/clock_balance.tcl
+set_propagated_clock [all_clocks]
+set input_registers {}
+set output_registers {}
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -scenes slow \
+    -group_path_count 100000 -endpoint_path_count 1] {
+  dict set input_registers [string map {\\ {}} [get_full_name [get_cells -of_objects [get_property $path endpoint]]]] 1
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -scenes slow \
+    -group_path_count 100000 -endpoint_path_count 100 -unique_paths_to_endpoint] {
+  dict set output_registers [string map {\\ {}} [get_full_name [get_cells -of_objects [get_property $path startpoint]]]] 1
+}
+set balance_window 12.0
+set port_offset 10.0
+set pad_step 20.0
+set pads 0
+set moves 0
+estimate_parasitics -placement
+set arrivals {}
+foreach node [clock_nodes clk] {
+  if {![llength [lindex $node 1]]} {
+    foreach iterm [lindex $node 3] { lappend arrivals [pin_arrival $iterm] }
+  }
+}
+set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+for {set round 1} {$round <= 5} {incr round} {
+  estimate_parasitics -placement
+  set nodes [clock_nodes clk]
+
+  # Measure each register against the target
+  set errors [dict create]
+  foreach node $nodes {
+    foreach iterm [lindex $node 3] {
+      if {[dict exists $errors $iterm]} continue
+      set name [string map {\\ {}} [[$iterm getInst] getName]]
+      set offset [expr {[dict exists $input_registers $name] ? -$port_offset :
+        ([dict exists $output_registers $name] ? $port_offset : 0.0)}]
+      dict set errors $iterm [expr {[pin_arrival $iterm] - $target - $offset}]
+    }
+  }
+
+  # Find the highest nodes whose registers are all early or all late
+  set early {}
+  set late {}
+  set taken [dict create]
+  foreach node $nodes {
+    lassign $node key above gated registers
+    if {![llength $registers]} continue
+    set skip 0
+    foreach upper $above {
+      if {[dict exists $taken $upper]} { set skip 1; break }
+    }
+    if {$skip} continue
+    set values [lmap iterm $registers {dict get $errors $iterm}]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    if {$mean > $balance_window && $low > $balance_window / 2} {
+      lappend late $key $mean $gated
+      dict set taken $key 1
+    } elseif {$mean < -$balance_window && $high < -$balance_window / 2} {
+      lappend early $key $mean
+      dict set taken $key 1
+    }
+  }
+
+  # Pad early nodes, then move late ones up
+  # A buffer inserted after a connection edit, before the next estimate,
+  # leaves the parasitics inconsistent (EST-0104), so all pads come first. A
+  # late node skips a buffer that serves it alone, or else moves to an earlier
+  # net of the free tree nearby.
+  foreach {key mean} $early {
+    set count_pads [expr {max(1, round(-$mean / $pad_step))}]
+    for {set index 0} {$index < $count_pads} {incr index} {
+      pad_pins [list $key] BUFx4_ASAP7_75t_L clkbuf_balance_$pads
+      incr pads
+    }
+  }
+  set nets [free_nets clk]
+  set free [dict create]
+  foreach entry $nets { dict set free [lindex $entry 0] 1 }
+  set emptied {}
+  set moved 0
+  foreach {key mean gated} $late {
+    set net [$key getNet]
+    if {[bypass_pin $key] > 0 || ([dict exists $free $net] && [retap_pin $key $mean $nets] > 0)} {
+      lappend emptied $net
+      incr moved
+    }
+  }
+  incr moves $moved
+  remove_idle_buffers $emptied
+  puts [format "cts: balance round %d, target %.1f ps, %d nodes padded, %d of %d late nodes moved" \
+    $round $target [expr {[llength $early] / 2}] $moved [expr {[llength $late] / 3}]]
+  if {[llength $early] == 0 && $moved == 0} break
+}
+estimate_parasitics -placement
+set arrivals {}
+foreach node [clock_nodes clk] {
+  if {![llength [lindex $node 1]]} {
+    foreach iterm [lindex $node 3] { lappend arrivals [pin_arrival $iterm] }
+  }
+}
+set arrivals [lsort -real $arrivals]
+puts [format "cts: %d nodes moved up and %d pad buffers added, registers now %.1f to %.1f ps late" \
+  $moves $pads [lindex $arrivals 0] [lindex $arrivals end]]
+
 # Find the taps of the free clk tree
 # A free net reaches the clk port through buffers only. Nets behind a clock gate
 # stop with its enable and never take a memory. A tap is a buffer input on such
@@ -65,12 +180,15 @@ foreach net [$block getNets] {
 }
 puts "cts: [llength $taps] taps on the free clk tree"
 
-# Aim each memory 10 ps ahead of the mean register latency
-# Arrivals are compared late at the slow corner, so the mean is derated too. A
-# memory's head and driver buffers and its clock pin take about 85 ps, and the
-# nearest tap that leaves at most two delay buffers to add is taken.
+# Aim each memory 15 ps ahead of the mean register latency
+# A memory's 50 ps hold time wants its clock early, and its setup slack of
+# 270 ps and more allows it, but the memory pins count in the 60 ps skew
+# budget with registers that spread 25 ps either side of the mean. Arrivals are compared
+# late at the slow corner, so the mean is derated too. A memory's head and
+# driver buffers and its clock pin take about 85 ps, and the nearest tap that
+# leaves at most two delay buffers to add is taken.
 set core_latency [mean_clock_arrival clk slow]
-set memory_target [expr {1.05 * ($core_latency - 10.0)}]
+set memory_target [expr {1.05 * ($core_latency - 15.0)}]
 set buffer_delay 25.0
 set latest [expr {$memory_target - 85.0}]
 set earliest [expr {$latest - 2 * $buffer_delay}]
@@ -216,7 +334,7 @@ foreach scene {slow fast} {
 # Repair setup and hold at both corners
 flow_banner "cts: repair_timing"
 repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 15 -verbose
+flow_repair_hold 5
 detailed_placement
 check_placement -verbose
 global_connect

@@ -56,7 +56,7 @@ foreach inst [$block getInsts] {
 # Routing the design again moves slack by a few ps either way.
 global_route -start_incremental
 if {$repair eq "hold"} {
-  repair_timing -hold -hold_margin [expr {$hold_target + 3.0}] -verbose
+  flow_repair_hold [expr {$hold_target + 3.0}]
 } else {
   repair_timing -setup -setup_margin [expr {$setup_target + 3.0}] -repair_tns 100 -verbose
 }

@@ -155,6 +155,10 @@ tapcell -distance 25 \
   -halo_width_x $halo_x \
   -halo_width_y $halo_y
 
+# Place the spare-cell islands
+source [file dirname [info script]]/spares.tcl
+spare_place_islands $halo_x $halo_y
+
 # Place pins by interface side
 # East pins stay below the LLR memories and north pins keep clear of u_chan and u_wgt.
 flow_banner "floorplan: pins"

@@ -44,7 +44,7 @@ $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.stamp
 	$(call flow_run,synth,yosys -q -l $(FLOW_BUILD)/logs/synth_yosys.log -c flow/synth.tcl)
 
 $(FLOW_BUILD)/floorplan.stamp: $(FLOW_BUILD)/1_synth.v flow-force
-	$(call flow_stamp,$< flow/setup.tcl flow/floorplan.tcl $(SCAN_TCL))
+	$(call flow_stamp,$< flow/setup.tcl flow/floorplan.tcl flow/spares.tcl $(SCAN_TCL))
 
 $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/floorplan.stamp
 	$(call flow_run,floorplan,$(OPENROAD) flow/floorplan.tcl)
@@ -56,7 +56,7 @@ $(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/pdn.stamp
 	$(call flow_run,pdn,$(OPENROAD) flow/pdn.tcl)
 
 $(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/3_pdn.odb flow-force
-	$(call flow_stamp,$< $(SDC) flow/setup.tcl flow/place.tcl flow/report.tcl $(SCAN_TCL))
+	$(call flow_stamp,$< $(SDC) flow/setup.tcl flow/place.tcl flow/spares.tcl flow/report.tcl $(SCAN_TCL))
 
 $(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/place.stamp
 	$(call flow_run,place,$(OPENROAD) flow/place.tcl)

@@ -45,6 +45,10 @@ if {[file exists flow/scan.tcl]} {
 repair_tie_fanout -separation 0 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
 repair_tie_fanout -separation 0 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
 
+# Tie the spare inputs within each island
+source [file dirname [info script]]/spares.tcl
+spare_tie_inputs
+
 # Buffer the ports
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 

@@ -50,15 +50,19 @@ if {$overflow > 0} {
 flow_banner "route: reading $::env(FLOW_SDC)"
 estimate_parasitics -global_routing
 set clock_tree_built 1
-flow_read_sdc
 
-# Widen the hold margin at the memories and the input registers
-# Extraction moves a memory's clock up to 15 ps against its launching
-# registers, the late way for hold, from where the global-route estimate puts
-# it. An input register moved up to 28 ps against the register that sets the
-# port delays in R6 (scan_in[16] read +28.5 ps here and +0.2 ps extracted).
-# Repair here sees 15 and 22 ps more hold uncertainty at those clock pins. The
-# finished design is timed with the constraints alone.
+# Set the hold margins by endpoint class
+# Measured on R7 at the fast corner, the extracted hold slack fell short of
+# this estimate by 5 ps at the shift paths and 5 ps at the port paths (1st
+# percentile of endpoints within 40 ps of the margin), by 9 ps at other
+# registers and by 12 ps, 14 ps at worst, at the memories. The memories run
+# their clocks on branches of their own, and the chain heads have the longest
+# input wires, which the estimate gives twice their extracted capacitance (30
+# ps short at worst). Repair takes a 10 ps margin, the ports 2 ps more through
+# the port delays, and the memory clock pins and chain head clock pins 5 and 25
+# ps more hold uncertainty. The finished design is timed with the constraints
+# alone.
+flow_read_sdc 2.0
 set memory_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -68,17 +72,17 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
-set input_clock_pins {}
-foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -scenes fast \
-    -group_path_count 100000 -endpoint_path_count 1] {
+set head_clock_pins {}
+foreach path [find_timing_paths -from [get_ports scan_in*] -path_delay min -scenes fast \
+    -group_path_count 100 -endpoint_path_count 1] {
   set clock_pin [get_pins -quiet "[get_full_name [get_cells -of_objects [get_property $path endpoint]]]/CLK"]
   if {[llength $clock_pin]} {
-    lappend input_clock_pins $clock_pin
+    lappend head_clock_pins $clock_pin
   }
 }
-puts "route: hold margin widened at [llength $memory_clock_pins] memory and [llength $input_clock_pins] input register clock pins"
-set_clock_uncertainty -hold 23 $memory_clock_pins
-set_clock_uncertainty -hold 30 $input_clock_pins
+puts "route: hold margin widened at [llength $memory_clock_pins] memory and [llength $head_clock_pins] chain head clock pins"
+set_clock_uncertainty -hold 13 $memory_clock_pins
+set_clock_uncertainty -hold 33 $head_clock_pins
 
 # Repair slew, capacitance and fanout on global routes
 # The margins cover long nets of many loads, whose extracted slew came out 30%
@@ -96,7 +100,7 @@ legalize_and_reroute
 flow_banner "route: repair_timing"
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 15 -verbose
+flow_repair_hold 10
 legalize_and_reroute
 check_placement -verbose
 

@@ -275,7 +275,8 @@ proc scan_restitch_by_clock {chain_in chain_out {max_length 360}} {
         lappend flops [list $inst [expr {double($y) / $units}]]
       }
       set n [llength $insts]
-      lappend groups [list $flops [expr {$sx / $n / $units}] [expr {$sy / $n / $units}] $n]
+      set arrival [get_property [get_pins "[[lindex $insts 0] getName]/CLK"] arrival_max_rise]
+      lappend groups [list $flops [expr {$sx / $n / $units}] [expr {$sy / $n / $units}] $n $arrival]
       incr total $n
     }
 
@@ -293,18 +294,14 @@ proc scan_restitch_by_clock {chain_in chain_out {max_length 360}} {
       if {$column < $count - 1 && $filled >= ($column + 1) * $total / double($count)} { incr column }
     }
 
-    # Up the west half, down the east half, a leaf at a time
+    # Take the leaves from the latest clock to the earliest
+    # Every link between leaves then launches no earlier than it captures,
+    # which spares the shift paths hold buffers where the chain crosses clock
+    # gates. Within a leaf the flops run south to north.
     foreach index $sorted_indices {
-      set column_list [lsort -real -index 1 $column_groups($index)]
-      set half [expr {[llength $column_list] / 2}]
-      set west [lsort -real -index 2 [lrange $column_list 0 [expr {$half - 1}]]]
-      set east [lsort -real -decreasing -index 2 [lrange $column_list $half end]]
       set order {}
-      foreach group $west {
+      foreach group [lsort -real -decreasing -index 4 $column_groups($index)] {
         foreach flop [lsort -real -index 1 [lindex $group 0]] { lappend order [lindex $flop 0] }
-      }
-      foreach group $east {
-        foreach flop [lsort -real -decreasing -index 1 [lindex $group 0]] { lappend order [lindex $flop 0] }
       }
       set length [llength $order]
       if {$length == 0 || $length > $max_length} { error "scan: chain $index has $length flops" }

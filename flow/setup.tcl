@@ -57,6 +57,17 @@ proc flow_wires {} {
   set_dont_use {*_ASAP7_75t_R DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
 }
 
+# Repair hold with the delay cells
+# The HB delay cells give two to three times a BUFx2's delay at the fast corner
+# for 1.0 to 1.4 times its area, so hold repair alone may use them. Every
+# other repair keeps to the buffers.
+proc flow_repair_hold {margin} {
+  set delay_cells [get_lib_cells {*/HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin -verbose
+  set_dont_use $delay_cells
+}
+
 # Reserve room on the lower layers for global routing
 # M2 carries most pin access and M3 and M4 the bank wires at the center, so the
 # global router leaves them more slack than the upper layers.
@@ -98,9 +109,10 @@ proc flow_detailed_route {stage} {
 }
 
 # Read the constraints with the flow's port hold margin
-# Repair then leaves the port registers 5 ps of hold beyond the budgets.
-proc flow_read_sdc {} {
-  set ::flow_port_hold_margin 5.0
+# Repair then leaves the port paths that much hold beyond the budgets, 5 ps
+# unless the stage asks for another margin.
+proc flow_read_sdc {{port_margin 5.0}} {
+  set ::flow_port_hold_margin $port_margin
   uplevel #0 [list read_sdc $::env(FLOW_SDC)]
 }
 

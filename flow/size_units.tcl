@@ -1,17 +1,19 @@
 # Cell kinds and units
-set size_kinds {logic tie flop clock_gate clock_tree hold port_buffer repair tap fill macro}
+set size_kinds {logic tie flop clock_gate clock_tree hold port_buffer repair spare tap fill macro}
 set size_units {framer engine cmul0 cmul1 cmul2 cmul3 butterfly networks twiddle weight demapper
                 llr_output control registers passthru}
 
 # Sort an instance into its kind
 # Names follow the tools: Yosys numbers its cells _N_, clock tree synthesis
 # writes clkbuf, clkload and delaybuf, hold repair hold, port buffering input
-# and output. Any other buffer or inverter comes from repair.
+# and output, and the floorplan names its spare cells spare. Any other buffer
+# or inverter comes from repair.
 proc cell_kind {inst} {
   set master [$inst getMaster]
   set master_name [$master getName]
   set name [$inst getName]
   if {[$master isBlock]} { return macro }
+  if {[string match spare_* $name]} { return spare }
   switch -glob -- $master_name {
     TAPCELL* { return tap }
     FILLER* - DECAP* { return fill }
