@@ -93,27 +93,45 @@ proc pins_centre {iterms} {
   return [list [expr {$sx / $count / $dbu}] [expr {$sy / $count / $dbu}]]
 }
 
-# Take a buffer that serves one pin alone out of its path
-# The pin moves to the buffer's input net, and the buffer is left without
-# loads for remove_idle_buffers. Returns the time gained, or 0.
-proc bypass_pin {iterm} {
+# Tell whether a pin can skip the buffer that serves it alone
+proc can_bypass {iterm} {
   set net [$iterm getNet]
   set driver [net_driver $net]
   if {![is_clock_buffer $driver] || [llength [$net getITerms]] != 2} { return 0 }
   set upper [[$driver findITerm A] getNet]
-  if {$upper eq "NULL" || [llength [$upper getBTerms]]} { return 0 }
-  set gain [expr {[pin_arrival $iterm] - [pin_arrival [$driver findITerm A]]}]
+  return [expr {$upper ne "NULL" && ![llength [$upper getBTerms]]}]
+}
+
+# Find the net of the clock gate above a pin, or NULL on the free tree
+proc gate_net {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} { return "NULL" }
+    if {[string match ICG* [[$driver getMaster] getName]]} { return $net }
+    if {![is_clock_buffer $driver]} { return "NULL" }
+    set net [[$driver findITerm A] getNet]
+  }
+  return "NULL"
+}
+
+# Move a pin to another net
+proc move_pin {iterm net} {
   $iterm disconnect
-  $iterm connect $upper
-  return $gain
+  $iterm connect $net
 }
 
 # List the nets of the free tree with their arrival and pin locations
-# A free net reaches the clock port through buffers only.
+# A free net reaches the clock port through buffers only. A port's own net is
+# left out.
 proc free_nets {port} {
-  set block [ord::get_db_block]
+  return [tree_nets [[[ord::get_db_block] findBTerm $port] getNet]]
+}
+
+# List the nets that a net reaches through buffers, itself included
+proc tree_nets {start} {
   set nets {}
-  set queue [list [[$block findBTerm $port] getNet]]
+  set queue [list $start]
   while {[llength $queue]} {
     set queue [lassign $queue net]
     set points {}
@@ -138,15 +156,15 @@ proc free_nets {port} {
   return $nets
 }
 
-# Move a late input to an earlier net nearby
+# Find an earlier net nearby for a late input
 # Of the nets within 20 um that carry at most 12 pins, so that their drivers'
 # slew holds, the one nearest the wanted arrival is taken if it lands within
-# 8 ps of it. Returns the time gained, or 0 where no net serves.
-proc retap_pin {iterm gain nets} {
+# 8 ps of it. Returns the net or NULL.
+proc near_net {iterm gain nets} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [$iterm getAvgXY] found x y
   set now [pin_arrival $iterm]
-  set best ""
+  set best "NULL"
   set best_miss [expr {min($gain, 8.0)}]
   foreach entry $nets {
     lassign $entry net arrival loads points
@@ -155,17 +173,15 @@ proc retap_pin {iterm gain nets} {
     if {$miss >= $best_miss} continue
     foreach {px py} $points {
       if {abs($px - $x) + abs($py - $y) <= 20.0 * $dbu} {
-        set best $entry
+        set best $net
         set best_miss $miss
         break
       }
     }
   }
-  if {$best eq ""} { return 0 }
-  $iterm disconnect
-  $iterm connect [lindex $best 0]
-  return [expr {$now - [lindex $best 1]}]
+  return $best
 }
+
 
 # Remove buffers left without loads
 # Done only once every move of a round is made, because a move may still pick
@@ -183,12 +199,43 @@ proc remove_idle_buffers {nets} {
   return $removed
 }
 
-# Delay a set of clock pins by one buffer placed at their centre
-proc pad_pins {iterms cell name} {
+# Delay a set of clock pins by one buffer, at their centre unless placed
+proc pad_pins {iterms cell name {location {}}} {
   set pins {}
   foreach iterm $iterms {
     lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   }
-  insert_buffer -load_pins $pins -buffer_cell $cell -location [pins_centre $iterms] \
+  if {![llength $location]} { set location [pins_centre $iterms] }
+  insert_buffer -load_pins $pins -buffer_cell $cell -location $location \
     -buffer_name $name -net_name ${name}_net
+}
+
+# Find an earlier net further away to feed a late input through a new buffer
+# The buffer and its wire add about 25 ps. Returns the net and the buffer's
+# place beside the net's nearest pin, or NULL.
+proc feed_net {iterm gain nets} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] found x y
+  set wanted [expr {[pin_arrival $iterm] - $gain - 25.0}]
+  set best [list NULL {}]
+  set best_miss 8.0
+  foreach entry $nets {
+    lassign $entry net arrival loads points
+    if {$net eq [$iterm getNet] || $loads > 16} continue
+    set miss [expr {abs($arrival - $wanted)}]
+    if {$miss >= $best_miss} continue
+    set nearest 1e18
+    foreach {px py} $points {
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set place [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]]
+      }
+    }
+    if {$nearest <= 60.0 * $dbu} {
+      set best [list $net $place]
+      set best_miss $miss
+    }
+  }
+  return $best
 }

@@ -38,10 +38,10 @@ clock_tree_synthesis \
 # The tree builder leaves clock gates and leaves at different depths, 20 ps a
 # level at the slow corner, and its own delay buffers overshoot, so sinks
 # spread over 84 ps in R7. The highest node whose registers are all early is
-# padded, and the highest whose registers are all late skips a buffer or moves
-# to an earlier net, until every register is within a window of the target.
-# Input port registers aim early and output port registers late, which their
-# hold budgets favour.
+# padded, as far as its latest register allows, and the highest whose
+# registers are all late skips a buffer or moves to an earlier net, until
+# every register is within a window of the target. Input port registers aim
+# early and output port registers late, which their hold budgets favour.
 source [file dirname [info script]]/clock_balance.tcl
 set_propagated_clock [all_clocks]
 set input_registers {}
@@ -103,34 +103,57 @@ for {set round 1} {$round <= 5} {incr round} {
       lappend late $key $mean $gated
       dict set taken $key 1
     } elseif {$mean < -$balance_window && $high < -$balance_window / 2} {
-      lappend early $key $mean
-      dict set taken $key 1
+      set count_pads [expr {min(round(-$mean / $pad_step), int(($balance_window - $high) / $pad_step))}]
+      if {$count_pads > 0} {
+        lappend early $key $count_pads
+        dict set taken $key 1
+      }
     }
   }
 
   # Pad early nodes, then move late ones up
   # A buffer inserted after a connection edit, before the next estimate,
-  # leaves the parasitics inconsistent (EST-0104), so all pads come first. A
-  # late node skips a buffer that serves it alone, or else moves to an earlier
-  # net of the free tree nearby.
-  foreach {key mean} $early {
-    set count_pads [expr {max(1, round(-$mean / $pad_step))}]
+  # leaves the parasitics inconsistent (EST-0104), so every buffer goes in
+  # before any connection changes. A late node skips a buffer that serves it
+  # alone, or moves to an earlier net of the free tree nearby, or else gets a
+  # buffer of its own, placed at an earlier net up to 60 um away, so that the
+  # long wire hangs on the new buffer and not on that net.
+  set nets [free_nets clk]
+  set free [dict create]
+  foreach entry $nets { dict set free [lindex $entry 0] 1 }
+  foreach {key count_pads} $early {
     for {set index 0} {$index < $count_pads} {incr index} {
       pad_pins [list $key] BUFx4_ASAP7_75t_L clkbuf_balance_$pads
       incr pads
     }
   }
-  set nets [free_nets clk]
-  set free [dict create]
-  foreach entry $nets { dict set free [lindex $entry 0] 1 }
-  set emptied {}
-  set moved 0
+  set actions {}
   foreach {key mean gated} $late {
     set net [$key getNet]
-    if {[bypass_pin $key] > 0 || ([dict exists $free $net] && [retap_pin $key $mean $nets] > 0)} {
-      lappend emptied $net
-      incr moved
+    if {[can_bypass $key]} {
+      lappend actions $key [[net_driver $net] findITerm A] $net
+      continue
     }
+    if {![dict exists $free $net]} continue
+    set target_net [near_net $key $mean $nets]
+    if {$target_net ne "NULL"} {
+      lappend actions $key $target_net $net
+      continue
+    }
+    lassign [feed_net $key $mean $nets] target_net location
+    if {$target_net ne "NULL"} {
+      pad_pins [list $key] BUFx12_ASAP7_75t_L clkbuf_feed_$pads $location
+      incr pads
+      lappend actions [[net_driver [$key getNet]] findITerm A] $target_net $net
+    }
+  }
+  set emptied {}
+  set moved 0
+  foreach {pin target_net old} $actions {
+    if {[string match *dbITerm* $target_net]} { set target_net [$target_net getNet] }
+    move_pin $pin $target_net
+    lappend emptied $old
+    incr moved
   }
   incr moves $moved
   remove_idle_buffers $emptied
@@ -138,6 +161,47 @@ for {set round 1} {$round <= 5} {incr round} {
     $round $target [expr {[llength $early] / 2}] $moved [expr {[llength $late] / 3}]]
   if {[llength $early] == 0 && $moved == 0} break
 }
+
+# Move port registers into their windows one by one
+# A port register that shares its leaf with others is left where the leaf
+# goes. An output register still early gets pad buffers of its own, and an
+# input register still late moves to an earlier net of its own clock gate's
+# subtree, or of the free tree, nearby.
+estimate_parasitics -placement
+set port_pads 0
+set port_moves {}
+foreach node [clock_nodes clk] {
+  if {[llength [lindex $node 1]]} continue
+  foreach iterm [lindex $node 3] {
+    set name [string map {\\ {}} [[$iterm getInst] getName]]
+    set error [expr {[pin_arrival $iterm] - $target}]
+    if {[dict exists $input_registers $name] && $error + $port_offset > $balance_window} {
+      lappend port_moves $iterm [expr {$error + $port_offset}]
+    } elseif {[dict exists $output_registers $name] && $error - $port_offset < -$balance_window} {
+      set count_pads [expr {max(1, round(($port_offset - $error) / $pad_step))}]
+      for {set index 0} {$index < $count_pads} {incr index} {
+        pad_pins [list $iterm] BUFx4_ASAP7_75t_L clkbuf_balance_$pads
+        incr pads
+        incr port_pads
+      }
+    }
+  }
+}
+set moved 0
+set emptied {}
+foreach {iterm error} $port_moves {
+  set gate [gate_net $iterm]
+  set nets [expr {$gate eq "NULL" ? [free_nets clk] : [tree_nets $gate]}]
+  set target_net [near_net $iterm $error $nets]
+  if {$target_net ne "NULL"} {
+    lappend emptied [$iterm getNet]
+    move_pin $iterm $target_net
+    incr moved
+  }
+}
+remove_idle_buffers $emptied
+puts "cts: $port_pads pad buffers on early output registers, $moved of [expr {[llength $port_moves] / 2}] late input registers moved"
+
 estimate_parasitics -placement
 set arrivals {}
 foreach node [clock_nodes clk] {

@@ -7,7 +7,7 @@ PICTURE ?= $(SIZE_BUILD)/floorplan.png
 PICTURE_SOURCE ?= $(PICTURE_DB)
 SIZE_OPENROAD = openroad -no_init -exit -threads $(NUM_THREADS)
 
-.PHONY: size-report size-layout picture
+.PHONY: size-report size-layout picture power-groups hold-classes
 
 # Synthesized cells by unit, in the flat netlist and with the units kept apart
 size-report:
@@ -30,3 +30,12 @@ picture:
 	@SIZE_DB=$(PICTURE_DB) SIZE_OUT=$(SIZE_BUILD)/picture $(SIZE_OPENROAD) flow/size_layout.tcl \
 	  > $(SIZE_BUILD)/picture/size_layout.log 2>&1 || { tail -20 $(SIZE_BUILD)/picture/size_layout.log; exit 1; }
 	$(PYTHON_EXE) flow/picture_floorplan.py $(SIZE_BUILD)/picture/cells.txt $(PICTURE) "$(PICTURE_SOURCE)"
+
+# Power at TT by group, on sign-off's parasitics and workload activity
+power-groups:
+	@test -f build/signoff/fde/report.json || { echo "power-groups: run signoff first"; exit 1; }
+	POWER_DB=$(SIZE_DB) POWER_OUT=$(SIZE_BUILD)/power_groups.rpt $(SIZE_OPENROAD) flow/power_groups.tcl
+
+# Hold slack at FF, global-route estimate against extraction, by endpoint class
+hold-classes:
+	FLOW_BUILD=$(FLOW_BUILD) HOLD_OUT=$(SIZE_BUILD)/hold_classes $(SIZE_OPENROAD) flow/hold_classes.tcl

@@ -83,6 +83,7 @@ set supply ""
 set supplies 0
 set rising 0
 set tables [dict create]
+set wire_added [dict create]
 set lines {}
 foreach line [split $text "\n"] {
   if {[regexp {^\s*pin\("([^"]+)"\) \{$} $line -> name] || [regexp {^\s*timing\(\) \{$} $line]} {
@@ -124,12 +125,22 @@ foreach line [split $text "\n"] {
       error "views: a table of $name does not have [llength $entries] loads"
     }
     set row [lmap entry $entries {format "%.5f" [lindex $entry $column]}]
+    if {$column == 0} {
+      foreach written [split $values ","] value $row load $loads {
+        set added [expr {$value - [string trim $written]}]
+        if {![dict exists $wire_added $load] || $added > [dict get $wire_added $load]} {
+          dict set wire_added $load $added
+        }
+      }
+    }
     set line "${indent}values(\"[join $row ","]\");"
     set table ""
     dict incr tables $name
   }
   lappend lines $line
 }
+puts [format "views: the wire to the pin adds up to %.1f ps at %s fF and %.1f ps at %s fF to clock-to-output" \
+  [dict get $wire_added [lindex $loads 0]] [lindex $loads 0] [dict get $wire_added [lindex $loads end]] [lindex $loads end]]
 if {$supplies != 2} {
   error "views: the timing view has $supplies supply pins, not VDD and VSS"
 }
