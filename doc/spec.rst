@@ -435,10 +435,10 @@ Size
 
 The requirement estimates the block at about 47,000 placed cells. The design
 itself is larger. At its smallest setting (``WEIGHT_CYCLES`` = 8) it
-synthesizes to 61,777 cells, and run R7 placed and routed 69,045. The four
-16x12 complex multipliers alone take 27,686 cells, 59% of the estimate, and
-together with the weight unit (14,211) and the demapper (5,739) they hold 77%
-of the netlist.
+synthesizes to 61,777 cells, and runs R7 and R9 placed and routed 69,045
+and 66,416. The four 16x12 complex multipliers alone take 27,686 cells, 59%
+of the estimate, and together with the weight unit (14,211) and the demapper
+(5,739) they hold 77% of the netlist.
 
 The table gives the netlist of run R5's synthesis by unit, as
 ``make size-report`` counts it. The netlist is flat, so only the registers
@@ -590,99 +590,156 @@ therefore mapped for speed and grows from about 6,900 to 11,677 cells. The
 rest of the difference is optimisation across unit boundaries, which removes
 29 flops among other cells. The flat netlist's figures are the design's size.
 
-Layout adds 7,268 cells to the netlist in run R7. Repair removes nearly all
-of the buffers that synthesis inserted and puts in its own, and clock tree
-synthesis, hold repair and port buffering add theirs. Areas below are
-placement areas.
+Layout adds 7,268 cells to the netlist in run R7 and 4,639 in run R9.
+Repair removes nearly all of the buffers that synthesis inserted and puts in
+its own, and clock tree synthesis, hold repair and port buffering add theirs.
+Areas below are placement areas.
 
 .. list-table::
    :header-rows: 1
-   :widths: 56 22 22
+   :widths: 40 15 15 15 15
 
-   * - Kind, run R7
-     - Cells
-     - Area (um²)
+   * - Kind
+     - Cells, R7
+     - Area, R7 (um²)
+     - Cells, R9
+     - Area, R9 (um²)
    * - Logic from synthesis
      - 52,878
      - 5,272.7
+     - 52,878
+     - 5,272.6
    * - Tie cells
+     - 325
+     - 14.2
      - 325
      - 14.2
    * - Scan flops
      - 6,563
      - 2,392.4
+     - 6,563
+     - 2,393.0
    * - Clock gates
+     - 84
+     - 22.0
      - 84
      - 22.0
    * - Clock tree buffers and inverters
      - 1,556
      - 282.0
-   * - Hold buffers
+     - 1,647
+     - 297.7
+   * - Hold buffers and delay cells
      - 4,988
      - 363.6
+     - 1,130
+     - 115.3
    * - Port buffers
+     - 436
+     - 32.0
      - 436
      - 32.0
    * - Other repair buffers
      - 2,215
      - 296.7
+     - 2,363
+     - 322.8
+   * - Spare cells
+     - none
+     - none
+     - 990
+     - 83.7
    * - Placed standard cells
      - 69,045
      - 8,675.6
+     - 66,416
+     - 8,553.4
    * - Tap cells
+     - 4,585
+     - 133.7
      - 4,585
      - 133.7
    * - Macros
      - 8
      - 6,143.0
+     - 8
+     - 6,143.0
    * - Fill and decap, not counted as placed
      - 117,663
      - 16,448.9
+     - 118,522
+     - 16,571.1
 
 Each hold buffer is classed by the pins that its chain finally drives, which
 ``make size-layout`` finds by following the chain forward through any logic
 to register, clock gate and memory pins. A buffer that reaches more than one
-class (176 of them) counts in the first of memory, scan and port.
+class (176 in R7, 13 in R9) counts in the first of memory, scan and port. R7's
+hold buffers are all ``BUFx2_ASAP7_75t_L``. In R9 hold repair may use the
+``HB2xp67`` to ``HB4xp67`` delay cells, and took ``HB4xp67_ASAP7_75t_L``
+every time, which gives 29 ps at FF against 11 ps for a ``BUFx2`` for 1.4
+times its area.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 15 15 15 15
 
    * - Pins served
      - Run R5
      - Run R7
-     - Share in R7
+     - Run R9
+     - Share in R9
    * - Memory inputs
      - 2,613
      - 1,834
-     - 37%
+     - 542
+     - 48%
    * - Scan inputs (``SI``), the shift paths
      - 1,283
      - 1,353
-     - 27%
+     - 89
+     - 8%
    * - Data inputs of port registers, which an input port reaches through
        logic
      - 884
      - 1,425
-     - 29%
+     - 202
+     - 18%
    * - Other register data inputs and clock gate enables
      - 708
      - 376
-     - 8%
+     - 297
+     - 26%
    * - Total
      - 5,488
      - 4,988
+     - 1,130
      -
 
-The claim that most hold buffers serve the memory inputs does not hold. In
-run R5 the memory inputs were the largest class at 48%, and in run R7, whose
-core is larger, they take 37%. The shift paths take about a quarter in both.
-The port registers take more in R7 (29%), because the route stage gives them
-30 ps of extra hold uncertainty so that they keep their own target of +5 ps.
+Every class shrank for a cause of its own between R7 and R9:
+
+* Memory inputs need their hold delay whatever the tree does, because the
+  views ask 50 ps of hold and a register's clock-to-output is about 29 ps at
+  FF. The delay cells carry it in a third of the cells. The LLR memories and
+  ``u_wgt`` take 187 to 196 each, the banks 10 to 72.
+* Shift paths took 1,353 buffers in R7 for three reasons: 537 at the route
+  stage on links into input registers, whose 30 ps of extra hold uncertainty
+  also applied to their ``SI`` pins, 317 on same-leaf links under the 15 ps
+  margin, and 582 on links across clock gates, where the capture clock came
+  up to 50 ps late (``runs/t2_hold_classes.rst``). The route stage now sets its
+  margins by endpoint class, and the chains take their leaves from the latest
+  clock to the earliest. In R9 no link within a leaf has a hold cell, and the
+  rest serve links across clock gates and the chain heads.
+* Port registers took 1,425 in R7 because the input port registers' clocks
+  came up to 48 ps after the mean and the route stage widened their hold
+  uncertainty by 30 ps. The balanced tree puts them within 20 ps of the mean,
+  and the route stage's port margin is 2 ps.
+* Other endpoints are paths between registers of different clock leaves, which
+  the balanced tree leaves within about 40 ps of each other at SS.
+
 Counted against the room that the floorplan keeps in front of each pin face,
-five buffers an input pin, no memory needs more than its room: ``u_wgt`` has
-the most, 891 against room for 1,320, followed by ``u_llr1`` with 511 and
-``u_llr0`` with 414, and the banks have 37 to 187 each against 720.
+five buffers an input pin, no memory needs more than its room. In R7
+``u_wgt`` had the most, 891 against room for 1,320, and in R9 ``u_llr1`` has
+196.
 
 Floorplan
 ---------
@@ -917,6 +974,67 @@ slack is an estimate.
    * - Threshold voltage
      - LVT only, so SLVT is 0% against the limit of 25%
 
+Spare cells
+-----------
+
+Spare gates let a late fix be made in the metal layers alone. They stand in
+66 islands on a grid of 9 columns by 8 rows (22.25 x 20.05 um pitch). The six
+grid points that fall on a macro have no island, and eight islands sit up to
+6.2 um off their grid point, next to the blockages in front of ``u_wgt`` and
+the LLR memories. Every point of the standard-cell rows is within 22.0 um
+(Manhattan) of a spare of each kind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Cell
+     - Per island
+     - Use
+   * - ``INVx2_ASAP7_75t_L``
+     - 4
+     - An added inverter, a changed polarity or an inverted select, and two
+       make a buffer. The x2 size drives up to 25 um of new wire.
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - A gated data path or enable, and with the inverters any two-input
+       function
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - The same in the other polarity
+   * - ``AND2x2_ASAP7_75t_L``, ``OR2x2_ASAP7_75t_L``
+     - 1 each
+     - A qualifying term without an inverter
+   * - ``XOR2x2_ASAP7_75t_L``
+     - 1
+     - A polarity that depends on another signal (XOR2x2 is smaller than
+       XOR2x1 in this kit)
+   * - ``AO22x1_ASAP7_75t_L``
+     - 2
+     - A 2:1 multiplexer together with an inverter on the select, because the
+       kit has no multiplexer cell
+   * - ``TIELOx1_ASAP7_75t_L``, ``TIEHIx1_ASAP7_75t_L``
+     - 1 each
+     - The island's tied inputs
+
+An island holds 15 cells and 1.268 um², and the block 990 cells and 83.7 um²,
+0.97% of run R7's standard-cell area. Each gate is the smallest size of its
+function that the flow allows. The inputs of the NAND2 and AND2 spares are
+tied high and all others low, so a spare that an ECO wires in part passes its
+wired input. Outputs are left open. The islands hold no flip-flops, because a
+spare register would have no clock and no counterpart in the equivalence
+check.
+
+The floorplan stage places the spares after the taps, at FIRM locations with
+a free site on each side, so that placement works round them. The placement
+stage ties their inputs after tie repair, which would otherwise give each input
+a tie cell of its own, and marks cells and tie nets ``dont_touch``. Names give
+the island's column and row from the south-west corner, counted from 0:
+``spare_<column>_<row>_<kind>_<n>`` for the gates (``spare_3_4_nand2_0``),
+``spare_<column>_<row>_tie_lo`` and ``_tie_hi`` for the ties, and
+``spare_<column>_<row>_lo`` and ``_hi`` for their nets. Utilization counts the
+spares.
+
 Clocks, resets and scan
 -----------------------
 
@@ -1030,10 +1148,63 @@ floorplanning, and the chains are stitched after global placement in a
 serpentine order by position. The design has 6,563 flops, 6,480 on ``clk``
 and 83 on ``cfg_clk``. Placement shares the ``clk`` flops out over chains 0
 to 22, and the ``cfg_clk`` flops form chain 23 on their own. Once the clock
-tree is built, the clock tree stage restitches the chains by clock leaf: each
+tree is built, the clock tree stage restitches the chains by clock leaf. Each
 ``clk`` chain takes whole leaves of the tree, in columns of leaf centres west
-to east, so that neighbours in a chain share their clock path and the shift
-paths need few hold buffers. Chain 23 keeps the ``cfg_clk`` flops, and no
+to east, so that most neighbours in a chain share their clock path. Within a
+column the leaves run from the latest clock arrival to the earliest, so that a
+link between leaves never captures later than it launches and the shift paths
+need few hold buffers. Chain 23 keeps the ``cfg_clk`` flops, and no
 chain ends on a synchronizer's first stage. The final chain list goes with
 the hand-off. The ``clk`` chains hold 274 to 290 flops, the longest 110 under
 the limit of 400, and load in 2.9 us at 100 MHz.
+
+Clock tree
+----------
+
+The ``clk`` tree must reach every register and memory clock pin within 60 ps
+at SS, and every port register within 30 ps of the mean register arrival at
+every corner, where sign-off's limit is 50 ps. The tree builder alone missed
+both. It gives the 84 clock gates a tree of their own and the free registers
+another, builds a subtree under each gate whose depth follows the gate's
+fanout, and balances the parts with chains of delay buffers. Each level costs
+about 22 ps at SS, and registers ended at depths 7 to 10, so run R7 reached
+83.5 ps of skew, with an input port register at the late end and an output
+port register at the early end (``runs/c2_clock_balance.rst``).
+
+The clock tree stage therefore balances the tree that the builder leaves. It
+walks the tree from the root and takes, at each node (a buffer or clock gate
+input), the errors of the registers below it against the mean. The highest
+node whose registers are all early gets ``BUFx4_ASAP7_75t_L`` pad buffers, one
+for every 20 ps of its mean error, but never so many that its latest register
+ends more than 12 ps late. The highest node whose registers are all late
+skips a buffer that serves it alone, or moves to a net of the free tree within
+20 um, with at most 12 pins, whose arrival lands within 8 ps of the wanted
+one. Failing both, it gets a ``BUFx12_ASAP7_75t_L`` of its own, placed beside
+an earlier free-tree net up to 60 um away and fed from it, so that the long
+wire hangs on the new buffer rather than on that net. A node is left alone
+while its mean error is within 12 ps. Five rounds run on fresh estimates. A
+last pass takes port registers one by one: an output register still early
+gets pad buffers of its own, and an input register still late moves to an
+earlier net of its own clock gate's subtree.
+
+Port registers aim off the mean, because their hold budgets are one-sided.
+With the port delays counted from the mean arrival, an input register whose
+clock arrives ``d`` after the mean has a hold slack of ``t_min - d - t_hold -
+8 ps``. Its fastest path from the pin is the port buffer and its wire, about
+12 ps at FF, and the scan flop's data hold time is about -5 ps at FF, so any
+``d`` above about +9 ps at FF costs hold buffers. Its setup slack gains what
+``d`` adds, and even ``llr_tready``, the tightest input, keeps 500 ps inside
+the block. An output register's hold slack is ``d + t_cq + t_min - 8 ps``,
+with a clock-to-output of about 29 ps at FF, so an output register never needs
+hold delay within the 50 ps limit, while an early one spends the budget of the
+chip's own hold. Input port registers therefore aim 10 ps before the mean at
+SS and output port registers 10 ps after it.
+
+The memories aim 15 ps before the mean at SS. Their views have a 50 ps hold
+and a 50 ps setup time and a 218 ps clock-to-output, derated by 10%. In run
+R7 the memory inputs had at least 270 ps of setup slack at SS and the memory
+outputs at least 530 ps, so setup allows a far earlier clock, and every
+picosecond earlier saves one of hold delay at each of the 1,090 memory
+inputs. The memories count in the 60 ps skew budget, though, and the balanced
+registers spread about 25 ps either side of the mean, which leaves the
+memories 15 ps before it.

@@ -164,6 +164,7 @@ puts "clock_report: [dict size $port_registers] cells on paths from inputs or to
 
 # Report each clock
 set skews [dict create]
+set port_offsets [dict create]
 set slews [dict create]
 set means [dict create]
 foreach clock {clk cfg_clk} {
@@ -260,6 +261,7 @@ foreach clock {clk cfg_clk} {
       [llength $arrivals] $first $last [expr {$last - $first}]]
     puts [format "%-8s port registers: %.1f ps at most from the mean register arrival %.1f ps (%s)" \
       $clock $off $mean $worst]
+    dict set port_offsets $clock $off
   } else {
     report 0 port_arrival_$clock "no register on a port path found"
   }
@@ -290,11 +292,11 @@ foreach clock {clk cfg_clk} {
 
 # Hold the trees to the clock plan
 # The trees are built to the 60 ps clock-pin slew at the slow corner, where
-# sign-off judges it at the typical one. The plan also keeps the skew of each
-# tree within 100 ps and the two trees' mean insertion delays within 30 ps,
-# because paths between clk and cfg_clk are timed together with no allowance
-# for a late configuration clock. Sign-off judges the port registers itself,
-# so they are only printed above.
+# sign-off judges it at the typical one. The plan keeps the skew of each tree
+# within 60 ps and every port register within 30 ps of the mean, where
+# sign-off's own limit is 50 ps, and the two trees' mean insertion delays
+# within 30 ps, because paths between clk and cfg_clk are timed together with
+# no allowance for a late configuration clock.
 if {$corner eq "SS"} {
   foreach clock {clk cfg_clk} {
     report [expr {[dict get $slews $clock] <= 60.0}] pin_slew_$clock \
@@ -303,8 +305,11 @@ if {$corner eq "SS"} {
   }
 }
 foreach clock {clk cfg_clk} {
-  report [expr {[dict get $skews $clock] <= 100.0}] skew_$clock \
-    [format "%.1f ps at register and memory clock pins, plan 100 ps" [dict get $skews $clock]]
+  report [expr {[dict get $skews $clock] <= 60.0}] skew_$clock \
+    [format "%.1f ps at register and memory clock pins, plan 60 ps" [dict get $skews $clock]]
+  report [expr {[dict exists $port_offsets $clock] && [dict get $port_offsets $clock] <= 30.0}] port_skew_$clock \
+    [format "%.1f ps at most between a port register and the mean, plan 30 ps" \
+    [expr {[dict exists $port_offsets $clock] ? [dict get $port_offsets $clock] : -1}]]
 }
 set balance [expr {abs([dict get $means clk] - [dict get $means cfg_clk])}]
 report [expr {$balance <= 30.0}] balance [format "mean insertion delays %.1f and %.1f ps differ by %.1f ps, plan 30 ps" \

@@ -625,7 +625,7 @@ foreach inst [$block getInsts] {
     set driver_master [[$driver getMaster] getName]
     if {[string match SDFH* $driver_master]} {
       set launch [string map {\\ {}} [$driver getName]]
-    } elseif {[regexp {^(BUF|INV)} $driver_master]} {
+    } elseif {[regexp {^(BUF|INV|HB)} $driver_master]} {
       if {$kind_of($driver) eq "hold"} {
         lappend holds [string map {\\ {}} [$driver getName]]
       }

@@ -11,8 +11,8 @@ width_pixels = 1000
 
 # Colour each cell by the unit that flow/size_units.tcl gives it
 # A cell takes the unit of the registers it feeds through logic, or else of
-# the registers that feed it. Hold buffers and the clock tree have their own
-# colours.
+# the registers that feed it. Hold buffers, the clock tree and the spare cells
+# have their own colours.
 units = [
     ("framer", "Framer", "#1f77b4"),
     ("engine", "Engine", "#9ecae1"),
@@ -28,6 +28,7 @@ units = [
     ("passthru", "Pass-through", "#17becf"),
     ("hold", "Hold buffers", "#bcbd22"),
     ("clock", "Clock tree", "#404040"),
+    ("spare", "Spare cells", "#000000"),
     ("none", "Ties, scan ports", "#c7c7c7"),
 ]
 interfaces = [
@@ -56,6 +57,8 @@ with open(cells_file) as handle:
                 unit = "hold"
             elif kind == "clock_tree":
                 unit = "clock"
+            elif kind == "spare":
+                unit = "spare"
             elif unit.startswith("cmul"):
                 unit = "cmul"
             cells.append((unit, [float(value) for value in fields[3:7]]))

@@ -140,3 +140,43 @@ figure rests on the typical-only SRAM views and is an estimate.
      - 0
      - 69,045
      - 8,676
+   * - `T2 <t2_hold_classes.rst>`_, the route stage's hold estimate against extraction on R7
+     - 4696683, ``WEIGHT_CYCLES`` 8
+     - timing of R7's global-route and final databases
+     - +19.8
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 69,045
+     - 8,676
+   * - `C2 <c2_clock_balance.rst>`_, clock tree balancing on R7's and R8's placements
+     - 4696683, ``WEIGHT_CYCLES`` 8
+     - clock tree, estimated parasitics
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not counted
+     - not counted
+   * - R8, ``make signoff``, clean checkout of efa6bb9, stopped in the ECO stage (`C2 <c2_clock_balance.rst>`_)
+     - 4696683, ``WEIGHT_CYCLES`` 8
+     - detailed route, extracted (ECO round 0)
+     - +21.4
+     - 0
+     - -1.1
+     - 0
+     - 0
+     - 66,386
+     - 8,547
+   * - `R9 <r9_release.rst>`_, ``make signoff``, clean checkout of 3a2f6a6, release 1.1
+     - 4696683, ``WEIGHT_CYCLES`` 8
+     - GDS and sign-off, SIGNOFF PASS after the record was written
+     - +28.3
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 66,416
+     - 8,553

@@ -7,10 +7,10 @@ transforms them with a 256-point FFT, weights every bin by
 symbols to 6-bit max-log LLRs for Gray QPSK or 16-QAM. It is one flat ASAP7
 block, `fde`, clocked at 1.0 GHz, with eight SRAM macros.
 
-![Floorplan of run R7: macros named, cells coloured by unit, pins by interface](runs/r7_floorplan.png)
+![Floorplan of run R9: macros named, cells coloured by unit, spare cells in black, pins by interface](runs/r9_floorplan.png)
 
-The picture is drawn by `make picture` from run R7's final layout, with the
-routing left out. The routed and filled layout is in `runs/r7_final.png`.
+The picture is drawn by `make picture` from run R9's final layout, with the
+routing left out. The routed and filled layout is in `runs/r9_final.png`.
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes are in `doc/integration.rst`, and
 the plan's review findings with their tests are in `doc/design_review.rst`.
@@ -18,53 +18,95 @@ The bit-exact reference model is in `model/`.
 
 ## Targets and results
 
-Every figure below comes from run R7, `make signoff` on a clean checkout of
-commit 024a965 (`runs/r7_release.rst`), unless the row names another run.
+Every figure below comes from run R9, `make signoff` on a clean checkout of
+commit 3a2f6a6 (`runs/r9_release.rst`), unless the row names another run.
 All timing rests on the SRAMs' typical-only views, derated by 10%, and is an
 estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `clk` setup, routed, SS 0.63 V 100 C, 5% OCV | 1.0 ns | +19.8 ps slack (flow +19.76) | R7, `signoff` |
-| `cfg_clk` setup, routed, SS | 2.0 ns | +538.1 ps slack | R7, `flow/time.sh` |
-| Hold, routed, FF, both modes | 0 ps | +7.3 ps slack (flow +7.32) | R7, `signoff` |
-| Hold at the port registers, FF | +5 ps (the ECO stage's target) | +13.3 ps from input ports, +33.7 ps to output ports | R7, `flow/time.sh` |
+| `clk` setup, routed, SS 0.63 V 100 C, 5% OCV | 1.0 ns, and no less than release 1.0's +19.8 ps | +28.3 ps slack (flow +28.25) | R9, `signoff` |
+| `cfg_clk` setup, routed, SS | 2.0 ns | +553.4 ps slack | R9, `flow/time.sh` |
+| Hold, routed, FF, both modes | +2 ps (the ECO stage's target) | +4.6 ps slack (flow +4.58) | R9, `signoff` |
+| Hold at the port registers, FF | +5 ps (the ECO stage's target) | +12.6 ps from input ports, +42.8 ps to output ports | R9, `flow/time.sh` |
+| Hold buffers and delay cells | at most 2,500 | 1,130 | R9, `make size-layout` |
+| Clock skew, `clk`, register and memory clock pins | 60 ps at SS | 43.1 ps at SS, 32.7 at TT, 27.0 at FF | R9, `make clock-report` |
+| Port registers from the mean `clk` arrival | 30 ps at every corner (sign-off's limit 50 ps) | 19.7 ps at SS, 15.5 at TT, 13.9 at FF | R9, `make clock-report` |
+| Clock-pin slew | 60 ps at TT | 50.8 ps at SS, the slower corner | R9, `make clock-report` |
 | Throughput | at most 600 cycles a block | 512 | bench run `test=workload` |
 | Latency | at most 700 cycles | 640 | bench run `test=workload` |
 | Weight set ready time | 300 to 2,100 cycles | 2,090 to 2,091 at `WEIGHT_CYCLES` 8 | bench run `test=headers` |
-| Outline | 1.25:1 at 46% | core 200.286 x 160.380 um (1.249:1), die 202.446 x 162.540 um | R7, floorplan |
-| Die area | 32,540 to 33,200 um² (goal) | 32,906 um² | R7, `signoff` |
-| Utilization, every placed cell but fill with the macros | 46% within a point | 46.55% | R7, `make check-floorplan` |
-| Placed cells | about 47,000 (the requirement's estimate) | 69,045 routed, 61,777 synthesized | R7, `signoff`; spec section Size |
-| SLVT share | at most 25% | 0% | R7, `make slvt` |
-| Scan chains | at most 400 flops, `cfg_clk` apart | 24 chains, 289 at most, chain 23 holds the 83 `cfg_clk` flops | R7, `make scan-sim` |
-| Clock-pin slew | 60 ps at TT | 51.7 ps at SS, the slower corner | R7, `make clock-report` |
-| Clock skew, `clk` | plan 100 ps | 83.5 ps at SS, 56.9 at TT, 43.3 at FF | R7, `make clock-report` |
-| Static IR drop | 3% per rail | 1.44% (VDD), 1.41% (VSS) | R7, `signoff` |
-| Power, TT | none | 73.2 mW, 53.6 of it in the SRAMs | R7, `signoff` |
-| DRC, LVS, routing | clean | clean | R7, `signoff` |
-| Coverage | 90% lines and branches | 99.8% lines, 99.2% branches | R7, `signoff` |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | R7, `signoff` |
+| Outline | 1.25:1 at 46% | core 200.286 x 160.380 um (1.249:1), die 202.446 x 162.540 um | R9, floorplan |
+| Die area | 32,540 to 33,200 um² (goal) | 32,906 um² | R9, `signoff` |
+| Utilization, every placed cell but fill with the macros | 46% within a point | 46.17% | R9, `signoff` and `make check-floorplan` |
+| Spare cells | about 1% of the cell area, a spare of each kind within about 25 um | 990 cells in 66 islands, 83.7 um² (0.98%), 22.0 um at most | R9, floorplan |
+| Placed cells | about 47,000 (the requirement's estimate) | 66,416 routed, 61,777 synthesized | R9, `signoff`; spec section Size |
+| SLVT share | at most 25% | 0% | R9, `make slvt` |
+| Scan chains | at most 400 flops, `cfg_clk` apart | 24 chains, 293 at most, chain 23 holds the 83 `cfg_clk` flops | R9, `make scan-sim` |
+| Static IR drop | 3% per rail | 1.43% at worst | R9, `signoff` |
+| Power, TT | no more than release 1.0's 73.2 mW | 72.97 mW, 53.56 of it in the SRAMs | R9, `signoff` |
+| DRC, LVS, routing | clean | clean | R9, `signoff` |
+| Coverage | 90% lines and branches | 99.8% lines, 99.2% branches | R9, `signoff` |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | R9, `signoff` |
 
 The requirement estimated the block at about 47,000 placed cells. The design
 synthesizes to 61,777 cells at its smallest setting, because its four 16x12
 complex multipliers alone take 27,686 of them (`doc/spec.rst`, section Size).
 
-## Release 1.0
+## Release 1.1
 
-This is release 1.0 of `fde`. Its design and flow are commit 024a965, and
-its figures come from run R7, `make signoff` on a clean checkout of that
-commit with an empty build folder. Later commits change only documents and
-run records.
+This is release 1.1 of `fde`. Its design and flow are commit 3a2f6a6, and its
+figures come from run R9, `make signoff` on a clean checkout of that commit
+with an empty build folder and HOME. The RTL is the freeze's, and the
+outline and floorplan are release 1.0's. Release 1.1 changes the layout:
 
-Signed off: run R7 ended with `SIGNOFF PASS` in modes `func` and `shift` at
-SS, TT and FF, the die-area goal included, and `signoff run --release` on its
-final database gave `SIGNOFF PASS` with nothing open. Every one of the
-project's own checks passed in the same run, each with its self-test failing
-on its planted fault: the scan shift simulation through all 24 chains of the
-final netlist, the four-state reset simulation, the floorplan check
-(utilization, outline, keep-outs, pin sides, macro faces, chains, layers), the
-clock report, the SLVT share and the hand-off check.
+- The clock tree stage balances the `clk` tree after the tree builder, node by
+  node from the root, and aims input port registers 10 ps before the mean
+  arrival, output port registers 10 ps after it and the memories 15 ps before
+  it (`doc/spec.rst`, section Clock tree; `runs/c2_clock_balance.rst`).
+- Hold repair may use the HB delay cells, the route stage sets its hold
+  margins by endpoint class from a measurement of its estimate against
+  extraction (`runs/t2_hold_classes.rst`), and the scan chains take their
+  clock leaves from the latest to the earliest.
+- 66 islands of spare cells let the block take a metal-only change
+  (`doc/spec.rst` and `doc/integration.rst`, sections Spare cells).
+
+| Figure | Release 1.0, run R7 | Release 1.1, run R9 |
+|---|---|---|
+| Commit | 024a965 | 3a2f6a6 |
+| `clk` setup at SS | +19.8 ps | +28.3 ps |
+| Hold at FF | +7.3 ps | +4.6 ps |
+| Hold at port registers, FF, from inputs / to outputs | +13.3 / +33.7 ps | +12.6 / +42.8 ps |
+| `llr_tready` input setup at SS | +26.6 ps | +105.0 ps |
+| `clk` skew, SS / TT / FF | 83.5 / 56.9 / 43.3 ps | 43.1 / 32.7 / 27.0 ps |
+| Port registers from the mean, SS | 48.1 ps | 19.7 ps |
+| Hold buffers and delay cells | 4,988 (363.6 um²) | 1,130 (115.3 um²) |
+| Spare cells | none | 990 (83.7 um²) |
+| Placed cells, cell area | 69,045, 8,675.6 um² | 66,416, 8,553.4 um² |
+| Utilization | 46.55% | 46.17% |
+| Power at TT | 73.16 mW | 72.97 mW |
+| SRAMs / clock tree / registers / logic / hold cells (mW) | 53.56 / 4.36 / 4.98 / 9.33 / 0.94 | 53.56 / 4.74 / 5.04 / 9.56 / 0.06 |
+| Wire length | 383,587 um | 393,889 um |
+| `make signoff` | 80 minutes, no ECO round | one ECO round (19 delay cells, a full reroute of 21 minutes) |
+
+The power groups come from `make power-groups` on each run's final database
+with sign-off's parasitics and activity, and add up to sign-off's total. The
+SRAM group holds the kit's Liberty power and the specification's full-rate
+figures together, as sign-off counts it.
+
+Signed off: run R9's sign-off passed every check in modes `func` and `shift`
+at SS, TT and FF, the die-area goal included, but its `record` check, which
+compared the new layout with release 1.0's figures in `runs/signoff.csv`
+(wire length 393,889 um against 383,587 um). `runs/signoff.csv` was then
+written from R9's database by `signoff run --record`, and `make signoff` ran
+again on the same checkout at the commit that carries it, reusing every
+stage, whose inputs had not changed, and gave `SIGNOFF PASS`. `signoff run
+--release` on R9's final database then gave `SIGNOFF PASS` with nothing open
+(`runs/r9_release.rst`). Every one of the project's own checks passed in R9,
+each with its self-test failing on its planted fault: the scan shift
+simulation through all 24 chains of the final netlist, the four-state reset
+simulation, the floorplan check, the clock report (now held to 60 ps of skew
+and 30 ps at the port registers), the SLVT share and the hand-off check.
 
 Open, or resting on estimates:
 
@@ -73,24 +115,29 @@ Open, or resting on estimates:
   figure is therefore an estimate.
 - The GDS holds the SRAMs as empty cells, because the kit has no SRAM layout.
   DRC and LVS judge the standard cells and the routing around them.
-- The block has not been timed flat inside the receiver. A chip commonly reads
-  hold at a block's ports a few ps worse than the block alone, so the flow
-  holds the port registers to +5 ps at FF, and run R7 left them +13.3 ps.
-- Port-register skew on `clk` at SS is 48.1 ps against sign-off's limit of
-  50 ps, and input setup on `llr_tready` is +26.4 ps at SS (run R7). Both
-  pass with little to spare and were not traced further.
-- The route stage's hold estimate at the scan inputs differs from the
-  extracted figure by up to 28 ps (run R6), so the ECO stage may need a round
-  (about 40 minutes, one full detailed route) to reach its targets.
+- The block has not been timed flat inside the receiver.
+- The worst setup path (+28.3 ps) loses about 190 ps to a select net whose
+  two chained `BUFx5` drive about 60 loads each. A fanout limit on data nets
+  would shorten it. It was not made, because the setup bar is met and the
+  change needs a new layout.
+- The route stage's hold estimate fell short of extraction by 10 ps at the
+  1st percentile of the shift paths in R9, so one ECO round (one full
+  detailed route) was needed to reach +2 ps.
+- The spare islands hold no flip-flops, so a fix that needs a register needs
+  a base-layer change.
 
-To rebuild the block and its hand-off from a clean checkout, link `build/`
-to an empty folder and run:
+To rebuild a release from a clean checkout, link `build/` to an empty folder
+and run, at the release's commit:
 
 ```
 make signoff NUM_THREADS=12 SIGNOFF_JOBS=10
 ```
 
-It took 80 minutes on 12 threads in run R7. `make handoff` alone builds the
+Release 1.1 is commit 3a2f6a6 and took 94 minutes on 12 threads in run R9.
+Release 1.0 is commit 024a965 and took 80 minutes in run R7: check out
+024a965 and run the same command. Note that `signoff`'s `record` check
+compares a run with `runs/signoff.csv` of the checkout, so release 1.0 at its
+own commit compares with its own figures. `make handoff` alone builds the
 hand-off, and `make handoff-check` reads it back.
 
 The hand-off in `build/handoff/` holds the GDS, the abstract LEF, Liberty
@@ -147,13 +194,16 @@ placed netlist, and `signoff run --early` on the placed database. It prints
 | `early` | `signoff run --early` on the placed database |
 | `size-report` | Synthesized cells, flops and area by unit, from the flat netlist and from a synthesis that keeps the units apart, in `build/size/synth/` |
 | `size-layout` | Cells of a layout (`SIZE_DB`, the final one by default) by kind and unit, and hold buffers by the pins they serve, in `build/size/layout/` |
+| `power-groups` | Sign-off's power of the final layout split into memories, clock tree, registers, logic, hold cells and spares |
+| `hold-classes` | The route stage's hold estimate against the extracted figure, by endpoint class, and the hold buffers on the shift paths |
 | `picture` | Floorplan picture of `PICTURE_DB` with cells coloured by unit, macros named and pins by interface, written to `PICTURE` |
 | `signoff` | Everything from a clean checkout to GDS, then `signoff` and the project's own checks |
 
 The flow's stages are Tcl scripts in `flow/`: synthesis with Yosys, then
 floorplan (macros, pins and the scan swap), power grid, placement with scan
-stitching by position, clock trees (the memories hung on the register tree,
-`cfg_clk` balanced to `clk`, and the scan chains restitched by clock leaf),
+stitching by position, clock trees (the `clk` tree balanced node by node, the
+memories hung on it, `cfg_clk` balanced to `clk`, and the scan chains
+restitched by clock leaf),
 global and detailed routing with fill and antenna repair, an ECO stage and
 the finish. The ECO stage (`flow/eco.sh`) works in rounds. Each round
 extracts the routed database (`flow/extract.tcl`) and times it as sign-off
@@ -174,7 +224,7 @@ date alone. `build/` may be a link to a cache folder.
 ## RTL freeze
 
 The RTL is frozen at commit 4696683. No later run called for an RTL change:
-the misses of runs R1 and R2 were in the layout, and runs R3 to R7 changed
+the misses of runs R1 and R2 were in the layout, and runs R3 to R9 changed
 only the flow and the floorplan. Runs are recorded in `runs/`, each with the
 commit it was made from, and `runs/README.rst` tables them. `runs/signoff.csv`
 holds the main figures that sign-off's `record` check compares against,
