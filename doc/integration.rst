@@ -10,10 +10,11 @@ ports and registers are specified in the Grassland-FDE interface document, and
 the arithmetic in the Grassland-FDE specification.
 
 Every figure in these notes names the run that produced it, and the runs are
-recorded in ``runs/``. The figures come from run R7, ``make signoff`` on a
-clean checkout of commit 024a965, whose layout passed sign-off (``SIGNOFF
-PASS``) in modes ``func`` and ``shift`` at SS, TT and FF. A figure that names
-run R5 was not measured again in R7.
+recorded in ``runs/``. The figures come from run R9, ``make signoff`` on a
+clean checkout of commit 3a2f6a6 (release 1.1, commit 9ab1166, which adds
+R9's recorded figures). Its layout passed sign-off (``SIGNOFF PASS``) in modes
+``func`` and ``shift`` at SS, TT and FF. A figure that names another run was
+not measured again in R9.
 
 Deliverables
 ------------
@@ -79,7 +80,7 @@ check a delivery with ``sha256sum`` against the manifest's last column.
 
 The kit's extraction rules hold one RC corner, so ``fde.spef`` serves SS, TT
 and FF alike. It is extracted with the via resistances that sign-off sets,
-and in run R7 its content equalled sign-off's own parasitics byte for byte,
+and in run R9 its content equalled sign-off's own parasitics byte for byte,
 apart from the date line.
 
 The constraints use ``BUFx4_ASAP7_75t_R`` as the input driver, which is in the
@@ -92,7 +93,7 @@ Abstract
 The block is a rectangle with its origin at the lower left corner. The core
 starts 1.08 um in from every edge.
 
-.. list-table:: Outline, run R7
+.. list-table:: Outline, run R9
    :header-rows: 1
    :widths: 40 60
 
@@ -108,7 +109,7 @@ starts 1.08 um in from every edge.
 Pins are placed by interface. The span below is measured along the pin's
 edge, from the block's origin.
 
-.. list-table:: Signal pins of the abstract, run R7
+.. list-table:: Signal pins of the abstract, run R9
    :header-rows: 1
    :widths: 12 40 10 10 28
 
@@ -171,7 +172,7 @@ chip grid's own. The supply pins are the M9 straps. They run from y 1.071 to
 the block's edge, because the block's M8 straps take their place inside. The
 offsets below are strap centres from the block's origin.
 
-.. list-table:: Supply straps, run R7
+.. list-table:: Supply straps, run R9
    :header-rows: 1
    :widths: 12 14 14 30 30
 
@@ -221,7 +222,7 @@ count from the mean arrival at its registers, so balance to the mean. The
 figures are midway between early and late arrival with the block's 5% derates
 and are given for registers and SRAM clock pins together.
 
-.. list-table:: Insertion delay from the clock port, run R7 (``make clock-report``)
+.. list-table:: Insertion delay from the clock port, run R9 (``make clock-report``)
    :header-rows: 1
    :widths: 12 10 18 30 30
 
@@ -232,44 +233,44 @@ and are given for registers and SRAM clock pins together.
      - Port registers (ps)
    * - ``clk``
      - SS
-     - 292.4
-     - 257.1 to 340.6
-     - 257.1 to 340.6
+     - 289.6
+     - 265.1 to 308.2
+     - 269.9 to 308.0
    * - ``clk``
      - TT
-     - 214.9
-     - 190.6 to 247.5
-     - 191.8 to 247.5
+     - 213.1
+     - 195.3 to 228.0
+     - 197.5 to 227.7
    * - ``clk``
      - FF
-     - 171.4
-     - 152.4 to 195.7
-     - 154.5 to 195.7
+     - 170.0
+     - 155.3 to 182.3
+     - 156.1 to 182.0
    * - ``cfg_clk``
      - SS
-     - 280.7
-     - 276.4 to 284.6
-     - 277.6 to 284.6
+     - 286.7
+     - 283.3 to 290.0
+     - 283.3 to 290.0
    * - ``cfg_clk``
      - TT
-     - 207.8
-     - 204.0 to 210.9
-     - 205.2 to 210.9
+     - 212.1
+     - 209.0 to 215.8
+     - 209.0 to 215.8
    * - ``cfg_clk``
      - FF
-     - 164.7
-     - 161.0 to 167.6
-     - 162.3 to 167.5
+     - 168.3
+     - 165.1 to 172.5
+     - 165.1 to 172.5
 
 The block balances ``cfg_clk`` to ``clk`` inside, so the two ports must see
-their rising edges together. In run R7 the tightest hold between the clocks at
-FF was +41.55 ps from ``clk`` to ``cfg_clk`` and +26.48 ps the other way, with
+their rising edges together. In run R9 the tightest hold between the clocks at
+FF was +35.28 ps from ``clk`` to ``cfg_clk`` and +14.50 ps the other way, with
 the 8 ps hold uncertainty already taken. Keep the skew between the two clock
-ports below 26 ps at FF, including the divider's own.
+ports below 14 ps at FF, including the divider's own.
 
 The constraints drive each clock port through ``BUFx4_ASAP7_75t_R`` from an
-ideal edge. In run R7 that gave a slew of 57.66 ps at SS and 34.45 ps at FF at
-the first pins of the ``clk`` tree, and 16.00 ps and 7.25 ps on ``cfg_clk``. Your
+ideal edge. In run R9 that gave a slew of 52.64 ps at SS and 31.02 ps at FF at
+the first pins of the ``clk`` tree, and 15.67 ps and 7.05 ps on ``cfg_clk``. Your
 clock should arrive no slower than that. The timing views were written with an
 ideal edge at the clock ports, so a slower edge shifts every arc by what it
 adds to the delay of the tree's first buffer.
@@ -334,16 +335,16 @@ The minimum delay of every port is 0 ps from the same reference. Your inputs
 may change at the mean clock arrival and no earlier. Inputs are driven by
 ``BUFx4_ASAP7_75t_R`` and outputs load 10 fF. The hand-off SDC files name the
 register nearest the mean arrival as each delay's ``-reference_pin``, so they
-read in any STA without the project's helpers. In run R7 these were
-``u_engine.operands[90]_reg/CLK`` for ``clk`` and ``axil_rdata[26]_reg/CLK``
-for ``cfg_clk`` in ``func``, and ``u_weight.u_thresh.round_reg/CLK`` and
-``axil_rdata[26]_reg/CLK`` in ``shift``.
+read in any STA without the project's helpers. In run R9 these were
+``eng_wr_data[164]_reg/CLK`` for ``clk`` and ``axil_rvalid_unit_reg/CLK`` for
+``cfg_clk`` in ``func``, and ``u_demap.group_count[1]_reg/CLK`` and
+``axil_rvalid_unit_reg/CLK`` in ``shift``.
 
 The table below gives the worst slack of each interface with the hand-off SDC,
 setup at SS and hold at FF. The hold figures are the margin that your clock
 skew to the block may use up at its port registers.
 
-.. list-table:: Port slack with the hand-off SDC, mode ``func``, run R7
+.. list-table:: Port slack with the hand-off SDC, mode ``func``, run R9
    :header-rows: 1
    :widths: 24 19 19 19 19
 
@@ -353,47 +354,48 @@ skew to the block may use up at its port registers.
      - Output setup, SS (ps)
      - Output hold, FF (ps)
    * - Samples
-     - +269.8
-     - +40.4
-     - +234.4
-     - +87.0
+     - +246.3
+     - +21.2
+     - +238.2
+     - +101.5
    * - Channel link
-     - +310.6
-     - +41.4
-     - +391.7
-     - +87.9
+     - +373.8
+     - +12.4
+     - +246.0
+     - +75.3
    * - LLRs
-     - +26.4
-     - +33.9
-     - +134.6
-     - +34.1
+     - +105.1
+     - +12.4
+     - +144.1
+     - +51.1
    * - Pass-through
-     - +93.1
-     - +34.1
-     - +83.3
-     - +42.0
+     - +46.0
+     - +12.6
+     - +150.7
+     - +43.0
    * - AXI4-Lite
-     - +564.0
-     - +45.4
-     - +557.4
-     - +53.7
+     - +624.1
+     - +19.9
+     - +615.5
+     - +51.7
    * - Resets
-     - +209.1
-     - +40.2
+     - +266.0
+     - +14.5
      -
      -
    * - Scan
-     - +234.5
-     - +12.9
-     - +243.5
-     - +48.7
+     - +186.2
+     - +27.0
+     - +191.1
+     - +60.5
 
-The tightest functional input is ``llr_tready``, whose 500 ps reach the LLR
-output's beat logic and its clock gate. The tightest hold is ``scan_in[11]``.
-The flow's own timing, which picks the reference register at each corner alone
-as sign-off does, read it at +13.3 ps, against +12.9 ps here, because the
+The tightest functional input is ``pt_in_valid``, whose 550 ps reach the
+clock gate of the pass-through stages. The tightest hold is ``chn_data[11]``,
+and ``llr_tready`` and ``pt_in_data[2]`` lie within 0.2 ps of it. The flow's
+own timing, which picks the reference register at each corner alone as
+sign-off does, read it at +12.6 ps, against +12.4 ps here, because the
 hand-off SDC names one register for SS and FF together. In ``shift`` every port
-has at least +5,516 ps of setup at SS and +41.7 ps of hold at FF.
+has at least +5,496 ps of setup at SS and +14.0 ps of hold at FF.
 
 The timing views hold the block's arcs at their corner as ``write_timing_model``
 writes them, with these conditions:
@@ -404,8 +406,9 @@ writes them, with these conditions:
 * Inputs have an ideal slew. Outputs are tabled against load from 1.44 to
   92.16 fF, and each output's table holds the arrival and slew at the pin
   itself. ``write_timing_model`` alone models an output by its last cell and
-  leaves out the wire to the pin, which made its clock-to-output up to 5.2 ps
-  early at 11.52 fF and 17.2 ps at 92.16 fF at SS in run R5.
+  leaves out the wire to the pin, which in run R9 would have made its
+  clock-to-output up to 3.3 ps early at 1.44 fF and 13.1 ps at 92.16 fF at SS,
+  and 1.7 ps and 11.9 ps at FF.
 * The clock pins carry ``min_clock_tree_path`` and ``max_clock_tree_path``
   arcs, the nominal insertion delay to the earliest and latest sink.
 * The views are of mode ``func``, in which ``scan_en`` is held at 0, so
@@ -459,7 +462,7 @@ The specification allows 3% per rail for the block and the chip's grid
 together, so your grid may drop the rest between your bumps and the block's
 pins.
 
-.. list-table:: Static IR drop and the chip's share, run R7
+.. list-table:: Static IR drop and the chip's share, run R9
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -468,22 +471,22 @@ pins.
      - Limit, both levels
      - Left for the chip's grid
    * - VDD
-     - 1.435% (10.0 mV)
+     - 1.434% (10.0 mV)
      - 3% (21.0 mV)
-     - 1.565% (11.0 mV)
+     - 1.566% (11.0 mV)
    * - VSS
      - 1.413% (9.9 mV)
      - 3% (21.0 mV)
      - 1.587% (11.1 mV)
 
-.. list-table:: Power at TT on the sustained workload, run R7
+.. list-table:: Power at TT on the sustained workload, run R9
    :header-rows: 1
    :widths: 50 50
 
    * - Item
      - Power
    * - Total
-     - 73.2 mW, about 105 mA at 0.70 V
+     - 73.0 mW, about 104 mA at 0.70 V
    * - SRAMs, Liberty views and the specification's figures together
      - 53.6 mW (7.6 mW each 128x64, 6.3 mW each 64x256, 4.3 mW the 256x32)
    * - Leakage
@@ -504,7 +507,7 @@ placement. In shift you hold ``scan_en`` at 1 and run both clocks at 100 MHz
 with their rising edges aligned. ``scan_en`` also opens every clock gate
 through its test enable. In functional operation you hold ``scan_en`` at 0.
 
-.. list-table:: Scan chains, run R7
+.. list-table:: Scan chains, run R9
    :header-rows: 1
    :widths: 24 16 20 40
 
@@ -514,7 +517,7 @@ through its test enable. In functional operation you hold ``scan_en`` at 0.
      - Note
    * - 0 to 22
      - ``clk``
-     - 269 to 289 each
+     - 270 to 293 each
      - Restitched by clock leaf of the tree
    * - 23
      - ``cfg_clk``
@@ -522,15 +525,51 @@ through its test enable. In functional operation you hold ``scan_en`` at 0.
      - Every ``cfg_clk`` flop
 
 Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The longest chain
-loads in 289 cycles, 2.89 us at 100 MHz. The kit's scan flop
+loads in 293 cycles, 2.93 us at 100 MHz. The kit's scan flop
 ``SDFHx1_ASAP7_75t_L`` has only an inverting output (QN), so a chain with an
-odd number of flops inverts. In run R7, chains 2, 3, 4, 7, 9, 10, 11, 12, 13,
-16, 19, 22 and 23 deliver the complement of what was shifted in, and the
+odd number of flops inverts. In run R9, chains 0, 1, 3, 4, 7, 9, 11, 13, 17,
+18, 21, 22 and 23 deliver the complement of what was shifted in, and the
 others deliver it unchanged. ``fde_scan_chains.txt`` lists each chain on a line
 ``chain k scan_in[k] scan_out[k] clock flops inverted``, followed by the
 chain's flops from ``scan_in`` to ``scan_out``. Use it for pattern generation
 and chain tests. The list belongs to this netlist, because the chains are
 stitched again whenever the layout changes.
+
+Spare cells
+-----------
+
+The block carries 990 spare cells in 66 islands on a grid of 9 columns by 8
+rows, about 22 x 20 um apart, so that a late fix can be made in the metal
+layers alone. Every island holds four ``INVx2``, two ``NAND2x1``, two
+``NOR2x1``, one each of ``AND2x2``, ``OR2x2`` and ``XOR2x2``, two ``AO22x1``
+(a multiplexer with an inverter on its select) and a ``TIELOx1`` and
+``TIEHIx1`` that tie the island's inputs. Every point of the standard-cell
+rows is within 22 um (Manhattan) of a spare of each kind. The specification's
+section Spare cells gives the reasons for the mix.
+
+The cells are named by island, column and row counted from the south-west
+corner, so a script finds them by query:
+
+.. code-block:: tcl
+
+   get_cells spare_*_nand2_*            ;# every spare NAND2
+   get_cells spare_3_4_*                ;# island 3, 4 and its ties
+   get_nets spare_3_4_lo                ;# the island's tied-low net
+
+Their outputs are open and their inputs sit on the island's tie nets, marked
+``dont_touch``. To use one in a metal-only change:
+
+#. Pick the nearest spare of the kind you need.
+#. ``unset_dont_touch`` the spare and the tie net that it leaves.
+#. Disconnect the spare's inputs from the tie net and connect them, and its
+   output, to the nets of the fix.
+#. Destroy the wires of every net whose pins changed, route them again
+   incrementally (``global_route -start_incremental`` and
+   ``-end_incremental``, then ``detailed_route``) and write the GDS.
+
+The cells, the fill and every unchanged wire stay where they are, so the base
+layers do not change. The islands hold no flip-flops, so a fix that needs a
+register needs a base-layer change.
 
 Pass-through
 ------------
@@ -550,7 +589,7 @@ Estimates and limits
 The kit's SRAM macros have typical views only. The block's timing uses them at
 every corner, derated by 10%, so every timing figure in these notes is an
 estimate, and so are the timing views. No port path passes through an SRAM in
-run R7, so the port arcs themselves do not use the SRAM views, but the
+run R9, so the port arcs themselves do not use the SRAM views, but the
 block's internal closure at SS and FF does. When real SRAM views exist, the
 block must be timed again and its views rewritten.
 
@@ -559,9 +598,9 @@ These items are open:
 * The block has been timed alone, not flat inside the receiver. A chip's flat
   timing commonly reads hold at a block's ports a few ps worse than the
   block's own, and the port registers keep at least +5 ps of hold at FF to
-  absorb that. In run R7 the finish stage's timing at FF in mode ``func`` read
-  +13.3 ps from the inputs (``scan_in[11]``) and +33.7 ps to the outputs
-  (``llr_tdata[40]``).
+  absorb that. In run R9 the finish stage's timing at FF in mode ``func`` read
+  +12.6 ps from the inputs (``chn_data[11]``) and +42.8 ps to the outputs
+  (``pt_out_data[126]``).
 * The timing views are of mode ``func`` only. Time scan shift with the
   netlist, ``fde.spef`` and ``fde_shift.sdc``.
 * The timing views assume an ideal slew at every input. With the SDC's driver
@@ -639,14 +678,14 @@ check to fail on each, in the named item and no other. It removes the pin
 one setup arc 2 ps longer in ``fde_SS.lib`` and adds an SDC line that names a
 port the block does not have.
 
-.. list-table:: Hand-off check on run R7's database
+.. list-table:: Hand-off check on run R9's database
    :header-rows: 1
    :widths: 40 60
 
    * - Check
      - Result
    * - ``make handoff-check``
-     - PASS, 55 items and none failed, in 134 s on 12 threads. 2,252 arcs
+     - PASS, 55 items and none failed, in 116 s on 12 threads. 2,252 arcs
        compared at SS and at FF, the worst 0.001 ps from the block's timing
    * - ``make handoff-check-selftest``
      - PASS. Each of the four damaged copies failed its own item and no other

@@ -1208,3 +1208,8 @@ picosecond earlier saves one of hold delay at each of the 1,090 memory
 inputs. The memories count in the 60 ps skew budget, though, and the balanced
 registers spread about 25 ps either side of the mean, which leaves the
 memories 15 ps before it.
+
+In run R9 the tree reached 43.1 ps of skew at SS (32.7 ps at TT, 27.0 ps at
+FF), with every port register within 19.7 ps of the mean and the memories
+between 24.5 and 2.5 ps ahead of it. ``make clock-report`` holds a final
+layout to the 60 ps and 30 ps above at every corner.

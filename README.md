@@ -55,9 +55,11 @@ complex multipliers alone take 27,686 of them (`doc/spec.rst`, section Size).
 
 ## Release 1.1
 
-This is release 1.1 of `fde`. Its design and flow are commit 3a2f6a6, and its
-figures come from run R9, `make signoff` on a clean checkout of that commit
-with an empty build folder and HOME. The RTL is the freeze's, and the
+This is release 1.1 of `fde`, commit 9ab1166. Its design and flow are those
+of commit 3a2f6a6, and its figures come from run R9, `make signoff` on a
+clean checkout of 3a2f6a6 with an empty build folder and HOME. Commit 9ab1166
+adds R9's `runs/signoff.csv` and holds the clock report to the new targets,
+and later commits change only documents and run records. The RTL is the freeze's, and the
 outline and floorplan are release 1.0's. Release 1.1 changes the layout:
 
 - The clock tree stage balances the `clk` tree after the tree builder, node by
@@ -99,8 +101,9 @@ at SS, TT and FF, the die-area goal included, but its `record` check, which
 compared the new layout with release 1.0's figures in `runs/signoff.csv`
 (wire length 393,889 um against 383,587 um). `runs/signoff.csv` was then
 written from R9's database by `signoff run --record`, and `make signoff` ran
-again on the same checkout at the commit that carries it, reusing every
-stage, whose inputs had not changed, and gave `SIGNOFF PASS`. `signoff run
+again on the same checkout at commit 9ab1166, reusing every flow stage, whose
+inputs had not changed. It ended `make signoff exit 0`, with `SIGNOFF PASS fde:
+29 passed` and every own check passing. `signoff run
 --release` on R9's final database then gave `SIGNOFF PASS` with nothing open
 (`runs/r9_release.rst`). Every one of the project's own checks passed in R9,
 each with its self-test failing on its planted fault: the scan shift
@@ -133,7 +136,8 @@ and run, at the release's commit:
 make signoff NUM_THREADS=12 SIGNOFF_JOBS=10
 ```
 
-Release 1.1 is commit 3a2f6a6 and took 94 minutes on 12 threads in run R9.
+Release 1.1 is commit 9ab1166, whose stages are those of 3a2f6a6, and took
+94 minutes on 12 threads in run R9.
 Release 1.0 is commit 024a965 and took 80 minutes in run R7: check out
 024a965 and run the same command. Note that `signoff`'s `record` check
 compares a run with `runs/signoff.csv` of the checkout, so release 1.0 at its
