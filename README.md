@@ -128,6 +128,10 @@ Open, or resting on estimates:
   detailed route) was needed to reach +2 ps.
 - The spare islands hold no flip-flops, so a fix that needs a register needs
   a base-layer change.
+- With the two trees' means now 2.9 ps apart at SS, the tightest hold from
+  `cfg_clk` to `clk` at FF is +14.5 ps (R7: +26.5 ps), so the chip may let
+  the two clock ports differ by 14 ps at most (`doc/integration.rst`,
+  section Clocks).
 
 To rebuild a release from a clean checkout, link `build/` to an empty folder
 and run, at the release's commit:
