@@ -1,7 +1,8 @@
 # Grassland-FDE build
 SHELL := /bin/bash
 PYTHON ?= python3
-NUM_THREADS ?= 4
+# Release 1.1 was built at 12 threads, and placement follows the thread count
+NUM_THREADS ?= 12
 SIGNOFF_JOBS ?= 8
 export NUM_THREADS
 
@@ -33,13 +34,16 @@ include flow/checks.mk
 include flow/clock.mk
 include flow/size.mk
 include tests/checks.mk
+include eco/eco.mk
+include flow/eco_llr.mk
 
 clean:
-	rm -rf build/fde build/signoff
+	rm -rf build/fde build/eco build/signoff
 
 # Continuous integration: function, flow through placement, and the flow's checks
 CI_STEPS := model cases-unchanged xcheck xcheck-selftest function flow-place ci-flow-checks \
-            check-floorplan check-floorplan-selftest slvt slvt-selftest scan-sim early
+            check-floorplan check-floorplan-selftest slvt slvt-selftest scan-sim early \
+            eco-model eco-count eco-count-selftest eco-bench
 
 cases-unchanged: cases
 	git diff --exit-code --stat tests/cases
@@ -61,13 +65,15 @@ ci:
 # Hand-off views for chip integration
 include flow/handoff.mk
 
-# Sign-off: rebuild to GDS, then the sign-off command and the project's own checks
+# Sign-off: rebuild release 1.1 to GDS, then release 1.2's ECO on it, and run
+# the sign-off command and the project's own checks on both
 SIGNOFF_OWN := scan-sim scan-sim-selftest xcheck xcheck-selftest clock-report clock-report-selftest \
                handoff-check handoff-check-selftest
+ECO_OWN := eco-model eco-count eco-count-selftest eco-fingerprint-selftest eco-own-checks
 FINAL_DB := build/fde/6_final.odb
 FINAL_CHECK := CHECK_DB=$(FINAL_DB) CHECK_CHAINS=build/fde/scan_chains_cts.txt CHECK_STAGE=final
 
-signoff: handoff
+signoff: handoff eco-handoff eco-synth
 	@status=0; \
 	signoff run signoff/fde.toml -j $(SIGNOFF_JOBS) --out build/signoff/fde || status=1; \
 	for check in $(SIGNOFF_OWN); do \
@@ -78,4 +84,10 @@ signoff: handoff
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-selftest $(FINAL_CHECK) || { status=1; echo "signoff: check-floorplan FAILED"; }; \
 	echo "signoff: slvt"; \
 	$(MAKE) --no-print-directory slvt slvt-selftest CHECK_DB=$(FINAL_DB) || { status=1; echo "signoff: slvt FAILED"; }; \
+	signoff run signoff/fde_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/fde-eco || status=1; \
+	for check in $(ECO_OWN); do \
+	  echo "signoff: $$check"; \
+	  $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check FAILED"; }; \
+	done; \
+	echo "signoff: make signoff exit $$status"; \
 	exit $$status

@@ -143,3 +143,96 @@ Second review
        the count. A missing ``smp_tlast`` at beat 159 drops beats through
        the next ``smp_tlast``. Both set a status bit.
      - ``test=framing``, ``test=reset_core``
+
+Release 1.2 review
+------------------
+
+Release 1.2 sends an LLR of -32 as -31 and is made as a metal-only ECO on
+release 1.1's routed database. Its plan got the same review, aimed at cases in
+which the change gives a wrong result or cannot pass its own sign-off,
+``fde-eco`` (``signoff/fde_eco.toml``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 28 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - E1
+     - serious
+     - ``fde-eco`` runs from the project's root, where the locked testbench
+       reads ``tests/cases/link`` by a fixed path. Those are release 1.1's
+       vectors, with 7,319 lanes of -32 in 16-QAM and 3,633 in QPSK, so the
+       patched RTL fails bench, gate simulation, mutants and coverage at the
+       first such beat. Patched vectors written there instead would break
+       release 1.1's bench and ``make cases-unchanged``.
+     - The patched copy in ``build/eco/src`` holds its own vectors, written
+       by the patched model. Its testbench differs from ``tb/fde_tb.sv``
+       only in the path of its five ``$readmemh`` calls.
+     - ``make eco-bench`` in CI. ``fde-eco`` runs bench and gate simulation
+       on the patched RTL, the netlist resynthesized from it and the ECO's
+       final netlist, and its fault ``release_1_1_database``, which puts release
+       1.1's database in place of the ECO's, must fail gate simulation.
+       ``make eco-count`` (7,319 and 3,633 lanes of -32 before, 0 after) and
+       ``make eco-count-selftest``. The same bench failed every run on the
+       unpatched RTL, first with ``BENCH FAIL workload: block 0 (pool 0,
+       weights 1, 16-QAM): beat 0 is fbe40f04f6e0f41f, expected
+       fbe40f04f6e1f41f (cycle 3241)``.
+   * - E2
+     - serious
+     - Run R6's incremental reroute stopped with ``DRT-1231`` on the scan
+       enable pin of a register 70 um from the change, on a net that the
+       change had not touched. A full reroute instead would route every
+       signal net where the change touches 96, renew every metal mask and
+       move hold at FF (+4.6 ps) by up to 7 ps.
+     - Only the nets whose pins change are routed. A scratch session holds
+       every other net as special wiring and routes the rest, globally and
+       then in detail, and only their wires are spliced back into the DEF
+       (``flow/eco_llr_route.tcl``, ``flow/eco_llr_hold.py``).
+     - Goal ``nets_rerouted`` of ``fde-eco``, at most 96 (8 lanes of 6 lane
+       nets, 4 new nets and 2 tie nets) plus the nets in
+       ``eco/pin_access_nets.txt``, which lists none. The ``[frozen]`` table
+       of ``fde-eco``. ``flow/eco_llr_nets.py`` reports the changed nets and
+       layers in every run.
+   * - E3
+     - medium
+     - A database written after extraction in the same session carries the
+       wires that extraction rewrote across the design. It fails the frozen
+       layers and the count of rerouted nets and can add DRC errors. The
+       flow's finish stage writes before it extracts for the same reason.
+     - The edit session writes the database and DEF, and the route runs in
+       a scratch session. ``flow/eco_llr_finish.tcl`` writes the final
+       database straight from the spliced DEF, and extraction runs in a
+       session of its own (``flow/extract.tcl``).
+     - ``frozen``, ``routing`` and ``drc`` of ``fde-eco``
+   * - E4
+     - medium
+     - The ECO starts from a rebuild of release 1.1. At the Makefile's former
+       default of 4 threads, against release 1.1's 12, placement can differ.
+       Every frozen item then passes against the rebuild although the result
+       is no longer metal-only against release 1.1's masks.
+     - ``NUM_THREADS`` defaults to 12, so ``make signoff`` alone rebuilds
+       release 1.1 as released. ``flow/eco_llr.tcl`` stops unless the
+       start's cells, masters, places and orientations hash to
+       ``runs/r9_fingerprint.txt``, which ``make eco-fingerprint`` writes
+       from release 1.1's database.
+     - ``make eco-fingerprint-selftest``, which moves one cell of a copy by
+       one site and requires the ECO to stop with ``the start is not release
+       1.1``
+   * - E5
+     - low
+     - The patched model sends -32 as -31, so its own round-trip check, which
+       draws LLRs from -32 to 31, fails. The hand-off would put the
+       unpatched ``model/`` beside release 1.1's views. ``runs/signoff.csv``
+       has no ``fde-eco`` rows, so the first full run fails ``record``.
+     - The patch takes the round-trip check to -31 to 31 and adds a check of
+       the symmetric range with a planted fault of its own. The ECO's
+       hand-off goes to ``build/eco/handoff`` with the patched model.
+       ``fde-eco`` is recorded once in ``runs/signoff.csv`` with
+       ``--record``.
+     - ``make eco-model`` in CI, ``make eco-handoff-check`` on the ECO's
+       views, and ``record`` of ``fde-eco`` in the first full run after it
+       is recorded

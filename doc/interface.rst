@@ -221,6 +221,26 @@ An LLR is a 6-bit two's complement value (-32 to 31), sign-extended to 8 bits.
 A positive LLR favours bit 0. The Gray map per dimension is ``+3: 01``, ``+1:
 00``, ``-1: 10`` and ``-3: 11``, sign bit first. QPSK has the sign bit only.
 
+Release 1.1 sends LLRs over the whole 6-bit range, -32 to 31. Release 1.2
+sends every LLR in the range -31 to 31, because the decoder negates LLRs and a
+value of -32 has no positive counterpart. An LLR of -32 leaves as -31, whether
+the demapper saturated it or reached it exactly, in QPSK and 16-QAM alike. No
+other value, beat, flag or cycle changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Release
+     - LLRs on ``llr_tdata``
+     - Lane sent for a demapper LLR of -32
+   * - 1.1
+     - -32 to 31
+     - 0xE0 (-32)
+   * - 1.2
+     - -31 to 31
+     - 0xE1 (-31)
+
 The output sends a beat every cycle while ``llr_tready`` is high and words are
 ready. Once ``llr_tvalid`` is high it stays high, with ``llr_tdata`` and
 ``llr_tlast`` unchanged, until the beat is taken.

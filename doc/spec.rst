@@ -349,6 +349,22 @@ threshold ``T``, they are for each of ``zi`` and ``zq`` (shown for ``v``):
 Each value becomes ``sat(round(value, LLR_SHIFT), 6)``, sign-extended to 8
 bits. A block with zero weights has ``z = 0`` and ``T = 0``, so every LLR is 0.
 
+The LLR memory holds these values, from -32 to 31, and release 1.1 sends them
+unchanged. Release 1.2 sends -32 as -31, so that every LLR on ``llr_tdata``
+lies in -31 to 31 and the decoder can negate it. The LLR output makes the
+change in each lane of a beat at the D input of the ``llr_tdata`` register,
+after the multiplexer that picks the spare entry (``spare_data``) or the
+direct beat (``send_data``). With ``b5`` to ``b0`` the lane's bits 5:0, the
+register loads bit 0 as::
+
+   b0 | (b5 & ~(b4 | b3 | b2 | b1))
+
+Bits 7:6 copy bit 5, so every other bit passes unchanged. A saturated -32
+and an exact -32 both leave as -31, in QPSK and 16-QAM alike. Every beat
+reaches the port through this register, and the register is clock-gated, so
+a stalled beat holds its changed value until it is taken. Nothing else
+differs between the two releases.
+
 An LLR word holds 32 lanes of 8 bits, lane ``j`` in bits ``8*j + 7`` to
 ``8*j``. For 16-QAM word ``w`` holds symbols ``8*w`` to ``8*w + 7``, and symbol
 ``8*w + r`` has its I sign, I magnitude, Q sign and Q magnitude LLRs in lanes
@@ -1213,3 +1229,26 @@ In run R9 the tree reached 43.1 ps of skew at SS (32.7 ps at TT, 27.0 ps at
 FF), with every port register within 19.7 ps of the mean and the memories
 between 24.5 and 2.5 ps ahead of it. ``make clock-report`` holds a final
 layout to the 60 ps and 30 ps above at every corner.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with the symmetric LLR range of section Demapper.
+The RTL of record stays release 1.1's, so that make still rebuilds release
+1.1 as it was released. ``make eco-src`` copies the RTL, the reference model,
+the testbench, the vector generator, this specification and the interface
+document into ``build/eco/src``, applies ``eco/llr_saturation.patch`` to the
+copy and writes the copy's bench vectors with the patched model. Release 1.2
+is verified and signed off against the copy. The patch adds logic in front of
+the ``llr_tdata`` register and no register, so release 1.2's registers are
+release 1.1's.
+
+The patch applies without fuzz and also changes lines of this specification
+and the interface document, so you must update it whenever you edit release
+1.1's text next to those lines.
+
+The layout is a metal-only ECO on release 1.1's routed database. Four spare
+cells of an island near the output registers make the function of each lane.
+No cell is added, removed, resized or moved, and only the wires of the nets
+whose pins change are new. The Grassland-FDE integration notes, section
+Release 1.2, give the mapping onto the spares and the procedure.

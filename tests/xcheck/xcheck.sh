@@ -3,6 +3,8 @@
 set -u
 here=$(dirname "$0")
 out=${XCHECK_DIR:-build/xcheck}
+rtl=${XCHECK_RTL:-rtl}
+design=${XCHECK_DESIGN:-design.json}
 fault=${XCHECK_FAULT:-}
 mkdir -p "$out"
 
@@ -14,16 +16,16 @@ fail() {
 }
 
 # Copy the RTL with the selects that Icarus cannot elaborate rewritten
-echo "xcheck: copying rtl/ to $out/rtl${fault:+ with fault $fault}"
+echo "xcheck: copying $rtl/ to $out/rtl${fault:+ with fault $fault}"
 rm -rf "$out/rtl"
-tclsh "$here/copy_rtl.tcl" rtl "$out/rtl" $fault || fail "could not copy the RTL"
+tclsh "$here/copy_rtl.tcl" "$rtl" "$out/rtl" $fault || fail "could not copy the RTL"
 
 # Compile the design.json files from the copy, the macro models and the clock gate model
-files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
-  || fail "could not read design.json"
+files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design") \
+  || fail "could not read $design"
 sources=()
 for file in $files; do
-  sources+=("$out/rtl/${file#rtl/}")
+  sources+=("$out/rtl/$(basename "$file")")
 done
 echo "xcheck: compiling ${#sources[@]} RTL files with Icarus"
 iverilog -g2012 -o "$out/xcheck.vvp" -s xcheck_tb "${sources[@]}" tb/macros/*.sv "$here/../scan_sim/kit_cells.v" \
