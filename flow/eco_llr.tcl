@@ -1,8 +1,4 @@
 # Symmetric LLR saturation on spare cells
-# Release 1.2 changes bit 0 of each LLR lane at the D input of its llr_tdata
-# register to b0 | (b5 & ~(b4 | b3 | b2 | b1)), so that -32 leaves as -31.
-# The routed database of release 1.1 is edited in the metal layers alone: no
-# cell is added, removed, resized or moved.
 set ::env(FLOW_CORNERS) slow
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/eco_llr_common.tcl
@@ -23,7 +19,6 @@ eco_check_fingerprint $::env(ECO_FINGERPRINT)
 # The lanes with the least slack get the nearest islands, since the farthest
 # adds about 140 um of wire and three gates to a lane.
 flow_wires
-flow_route_adjustments
 read_spef $::env(ECO_SPEF)
 set clock_tree_built 1
 read_sdc constraints/fde_func.sdc
@@ -88,9 +83,11 @@ foreach lane [lsort -real -index 1 $lanes] island $ranked {
 }
 
 # Rewire the spares
-# The two NOR2s and the AND2 make the four-input NOR of bits 4 to 1, and the
-# AO22 ORs bit 0 with bit 5 AND that NOR, its second pair on the island's tie
-# high. Every net whose pins change loses its wires.
+# Bit 0 of each lane becomes b0 | (b5 & ~(b4 | b3 | b2 | b1)) at the D input
+# of its llr_tdata register, so that -32 leaves as -31. The two NOR2s and the
+# AND2 make the four-input NOR of bits 4 to 1, and the AO22 ORs bit 0 with
+# bit 5 AND that NOR, its second pair on the island's tie high. Every net
+# whose pins change loses its wires.
 set touched {}
 dict for {lane island} $assignment {
   set bits {}

@@ -1,6 +1,4 @@
 # Slack into the llr_tdata registers
-# Setup at the slow corner and hold at the fast one, each lane's bit 0 apart
-# from its bits 1 to 5, on one database with its SPEF.
 set lanes_corner $::env(LANES_CORNER)
 set ::env(FLOW_CORNERS) $lanes_corner
 source [file dirname [info script]]/setup.tcl
@@ -10,7 +8,8 @@ set clock_tree_built 1
 read_sdc constraints/fde_func.sdc
 set kind [dict get {slow max fast min} $lanes_corner]
 
-# Report the worst path into each group of registers
+# Report the worst path into each lane's bit 0 and into its bits 1 to 5
+# Setup is read at the slow corner and hold at the fast one.
 set out [open $::env(LANES_OUT) w]
 for {set lane 0} {$lane < 8} {incr lane} {
   foreach {group bits} {bit0 {0} bits1to5 {1 2 3 4 5}} {
