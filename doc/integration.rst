@@ -828,17 +828,22 @@ then release 1.2, and signs off both. The steps are:
 #. It takes the wires off the 96 nets whose pins changed and off any net
    listed in ``eco/pin_access_nets.txt``, and writes the edited database and
    DEF.
-#. ``flow/eco_llr_hold.py hold`` writes a scratch DEF in which every other
-   routed net is special wiring, with its wires, patches and vias as fixed
-   shapes.
-#. ``flow/eco_llr_route.tcl`` routes the remaining nets on M2 to M4, a global
-   route and then a detailed route, and stops unless the detailed route ends
-   with 0 violations and no antenna violation.
-#. ``flow/eco_llr_hold.py splice`` copies the wires of those 96 nets into the
-   edited DEF.
+#. ``flow/eco_llr_route.sh`` then routes in rounds. In each round
+   ``flow/eco_llr_hold.py hold`` writes a scratch DEF in which every routed
+   net but the open ones is special wiring, with its wires, patches and vias
+   as fixed shapes. ``flow/eco_llr_route.tcl`` routes the open nets on M2 to
+   M4, a global route and then a detailed route, and stops unless the
+   detailed route ends with 0 violations and no antenna violation.
+   ``flow/eco_llr_hold.py splice`` copies their wires into the DEF.
 #. ``flow/eco_llr_finish.tcl`` reads the spliced DEF, checks the fingerprint
    again, so that no cell was added, removed or moved, checks antennas and
-   open nets, and writes ``6_final.odb``, the DEF and the netlist.
+   open nets, and writes ``6_final.odb``, the DEF and the netlist. It also
+   checks the routing rules around the changed nets with the router's own
+   checker (``drt::check_drc``), because the router does not apply M3's
+   corner-to-corner spacing (20 nm) against special wiring. A violation
+   between a changed net and another sends that changed net into the next
+   round, alone among held nets, with the violation's place blocked. The
+   rounds end when no such violation is left, and fail after five.
 #. Extraction runs in a session of its own (``flow/extract.tcl``).
    ``flow/eco_llr_nets.py`` compares the nets and layers with release 1.1's
    DEF, and ``flow/time.sh`` times the result at SS and FF.

@@ -24,29 +24,20 @@ endef
 # The router sees every other net as special wiring in a scratch session, and
 # only the changed nets' wires are spliced back. Extraction drops the router's
 # patches, so it runs in a session of its own after the database is written.
-ECO_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 $(ECO_BUILD)/eco_llr.stamp: $(FLOW_BUILD)/6_final.odb flow-force
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	$(call flow_stamp,$< $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.spef $(ECO_FINGERPRINT) $(ECO_PIN_ACCESS) \
 	  constraints/fde_func.sdc constraints/fde_shift.sdc flow/setup.tcl flow/extract.tcl flow/time.tcl flow/time.sh \
-	  flow/eco_llr.tcl flow/eco_llr_common.tcl flow/eco_llr_route.tcl flow/eco_llr_finish.tcl flow/eco_llr_hold.py \
+	  flow/eco_llr.tcl flow/eco_llr_common.tcl flow/eco_llr_route.tcl flow/eco_llr_route.sh flow/eco_llr_finish.tcl flow/eco_llr_hold.py \
 	  flow/eco_llr_nets.py flow/eco_llr_lanes.tcl)
 
 $(ECO_FINAL): $(ECO_BUILD)/eco_llr.stamp
 	$(call eco_run,eco_llr_edit,FLOW_BUILD=$(ECO_BUILD) ECO_START=$(FLOW_BUILD)/6_final.odb \
 	  ECO_SPEF=$(FLOW_BUILD)/6_final.spef ECO_FINGERPRINT=$(ECO_FINGERPRINT) ECO_PIN_ACCESS=$(ECO_PIN_ACCESS) \
 	  ECO_OUT=$(ECO_BUILD) $(OPENROAD) flow/eco_llr.tcl)
-	$(call eco_run,eco_llr_hold,$(PYTHON) flow/eco_llr_hold.py hold --source $(ECO_BUILD)/eco_llr_edit.def \
-	  --nets $(ECO_BUILD)/eco_llr.nets.txt --lef $(ECO_TECH_LEF) --output $(ECO_BUILD)/eco_llr_scratch.def)
-	$(call eco_run,eco_llr_route,FLOW_BUILD=$(ECO_BUILD) ECO_OUT=$(ECO_BUILD) \
-	  ECO_SCRATCH_DEF=$(ECO_BUILD)/eco_llr_scratch.def ECO_ROUTED_DEF=$(ECO_BUILD)/eco_llr_routed.def \
-	  $(OPENROAD) flow/eco_llr_route.tcl)
-	$(call eco_run,eco_llr_splice,$(PYTHON) flow/eco_llr_hold.py splice --source $(ECO_BUILD)/eco_llr_edit.def \
-	  --routed $(ECO_BUILD)/eco_llr_routed.def --nets $(ECO_BUILD)/eco_llr.nets.txt \
-	  --output $(ECO_BUILD)/eco_llr_spliced.def)
-	$(call eco_run,eco_llr_finish,FLOW_BUILD=$(ECO_BUILD) ECO_OUT=$(ECO_BUILD) ECO_FINGERPRINT=$(ECO_FINGERPRINT) \
-	  $(OPENROAD) flow/eco_llr_finish.tcl)
+	$(call eco_run,eco_llr_route,FLOW_BUILD=$(ECO_BUILD) ECO_OUT=$(ECO_BUILD) ECO_FINGERPRINT=$(ECO_FINGERPRINT) \
+	  flow/eco_llr_route.sh)
 	$(call eco_run,eco_llr_extract,FLOW_BUILD=$(ECO_BUILD) EXTRACT_DB=$@ EXTRACT_SPEF=$(ECO_BUILD)/6_final.spef \
 	  $(OPENROAD) flow/extract.tcl)
 	$(call eco_run,eco_llr_nets,$(PYTHON) flow/eco_llr_nets.py $(FLOW_BUILD)/6_final.def $(ECO_BUILD)/6_final.def \

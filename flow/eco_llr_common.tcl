@@ -78,3 +78,33 @@ proc eco_physical_masters {} {
   }
   return $physical
 }
+
+# Read a DRC report and keep the violations between a changed net and another
+# Each is returned as its layer, box in database units, type and nets. A
+# marker on one net alone is left out, because the router leaves such markers
+# across the whole block.
+proc eco_changed_violations {report names dbu} {
+  set violations {}
+  set handle [open $report]
+  set type ""
+  set nets {}
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      set nets {}
+    } elseif {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
+      set nets [lmap source $sources { regsub {^net:} $source {} }]
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> bx0 by0 bx1 by1 layer]} {
+      set changed 0
+      if {[llength [lsort -unique $nets]] < 2} continue
+      foreach net $nets {
+        if {[string map {\\ {}} $net] in [lmap name $names { string map {\\ {}} $name }]} { set changed 1 }
+      }
+      if {$changed} {
+        lappend violations [list $layer [expr {round($bx0 * $dbu)}] [expr {round($by0 * $dbu)}] \
+          [expr {round($bx1 * $dbu)}] [expr {round($by1 * $dbu)}] [string map {" " _} $type] {*}$nets]
+      }
+    }
+  }
+  close $handle
+  return $violations
+}

@@ -31,6 +31,34 @@ if {$antennas > 0 || $unrouted > 0} {
   error "eco_llr_finish: $antennas antenna violations, $unrouted unrouted nets"
 }
 
+# Check the rules around the changed nets
+# The router kept its rules against the held nets as special wiring, where it
+# does not check corner spacing, so the region is checked again with every
+# net regular. Violations between a changed net and another go to a list for
+# flow/eco_llr_route.sh to patch.
+set names [eco_read_list $out/eco_llr.nets.txt]
+set x0 1e12
+set y0 1e12
+set x1 -1e12
+set y1 -1e12
+foreach name $names {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+}
+set margin [expr {5 * [$block getDbUnitsPerMicron]}]
+set region [list [expr {int($x0 - $margin)}] [expr {int($y0 - $margin)}] [expr {int($x1 + $margin)}] [expr {int($y1 + $margin)}]]
+drt::check_drc -box $region -output_file $out/reports/eco_llr.drc.rpt -marker_name eco_llr
+set violations [eco_changed_violations $out/reports/eco_llr.drc.rpt $names [$block getDbUnitsPerMicron]]
+set file [open $out/eco_llr.violations.txt w]
+foreach violation $violations { puts $file $violation }
+close $file
+puts "eco_llr_finish: [llength $violations] rule violations that involve a changed net"
+
 # Write the database, DEF and netlist
 write_db $out/6_final.odb
 write_def $out/6_final.def

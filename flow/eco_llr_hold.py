@@ -176,19 +176,114 @@ def splice(arguments):
     print(f"eco_llr_hold: spliced the wires of {len(routed)} nets into {arguments.output}")
 
 
+def read_via_metal(lef, head):
+    """Metal rectangles of each via, from the technology LEF and the DEF's VIAS."""
+    vias = {}
+    name = layer = None
+    with open(lef) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "VIA":
+                name, layer = words[1], None
+                vias[name] = []
+            elif name and len(words) >= 2 and words[0] == "LAYER":
+                layer = words[1]
+            elif name and layer and words and words[0] == "RECT":
+                x0, y0, x1, y1 = (round(float(value) * 1000) for value in words[1:5])
+                vias[name].append((layer, x0, y0, x1, y1))
+            elif name and len(words) >= 2 and words[0] == "END" and words[1] == name:
+                name = None
+    for line in head:
+        match = re.match(r"^\s*- (\S+) (.*\+ RECT .*);", line)
+        if match:
+            vias[match.group(1)] = [(layer, int(x0), int(y0), int(x1), int(y1)) for layer, x0, y0, x1, y1 in
+                                    re.findall(r"\+ RECT (\S+) \( (\S+) (\S+) \) \( (\S+) (\S+) \)", match.group(2))]
+    return vias
+
+
+def patch(arguments):
+    """Extend a changed net's shape across each corner-to-corner gap."""
+    widths = read_widths(arguments.lef)
+    head, statements, tail = split_def(arguments.source)
+    rules = read_rules(head)
+    vias = read_via_metal(arguments.lef, head)
+    changed = set(line.strip() for line in open(arguments.nets) if line.strip())
+    index = {net_name(statement): number for number, statement in enumerate(statements)}
+    patches = {}
+    for line in open(arguments.violations):
+        words = line.split()
+        if not words:
+            continue
+        layer, box, kind = words[0], tuple(map(int, words[1:5])), words[5]
+        names = [name.strip("{}") for name in words[6:]]
+        if kind != "Corner_Spacing":
+            sys.exit(f"eco_llr_hold: no patch for {kind} at {box}")
+        mx0, my0, mx1, my1 = box
+        corners = {(mx0, my0), (mx0, my1), (mx1, my0), (mx1, my1)}
+        found = None
+        for name in names:
+            if name not in changed or name not in index:
+                continue
+            rectangles, net_vias = special_shapes(statements[index[name]], widths, rules)
+            for via_layer, x, y, via in net_vias:
+                rectangles += [(metal, x + x0, y + y0, x + x1, y + y1) for metal, x0, y0, x1, y1 in vias.get(via, [])]
+            for shape in rectangles:
+                if shape[0] != layer:
+                    continue
+                _, x0, y0, x1, y1 = shape
+                if {(x0, y0), (x0, y1), (x1, y0), (x1, y1)} & corners:
+                    found = (name, shape)
+                    break
+            if found:
+                break
+        if not found:
+            sys.exit(f"eco_llr_hold: no shape of a changed net has a corner at {layer} {box}")
+
+        # Grow the shape across the gap and 4 nm past the other corner
+        name, (_, x0, y0, x1, y1) = found
+        overlap = 4
+        if my1 - my0 <= mx1 - mx0:
+            if y1 == my0:
+                grown = (x0, y1 - 1, x1, my1 + overlap)
+            else:
+                grown = (x0, my0 - overlap, x1, y0 + 1)
+        else:
+            if x1 == mx0:
+                grown = (x1 - 1, y0, mx1 + overlap, y1)
+            else:
+                grown = (mx0 - overlap, y0, x0 + 1, y1)
+        gx0, gy0, gx1, gy1 = grown
+        patches.setdefault(name, []).append(f"NEW {layer} ( {gx0} {gy0} ) RECT ( 0 0 {gx1 - gx0} {gy1 - gy0} )")
+        print(f"eco_llr_hold: {name} grows on {layer} to {grown} at the gap {box}")
+    with open(arguments.output, "w") as out:
+        out.writelines(head)
+        out.write(f"NETS {len(statements)} ;\n")
+        for statement in statements:
+            name = net_name(statement)
+            if name in patches:
+                body = statement.rstrip().rstrip(";").rstrip()
+                statement = body + "\n      " + "\n      ".join(patches[name]) + " ;\n"
+            out.write(statement)
+        out.writelines(tail)
+    print(f"eco_llr_hold: {sum(len(p) for p in patches.values())} patches on {len(patches)} nets")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("mode", choices=["hold", "splice"])
+    parser.add_argument("mode", choices=["hold", "splice", "patch"])
     parser.add_argument("--source", required=True)
     parser.add_argument("--nets", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--lef")
     parser.add_argument("--routed")
+    parser.add_argument("--violations")
     arguments = parser.parse_args()
     if arguments.mode == "hold":
         hold(arguments)
-    else:
+    elif arguments.mode == "splice":
         splice(arguments)
+    else:
+        patch(arguments)
 
 
 if __name__ == "__main__":

@@ -18,8 +18,6 @@ flow_route_adjustments
 set_routing_layers -signal M2-M4
 
 # Route globally, then in detail
-# The held wires take most of the tracks from the global router's view, so
-# it may report congestion that the detailed router does not meet.
 global_route -allow_congestion -verbose
 lassign [flow_detailed_route eco_llr_route] violations antennas
 write_def $::env(ECO_ROUTED_DEF)
