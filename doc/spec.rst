@@ -1243,12 +1243,8 @@ is verified and signed off against the copy. The patch adds logic in front of
 the ``llr_tdata`` register and no register, so release 1.2's registers are
 release 1.1's.
 
-The patch applies without fuzz and also changes lines of this specification
-and the interface document, so you must update it whenever you edit release
-1.1's text next to those lines.
-
 The layout is a metal-only ECO on release 1.1's routed database. Four spare
 cells of an island near the output registers make the function of each lane.
 No cell is added, removed, resized or moved, and only the wires of the nets
-whose pins change are new. The Grassland-FDE integration notes, section
-Release 1.2, give the mapping onto the spares and the procedure.
+whose pins change are new. The integration notes (``doc/integration.rst``,
+section Release 1.2) give the mapping onto the spares and the procedure.

@@ -180,3 +180,33 @@ figure rests on the typical-only SRAM views and is an estimate.
      - 0
      - 66,416
      - 8,553
+   * - `X1 <x1_eco_routing.rst>`_, release 1.2's ECO routed in place on R9's database
+     - 4696683 with ``eco/llr_saturation.patch``
+     - detailed route, stopped at 80% of its first pass (out of memory)
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - 764 at 80%
+     - 66,416
+     - 8,553
+   * - `X2 <x1_eco_routing.rst>`_, the ECO's 96 nets routed on M2 to M7 among held nets
+     - 4696683 with ``eco/llr_saturation.patch``
+     - ECO routed, own timing
+     - +28.25
+     - 0
+     - +4.97
+     - 0
+     - 0 (router)
+     - 66,416
+     - 8,553
+   * - `X3 <x1_eco_routing.rst>`_, as X2 on M2 to M4, with sign-off
+     - 4696683 with ``eco/llr_saturation.patch``
+     - ECO routed, sign-off without bench: FAIL routing (13 M3 corner spacing), drc (2 M3.S.6)
+     - +28.3
+     - 0
+     - +5.0
+     - 0
+     - 2
+     - 66,416
+     - 8,553

@@ -1,4 +1,4 @@
-X1 to X3: routing the release 1.2 ECO
+X1 to X4: routing the release 1.2 ECO
 =====================================
 
 Release 1.2 rewires 32 spare cells on release 1.1's routed database (run R9)
@@ -166,5 +166,46 @@ Each lane's bit 0 now passes the spare gates and loses 110 to 260 ps, and
 its other bits lose 10 to 50 ps to the new loads. The smallest figure,
 +119.4 ps on lane 2, leaves the lanes far from the block's worst path.
 
-Not checked here: sign-off on X2 or X3's layout. The release run of the
-ECO is recorded in ``runs/r10_release.rst``.
+Sign-off on X3's layout
+-----------------------
+
+``signoff run signoff/fde_eco.toml --only logic,layout,decks,timing,goals,gatesim``
+on X3's layout passed frozen (13 of 13, ``nets_rerouted`` 96, no cell
+added, removed, resized or moved), equiv, rtl, gatesim, slack, LVS and the
+rest, but failed routing and DRC::
+
+  FAIL  routing      5 of 6 items passed
+        fail rules/Corner_Spacing/M3: 13 ... _000589_ and _000773_ at 173.943 63.581 um,
+        _000763_ and _031668_ at 167.895 51.541 um, ...
+  FAIL  drc          3 of 4 items passed
+        fail rule/M3.S.6: 2 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+        at (173.94, 63.58) in fde, (182.30, 62.24) in fde; stock blocks have none
+
+(goals failed only because the run left the bench out, so its figures were
+missing.) Every violation lies between the end of a new M3 wire and the end
+of a held one on the next track, 0 to 3 nm apart in y where M3's
+corner-to-corner rule wants 20 nm. The router applies that rule against
+regular wires but not against special wiring, so it could not see them.
+Writing the held wires as special paths rather than rectangles changed
+nothing (the same 13).
+
+X4: patch the corner gaps
+-------------------------
+
+The final database is now checked around the changed nets with the router's
+own checker (``drt::check_drc`` in ``flow/eco_llr_finish.tcl``), with every
+net regular, and each violation between a changed net and another is patched
+by ``flow/eco_llr_hold.py patch``: the changed net's shape at the corner grows
+across the gap and 4 nm past the other corner, so that the two ends run side
+by side at the normal 18 nm spacing. Routing again with the violations' places
+blocked was tried first and did not converge, because each new route met
+other held corners: rerouting all 96 nets gave 13, 2 and 1 violations in
+three rounds, and rerouting only the violating nets gave 13, then 8. On X3's layout one
+patch round (13 patches on 8 nets, all on M3) left no violation::
+
+  eco_llr_finish: 13 rule violations that involve a changed net
+  eco_llr_hold: 13 patches on 8 nets
+  eco_llr_finish: 0 rule violations that involve a changed net
+
+The release run of the ECO, with this step, is recorded in
+``runs/r10_release.rst``.

@@ -22,6 +22,8 @@ Every figure below comes from run R9, `make signoff` on a clean checkout of
 commit 3a2f6a6 (`runs/r9_release.rst`), unless the row names another run.
 All timing rests on the SRAMs' typical-only views, derated by 10%, and is an
 estimate.
+Release 1.2 changes only the LLR output stage in the metal layers, and its
+own figures, from run R10, are in section Release 1.2 below.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -52,6 +54,50 @@ estimate.
 The requirement estimated the block at about 47,000 placed cells. The design
 synthesizes to 61,777 cells at its smallest setting, because its four 16x12
 complex multipliers alone take 27,686 of them (`doc/spec.rst`, section Size).
+
+## Release 1.2
+
+Release 1.2 sends every LLR in the range -31 to 31. An LLR of -32, saturated
+or exact, leaves as -31 in QPSK and 16-QAM alike, because the LDPC decoder
+negates LLRs. Nothing else at the ports changes, and release 1.1 sends -32
+(`doc/interface.rst`, section LLR output). Release 1.2 is commit @@COMMIT@@,
+and its figures come from run R10 (`runs/r10_release.rst`).
+
+The change is a metal-only ECO on release 1.1's routed database:
+
+- The RTL of record stays release 1.1's. `eco/llr_saturation.patch` changes
+  bit 0 of each lane at the D input of the `llr_tdata` register to
+  `b0 | (b5 & ~(b4 | b3 | b2 | b1))`, with the reference model, its checks and
+  the testbench's vector path, and `make eco-src` applies it to a copy in
+  `build/eco/src`, where the patched model writes its own vectors. The
+  committed RTL, model, vectors and testbench are release 1.1's, so make
+  still rebuilds release 1.1 bit for bit.
+- `make eco-layout` starts from release 1.1's final database as make rebuilds
+  it, at release 1.1's 12 threads (now the Makefile's default), and stops
+  unless its cells, masters and places hash to `runs/r9_fingerprint.txt`.
+  It rewires 32 spare cells, four in each of the eight islands nearest the
+  output registers, and routes only the 96 nets whose pins change, with
+  every other net held as fixed special wiring; corner-to-corner gaps that
+  the router cannot see there are patched
+  (`doc/integration.rst`, section Release 1.2; `runs/x1_eco_routing.rst`).
+- No cell is added, removed, resized or moved. The new wires lie on M1 to M4
+  and V1 to V3, and three of the changed nets lose release 1.1 wires on M5
+  and M6, so a metal-only change from release 1.1 needs new masks for M1 to
+  M6 and V1 to V5. M7 to M9 and V6 to V9 are unchanged, and sign-off's
+  `[frozen]` table holds them to release 1.1.
+
+@@TABLE@@
+
+`make signoff` now rebuilds release 1.1, builds the ECO on it, and signs off
+both: `signoff/fde.toml` (`fde`) and `signoff/fde_eco.toml` (`fde-eco`,
+with the same locked limits, the `[frozen]` table against release 1.1's
+database and the goals of no cell added, removed, resized or moved and at
+most 96 nets rerouted). It runs the project's own checks on both final
+layouts. Release 1.2's hand-off, with the patched model, is collected in
+`build/eco/handoff/` by `make eco-handoff` and read back by
+`make eco-handoff-check`.
+
+@@SIGNOFF@@
 
 ## Release 1.1
 
@@ -134,14 +180,18 @@ Open, or resting on estimates:
   section Clocks).
 
 To rebuild a release from a clean checkout, link `build/` to an empty folder
-and run, at the release's commit:
+and run `make signoff` at the release's commit. From release 1.2 on, the
+Makefile's default is release 1.1's 12 threads, and the command rebuilds
+release 1.1 and then release 1.2's ECO on it. At the commits of releases 1.1
+and 1.0 the default was 4 threads, so name the count there:
 
 ```
 make signoff NUM_THREADS=12 SIGNOFF_JOBS=10
 ```
 
 Release 1.1 is commit 9ab1166, whose stages are those of 3a2f6a6, and took
-94 minutes on 12 threads in run R9.
+94 minutes on 12 threads in run R9. Run R10 rebuilt it at 12 threads from
+release 1.2's commit into the same database, DEF and fingerprint.
 Release 1.0 is commit 024a965 and took 80 minutes in run R7: check out
 024a965 and run the same command. Note that `signoff`'s `record` check
 compares a run with `runs/signoff.csv` of the checkout, so release 1.0 at its
@@ -184,8 +234,12 @@ the flow through placement (`make flow-place`), the flow's checks for
 unconstrained endpoints, unmatched constraints, illegal macros and unconnected
 supplies (`make ci-flow-checks`), the floorplan and scan check and its
 self-test, the SLVT share and its self-test, the scan shift simulation on the
-placed netlist, and `signoff run --early` on the placed database. It prints
-`ci: N passed, N failed` at the end.
+placed netlist, `signoff run --early` on the placed database, and release
+1.2's function checks: the patched model's checks (`make eco-model`), the
+count of LLR lanes of -32 before and after the change and its self-test
+(`make eco-count`, `make eco-count-selftest`), and
+`signoff run signoff/fde_eco.toml --only lock,design,bench` on the patched
+copy (`make eco-bench`). It prints `ci: N passed, N failed` at the end.
 
 ## Make targets
 
@@ -205,7 +259,11 @@ placed netlist, and `signoff run --early` on the placed database. It prints
 | `power-groups` | Sign-off's power of the final layout split into memories, clock tree, registers, logic, hold cells and spares |
 | `hold-classes` | The route stage's hold estimate against the extracted figure, by endpoint class, and the hold buffers on the shift paths |
 | `picture` | Floorplan picture of `PICTURE_DB` with cells coloured by unit, macros named and pins by interface, written to `PICTURE` |
-| `signoff` | Everything from a clean checkout to GDS, then `signoff` and the project's own checks |
+| `eco-src`, `eco-model`, `eco-count`, `eco-bench`, `eco-synth` | Release 1.2's patched copy in `build/eco/src`, its model checks, the count of LLR lanes of -32, its bench, and its resynthesized netlist for equivalence |
+| `eco-layout`, `eco-gds`, `eco-views`, `eco-handoff`, `eco-handoff-check` | Release 1.2's ECO on release 1.1's final database in `build/eco/fde/`, its GDS, views and hand-off in `build/eco/handoff/` |
+| `eco-fingerprint`, `eco-fingerprint-selftest` | Writes release 1.1's fingerprint to `runs/r9_fingerprint.txt`; moves one cell of a copy and requires the ECO to stop |
+| `eco-own-checks` | Scan shift simulation, four-state reset simulation, clock report, floorplan check, SLVT share and hand-off check on release 1.2 |
+| `signoff` | Everything from a clean checkout to GDS for releases 1.1 and 1.2, then `signoff` and the project's own checks on both |
 
 The flow's stages are Tcl scripts in `flow/`: synthesis with Yosys, then
 floorplan (macros, pins and the scan swap), power grid, placement with scan
