@@ -866,6 +866,13 @@ same procedure for any later metal-only change.
 Figures
 ~~~~~~~
 
-Release 1.2's timing, power and sign-off figures are given in its run record,
-``runs/r10_release.rst``. The figures in the other sections of these notes
-are release 1.1's, from run R9.
+Run R10 built release 1.2 and signed it off (``runs/r10_release.rst``). Its
+figures at the ports are release 1.1's within the rounding of these notes:
+setup at SS +28.3 ps, hold at FF +5.0 ps (release 1.1: +4.6 ps), hold at the
+port registers +12.5 ps from inputs and +42.7 ps to outputs, port registers
+19.9 ps from the mean ``clk`` arrival, and 72.97 mW at TT. The ``llr_tdata``
+registers' bit 0 keeps at least +119.4 ps of setup slack at SS after the
+spare gates (release 1.1: +268.5 ps), so the output budget of the LLR link
+is unchanged. The other figures in these notes are release 1.1's, from run
+R9, and hold for release 1.2 as well, because its cells, clock tree and pins
+are release 1.1's.

@@ -7,7 +7,7 @@ ECO_PIN_ACCESS := eco/pin_access_nets.txt
 ECO_FINAL := $(ECO_BUILD)/6_final.odb
 
 .PHONY: eco-layout eco-gds eco-views eco-handoff eco-handoff-check eco-handoff-check-selftest \
-        eco-fingerprint eco-fingerprint-selftest eco-own-checks
+        eco-fingerprint eco-fingerprint-selftest eco-own-checks eco-picture
 
 eco-layout: $(ECO_FINAL)
 eco-gds: $(ECO_BUILD)/6_final.gds
@@ -146,3 +146,10 @@ eco-own-checks: eco-layout eco-src
 	echo "eco: handoff-check"; \
 	$(MAKE) --no-print-directory eco-handoff-check || { status=1; echo "eco: handoff-check FAILED"; }; \
 	exit $$status
+
+# Draw the ECO's wires over the cells they join
+ECO_PICTURE ?= build/eco/eco_wires.png
+eco-picture: $(ECO_FINAL)
+	$(PYTHON_EXE) flow/picture_eco.py $(ECO_BUILD)/6_final.def $(ECO_BUILD)/eco_llr.nets.txt \
+	  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ECO_PICTURE)

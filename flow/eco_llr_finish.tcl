@@ -60,6 +60,8 @@ close $file
 puts "eco_llr_finish: [llength $violations] rule violations that involve a changed net"
 
 # Write the database, DEF and netlist
+# The DEF holds no routing layer settings, so release 1.1's are set again.
+flow_wires
 write_db $out/6_final.odb
 write_def $out/6_final.def
 write_verilog -remove_cells [eco_physical_masters] $out/6_final.v

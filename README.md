@@ -86,7 +86,23 @@ The change is a metal-only ECO on release 1.1's routed database:
   M6 and V1 to V5. M7 to M9 and V6 to V9 are unchanged, and sign-off's
   `[frozen]` table holds them to release 1.1.
 
-@@TABLE@@
+| Figure | Release 1.1, run R9 (R10 rebuilt it exactly) | Release 1.2, run R10 |
+|---|---|---|
+| `clk` setup at SS | +28.3 ps | +28.3 ps |
+| Hold at FF, both modes | +4.6 ps | +5.0 ps |
+| Hold at port registers, FF, from inputs / to outputs | +12.6 / +42.8 ps | +12.5 / +42.7 ps |
+| `llr_tdata` setup at SS, bit 0 / bits 1 to 5, worst lane | +268.5 / +259.4 ps | +119.4 / +236.9 ps |
+| `llr_tdata` hold at FF, worst lane | +17.9 ps | +23.8 ps |
+| Wire length | 393,889 um | 395,640 um |
+| Power at TT | 72.97 mW | 72.97 mW |
+| Cells added, removed, resized, moved | | 0, 0, 0, 0 |
+| Nets rerouted | | 96 (goal: at most 96) |
+| Spare cells used | | 32 of 990, in 8 of 66 islands |
+| DRC, LVS, routing | clean | clean |
+
+The `llr_tdata` figures come from `flow/eco_llr_lanes.tcl` on each
+release's database, the port-register hold from `flow/time.sh`, and the rest
+from sign-off.
 
 `make signoff` now rebuilds release 1.1, builds the ECO on it, and signs off
 both: `signoff/fde.toml` (`fde`) and `signoff/fde_eco.toml` (`fde-eco`,
