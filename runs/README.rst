@@ -210,3 +210,13 @@ figure rests on the typical-only SRAM views and is an estimate.
      - 2
      - 66,416
      - 8,553
+   * - `R10 <r10_release.rst>`_, ``make signoff``, clean checkout, release 1.1 rebuilt and release 1.2's ECO (``fde-eco``)
+     - 4696683 with ``eco/llr_saturation.patch``
+     - GDS and sign-off of both releases
+     - +28.3
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 66,416
+     - 8,553

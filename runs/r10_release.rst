@@ -192,14 +192,27 @@ with ``signoff run signoff/fde_eco.toml --only
 size,placement,routing,power,slack,constrained,exceptions,bench --record``
 on R10's database.
 
-@@RERUN@@
+``make signoff`` was then run again at commit 7084cf6 (R10's second pass),
+which rebuilt the ECO, because ``flow/eco_llr_finish.tcl`` had changed (see
+below), and reused release 1.1's stages. The ECO came out the same, with the
+same 13 patches, and both sign-offs passed::
+
+  SIGNOFF PASS fde: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS fde-eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+``signoff run signoff/fde_eco.toml --release`` on that database::
+
+  PASS  goals        9 of 9 items passed, 0 s
+  PASS  faults       1 of 1 items passed, 498 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS fde-eco: 31 passed; not applicable: antenna, rebuilt, levels
 
 Own checks on release 1.2's layout, in R10: the floorplan check failed one
 item, ``FAIL routing_layer the flow routes signals up to unset``, because the
 ECO's final database is read from a DEF, which holds no routing layer
 settings. ``flow/eco_llr_finish.tcl`` now sets release 1.1's again before it
 writes the database (``PASS routing_layer the flow routes signals up to M7``
-on the same layout), and the rerun below passed it. The others passed: the
+on the same layout), and the second pass passed it. The others passed: the
 scan shift simulation through all 24 chains of the ECO's netlist, the four-state reset simulation on the
 patched RTL, the clock report, the floorplan check, the SLVT share and the
 hand-off check of ``build/eco/handoff``, and the ECO's own checks: the

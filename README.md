@@ -60,8 +60,9 @@ complex multipliers alone take 27,686 of them (`doc/spec.rst`, section Size).
 Release 1.2 sends every LLR in the range -31 to 31. An LLR of -32, saturated
 or exact, leaves as -31 in QPSK and 16-QAM alike, because the LDPC decoder
 negates LLRs. Nothing else at the ports changes, and release 1.1 sends -32
-(`doc/interface.rst`, section LLR output). Release 1.2 is commit @@COMMIT@@,
-and its figures come from run R10 (`runs/r10_release.rst`).
+(`doc/interface.rst`, section LLR output). Release 1.2 is commit 7084cf6,
+and its figures come from run R10 (`runs/r10_release.rst`). Later commits
+change only documents and run records.
 
 The change is a metal-only ECO on release 1.1's routed database:
 
@@ -113,11 +114,21 @@ layouts. Release 1.2's hand-off, with the patched model, is collected in
 `build/eco/handoff/` by `make eco-handoff` and read back by
 `make eco-handoff-check`.
 
-@@SIGNOFF@@
+Signed off: in run R10 at commit 7084cf6, `make signoff` gave `SIGNOFF PASS
+fde: 29 passed` and `SIGNOFF PASS fde-eco: 31 passed`, with the goals, the
+`[frozen]` table, equivalence with the resynthesized patched RTL and the
+fault on release 1.1's database all passing, and every own check on both
+layouts passing. `signoff run signoff/fde_eco.toml --release` on the ECO's
+database gave `SIGNOFF PASS fde-eco: 31 passed` with nothing open. The first
+pass of R10, at commit 4b6c7f2, failed only `fde-eco`'s `record`, for want of
+rows, which were then written from its database with `--record`
+(`runs/r10_release.rst` gives the sequence). Release 1.1's stages in R10 were
+built from an empty folder in the same checkout and reused by the later
+passes, because their inputs had not changed.
 
 ## Release 1.1
 
-This is release 1.1 of `fde`, commit 9ab1166. Its design and flow are those
+Release 1.1 of `fde` is commit 9ab1166. Its design and flow are those
 of commit 3a2f6a6, and its figures come from run R9, `make signoff` on a
 clean checkout of 3a2f6a6 with an empty build folder and HOME. Commit 9ab1166
 adds R9's `runs/signoff.csv` and holds the clock report to the new targets,
