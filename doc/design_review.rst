@@ -221,7 +221,8 @@ which the change gives a wrong result or cannot pass its own sign-off,
        from release 1.1's database.
      - ``make eco-fingerprint-selftest``, which moves one cell of a copy by
        one site and requires the ECO to stop with ``the start is not release
-       1.1``
+       1.1``. In run R10 the rebuilt release 1.1 matched the fingerprint and
+       its DEF equalled R9's byte for byte
    * - E5
      - low
      - The patched model sends -32 as -31, so its own round-trip check, which
@@ -234,5 +235,6 @@ which the change gives a wrong result or cannot pass its own sign-off,
        ``fde-eco`` is recorded once in ``runs/signoff.csv`` with
        ``--record``.
      - ``make eco-model`` in CI, ``make eco-handoff-check`` on the ECO's
-       views, and ``record`` of ``fde-eco`` in the first full run after it
-       is recorded
+       views, and ``record`` of ``fde-eco``: run R10's first pass failed it
+       for want of rows, the rows were written from R10's database, and the
+       second pass and ``--release`` passed it
