@@ -1,5 +1,5 @@
 R10: release 1.2, the metal-only ECO on a rebuilt release 1.1
-============================================================
+=============================================================
 
 Run R10 is ``make signoff`` with the Makefile's defaults (12 threads) and 10
 sign-off jobs, in a clean checkout with an empty HOME and an empty build
