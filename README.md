@@ -87,6 +87,12 @@ The change is a metal-only ECO on release 1.1's routed database:
   M6 and V1 to V5. M7 to M9 and V6 to V9 are unchanged, and sign-off's
   `[frozen]` table holds them to release 1.1.
 
+![Release 1.2's new wires by layer over the cells they join, run R10: M2 blue, M3 green, M4 red](runs/r10_eco_wires.png)
+
+The picture is drawn by `make eco-picture` from run R10's DEF. The
+`llr_tdata` registers stand at the right edge, and the eight islands are the
+dark clusters.
+
 | Figure | Release 1.1, run R9 (R10 rebuilt it exactly) | Release 1.2, run R10 |
 |---|---|---|
 | `clk` setup at SS | +28.3 ps | +28.3 ps |
