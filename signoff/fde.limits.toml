@@ -118,10 +118,9 @@ max = 600
 figure = "bench_latency_cycles"
 max = 700
 
-# Outline set at RTL freeze: 46% utilization of the routed area at 1.25:1
-# (8,617.9 um2 of cells and 6,143.0 um2 of macros give a 200.28 x 160.22 um
-# core, and a 202.44 x 162.38 um die with its 1.08 um margin), within 1%
+# Outline of release 2.0, set at its RTL freeze from the routed area at 46%
+# utilization and 1.25:1; until then no larger than release 1.1's die of
+# 32,905.6 um2
 [[goal]]
 figure = "die_area_um2"
-min = 32540
-max = 33200
+max = 32906
