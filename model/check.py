@@ -140,7 +140,7 @@ def check_packing():
 
     # Pack LLRs into beats and words
     for mod16, count in ((True, 128), (False, 64)):
-        llrs = rng.integers(-32, 32, size=count * 8).tolist()
+        llrs = rng.integers(fde.LLR_MIN, 32, size=count * 8).tolist()
         beats = fde.llr_beats(llrs)
         expect_equal(len(beats), count, "LLR beats")
         expect_equal([last for _, last in beats], [0] * (count - 1) + [1], "LLR tlast")
@@ -148,7 +148,7 @@ def check_packing():
         words = fde.llr_words(llrs)
         expect_equal(len(words), count // 4, "LLR words")
         expect_equal(words[0] & 0xFFFF_FFFF_FFFF_FFFF, beats[0][0], "beat 0 of word 0")
-    expect_equal(fde.llr_beats([-1, 1, -32, 31, 0, 0, 0, 0])[0][0], 0x1FE001FF, "LLR sign extension")
+    expect_equal(fde.llr_beats([-1, 1, -31, 31, 0, 0, 0, 0])[0][0], 0x1FE101FF, "LLR sign extension")
 
     # Place weights in their words and lanes
     weights = [(k, -k) for k in range(256)]
@@ -378,6 +378,31 @@ def check_operating_point():
                    f"{name} {snr_db} dB threshold away from the decision boundary")
 
 
+def check_symmetric_range():
+
+    # Send -32 as -31 and pass every other value
+    lanes = fde.beats_to_llrs(fde.llr_beats(list(range(-32, 32))))
+    expect_equal(lanes.count(-32), 0, "lanes of -32 sent")
+    expect_equal(lanes, [-31] + list(range(-31, 32)), "LLR lanes of -32 to 31")
+    expect_equal(fde.llr_beats([-32] * 8)[0][0], 0xE1E1_E1E1_E1E1_E1E1, "beat of eight LLRs of -32")
+
+    # Keep the demapper's -32 in the LLR memory word
+    expect_equal(fde.llr_words([-32] * 32)[0] & 0xFF, 0xE0, "LLR memory lane of -32")
+
+    # Saturate a link with the largest scale and compare the sent LLRs with the demapper's
+    link = scenario.make_link(3, True, 25)
+    weight_set = fde.compute_set(link.bins, link.sigma2, (1 << fde.SCALE_BITS) - 1)
+    for mod16, name in ((True, "16-QAM"), (False, "QPSK")):
+        demapped = fde.block_llrs(link.samples[0], weight_set, mod16)
+        sent = fde.beats_to_llrs(fde.process_block(link.samples[0], weight_set, mod16))
+        clamped = demapped.count(-32)
+        expect(clamped > 0, f"{name} block at the largest scale has no LLR of -32 to clamp")
+        expect_equal(sent.count(-32), 0, f"{name} LLRs of -32 sent")
+        expect_equal(sent, [max(llr, fde.LLR_MIN) for llr in demapped], f"{name} sent LLRs")
+        say(f"  {name} at the largest scale: {clamped} demapper LLRs of -32 sent as -31, "
+            f"range {min(sent)} to {max(sent)}")
+
+
 def check_zero_weights():
     link = scenario.make_link(3, True, 25)
     for mod16, count in ((True, 128), (False, 64)):
@@ -419,6 +444,7 @@ def check_self_test():
         ("conjugate twiddles in pass 1", "TWIDDLE_FACTORS", conjugated_pass(1), check_fft),
         ("LLR sign flipped", "llr_value",
          lambda v: -fde.saturate(fde.round_shift(v, fde.LLR_SHIFT), fde.LLR_BITS), check_high_snr),
+        ("LLR of -32 sent unchanged", "symmetric_llr", lambda llr: llr, check_symmetric_range),
     )
     for text, name, value, check in mutations:
         with broken(name, value):
@@ -441,6 +467,7 @@ CHECKS = (
     ("weight unit", check_weight_unit),
     ("equalized link at high SNR", check_high_snr),
     ("operating point at 20 and 25 dB", check_operating_point),
+    ("symmetric LLR range", check_symmetric_range),
     ("blocks without weights", check_zero_weights),
     ("self-test with broken model parts", check_self_test),
 )

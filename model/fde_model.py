@@ -25,6 +25,7 @@ BIN_BITS = 16
 SCALE_BITS = 12
 THRESHOLD_MAX = 65535
 LLR_BITS = 6
+LLR_MIN = -31
 LLR_LANES = 32
 BEAT_LANES = 8
 CHANNEL_BEATS = 128
@@ -466,6 +467,11 @@ def llr_words(llrs):
     return words
 
 
+def symmetric_llr(llr):
+    """The output stage sends -32 as -31, so that the decoder can negate every LLR."""
+    return max(llr, LLR_MIN)
+
+
 def llr_beats(llrs):
     """64-bit (tdata, tlast) beats of eight LLRs, tlast on the block's last beat."""
     count = len(llrs) // BEAT_LANES
@@ -473,7 +479,7 @@ def llr_beats(llrs):
     for beat in range(count):
         tdata = 0
         for lane, llr in enumerate(llrs[BEAT_LANES * beat:BEAT_LANES * (beat + 1)]):
-            tdata |= to_field(llr, 8) << (8 * lane)
+            tdata |= to_field(symmetric_llr(llr), 8) << (8 * lane)
         beats.append((tdata, int(beat == count - 1)))
     return beats
 

@@ -48,6 +48,8 @@ module fde_llr_out (
   logic              spare_last;
 
   logic              beat_clk;
+  logic [63:0]       beat_data;
+  logic [63:0]       beat_symmetric;
   logic              advance;
   logic              sink_ready;
   logic              last_offered;
@@ -175,8 +177,21 @@ module fde_llr_out (
     .gated_clk  (beat_clk)
   );
 
+  assign beat_data = spare_valid ? spare_data : send_data;
+
+  // Send an LLR of -32 as -31
+  // The decoder negates LLRs, and -32 has no positive counterpart. Only bit 0
+  // changes, and only bits 5:0 are read, because bits 7:6 copy bit 5.
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    logic [7:0] value;
+
+    assign value = beat_data[8 * lane +: 8];
+    assign beat_symmetric[8 * lane + 7 -: 7] = value[7:1];
+    assign beat_symmetric[8 * lane] = value[0] | (value[5] & ~(value[4] | value[3] | value[2] | value[1]));
+  end
+
   always_ff @(posedge beat_clk) begin
-    llr_tdata <= spare_valid ? spare_data : send_data;
+    llr_tdata <= beat_symmetric;
   end
 
   always_ff @(posedge beat_clk) begin
