@@ -34,16 +34,13 @@ include flow/checks.mk
 include flow/clock.mk
 include flow/size.mk
 include tests/checks.mk
-include eco/eco.mk
-include flow/eco_llr.mk
 
 clean:
-	rm -rf build/fde build/eco build/signoff
+	rm -rf build/fde build/signoff
 
 # Continuous integration: function, flow through placement, and the flow's checks
 CI_STEPS := model cases-unchanged xcheck xcheck-selftest function flow-place ci-flow-checks \
-            check-floorplan check-floorplan-selftest slvt slvt-selftest scan-sim early \
-            eco-model eco-count eco-count-selftest eco-bench
+            check-floorplan check-floorplan-selftest slvt slvt-selftest scan-sim early
 
 cases-unchanged: cases
 	git diff --exit-code --stat tests/cases
@@ -65,15 +62,13 @@ ci:
 # Hand-off views for chip integration
 include flow/handoff.mk
 
-# Sign-off: rebuild release 1.1 to GDS, then release 1.2's ECO on it, and run
-# the sign-off command and the project's own checks on both
+# Sign-off: rebuild to GDS, and run the sign-off command and the project's own checks
 SIGNOFF_OWN := scan-sim scan-sim-selftest xcheck xcheck-selftest clock-report clock-report-selftest \
                handoff-check handoff-check-selftest
-ECO_OWN := eco-model eco-count eco-count-selftest eco-fingerprint-selftest eco-own-checks
 FINAL_DB := build/fde/6_final.odb
 FINAL_CHECK := CHECK_DB=$(FINAL_DB) CHECK_CHAINS=build/fde/scan_chains_cts.txt CHECK_STAGE=final
 
-signoff: handoff eco-handoff eco-synth
+signoff: handoff
 	@status=0; \
 	signoff run signoff/fde.toml -j $(SIGNOFF_JOBS) --out build/signoff/fde || status=1; \
 	for check in $(SIGNOFF_OWN); do \
@@ -84,10 +79,5 @@ signoff: handoff eco-handoff eco-synth
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-selftest $(FINAL_CHECK) || { status=1; echo "signoff: check-floorplan FAILED"; }; \
 	echo "signoff: slvt"; \
 	$(MAKE) --no-print-directory slvt slvt-selftest CHECK_DB=$(FINAL_DB) || { status=1; echo "signoff: slvt FAILED"; }; \
-	signoff run signoff/fde_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/fde-eco || status=1; \
-	for check in $(ECO_OWN); do \
-	  echo "signoff: $$check"; \
-	  $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check FAILED"; }; \
-	done; \
 	echo "signoff: make signoff exit $$status"; \
 	exit $$status

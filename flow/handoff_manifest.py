@@ -45,17 +45,11 @@ def sha256(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("handoff", type=pathlib.Path)
-    parser.add_argument("--eco", action="store_true", help="views of the release 1.2 ECO, with the patched model")
     arguments = parser.parse_args()
     handoff = arguments.handoff
     views = VIEWS
     model_source = "committed source"
     title = "Hand-off of fde"
-    if arguments.eco:
-        writers = {"6_final.def": "flow/eco_llr_finish.tcl", "6_final.v": "flow/eco_llr_finish.tcl"}
-        views = tuple((name, view, condition, writers.get(name, writer)) for name, view, condition, writer in VIEWS)
-        model_source = "committed source with eco/llr_saturation.patch"
-        title = "Hand-off of fde, release 1.2 (metal-only ECO on release 1.1)"
 
     # Name the commit and any change to the working tree
     commit = git("rev-parse", "HEAD").strip()
