@@ -471,4 +471,13 @@ module fde_engine
     end
   end
 
+  // Check that every bank write falls on an engine cycle
+  // The top level drops an engine write on a side cycle, so an odd read-to-write
+  // latency would lose every write without any other error.
+  always_ff @(posedge clk) begin
+    if (!rst && write_valid) begin
+      assert (!phase);
+    end
+  end
+
 endmodule
