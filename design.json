@@ -8,6 +8,8 @@
     "rtl/fde_bank_wr_net.sv",
     "rtl/fde_butterfly.sv",
     "rtl/fde_clock_gate.sv",
+    "rtl/fde_booth_rows.sv",
+    "rtl/fde_carry_save.sv",
     "rtl/fde_cmul.sv",
     "rtl/fde_ctrl.sv",
     "rtl/fde_demap.sv",

@@ -49,6 +49,15 @@ chformal -remove
 delete t:\$print
 opt -purge
 
+# Map full adders to FAx1
+# ABC maps to single-output cells only, so a full adder would take two XOR2x2
+# and a MAJx2 (0.45 um2) against FAx1's 0.20 um2. Half adders stay with ABC,
+# because HAxp5 is one of the weak cells left out.
+extract_fa -fa
+techmap -map [file dirname [info script]]/full_adders.v
+techmap
+opt -purge
+
 # Name each flop after the register bit it holds
 splitnets
 yosys rename -wire -suffix _reg t:\$_*DFF*

@@ -1,7 +1,9 @@
 // Complex multiplier
 module fde_cmul
   import fde_pkg::*;
-(
+#(
+  parameter int PRODUCTS = CMUL_PRODUCTS
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
@@ -12,126 +14,219 @@ module fde_cmul
   output logic [31:0] z
 );
 
-  localparam int SPLIT = 6;
+  localparam int SUM_WIDTH = 30;
 
-  logic               product_clk;
-  logic               sum_clk;
-  logic               result_clk;
-  logic               sum_valid;
-  logic               result_valid;
-  logic               sum_weighted;
-  logic               result_weighted;
-  logic signed [16:0] y_re;
-  logic signed [16:0] y_im;
-  logic signed [6:0]  f_re_low;
-  logic signed [6:0]  f_im_low;
-  logic signed [5:0]  f_re_high;
-  logic signed [5:0]  f_im_high;
-  logic signed [21:0] rr_low;
-  logic signed [21:0] rr_high;
-  logic signed [21:0] ii_low;
-  logic signed [21:0] ii_high;
-  logic signed [21:0] ri_low;
-  logic signed [21:0] ri_high;
-  logic signed [21:0] ir_low;
-  logic signed [21:0] ir_high;
-  logic signed [22:0] rounding;
-  logic signed [22:0] re_low;
-  logic signed [22:0] re_high;
-  logic signed [22:0] im_low;
-  logic signed [22:0] im_high;
-  logic signed [28:0] re_high_shifted;
-  logic signed [28:0] im_high_shifted;
-  logic signed [29:0] re_sum;
-  logic signed [29:0] im_sum;
-  logic signed [23:0] re_scaled;
-  logic signed [23:0] im_scaled;
+  logic                 sum_clk;
+  logic                 result_clk;
+  logic                 output_clk;
+  logic                 sum_valid;
+  logic                 result_valid;
+  logic                 sum_weighted;
+  logic [16:0]          y_re;
+  logic [16:0]          y_im;
+  logic [11:0]          f_re;
+  logic [11:0]          f_im;
+  logic [SUM_WIDTH-1:0] rounding;
+  logic [SUM_WIDTH-1:0] re_sum_next;
+  logic [SUM_WIDTH-1:0] re_carry_next;
+  logic [SUM_WIDTH-1:0] im_sum_next;
+  logic [SUM_WIDTH-1:0] im_carry_next;
+  logic [SUM_WIDTH-1:0] re_sum;
+  logic [SUM_WIDTH-1:0] re_carry;
+  logic [SUM_WIDTH-1:0] im_sum;
+  logic [SUM_WIDTH-1:0] im_carry;
+  logic [31:0]          result;
 
-  // Clip to 16 bits
-  function automatic logic [15:0] saturate(input logic signed [23:0] value);
-    if (value[23:15] == {9{value[23]}}) begin
-      return value[15:0];
+  // Shift, round and clip to 16 bits
+  function automatic logic [15:0] scale(input logic [SUM_WIDTH-1:0] value, input logic by_weight);
+    logic signed [SUM_WIDTH-1:0] shifted;
+    shifted = by_weight ? $signed(value) >>> WEIGHT_SHIFT : $signed(value) >>> TWIDDLE_SHIFT;
+    if (shifted[SUM_WIDTH-1:15] == {(SUM_WIDTH - 15){shifted[SUM_WIDTH-1]}}) begin
+      return shifted[15:0];
     end
-    return value[23] ? 16'h8000 : 16'h7fff;
+    return shifted[SUM_WIDTH-1] ? 16'h8000 : 16'h7fff;
   endfunction
 
-  // Split operands, the factor into a signed high and an unsigned low part
   assign y_re = y[16:0];
   assign y_im = y[33:17];
-  assign f_re_low = {1'b0, factor[SPLIT-1:0]};
-  assign f_im_low = {1'b0, factor[12+SPLIT-1:12]};
-  assign f_re_high = factor[11:SPLIT];
-  assign f_im_high = factor[23:12+SPLIT];
+  assign f_re = factor[11:0];
+  assign f_im = factor[23:12];
+  assign rounding = weighted ? SUM_WIDTH'(1) << (WEIGHT_SHIFT - 1) : SUM_WIDTH'(1) << (TWIDDLE_SHIFT - 1);
 
-  // Track valid and shift through the stages
+  // Track valid through the stages
   always_ff @(posedge clk) begin
     if (rst) begin
       sum_valid <= 1'b0;
       result_valid <= 1'b0;
       sum_weighted <= 1'b0;
-      result_weighted <= 1'b0;
     end else begin
       sum_valid <= valid;
       result_valid <= sum_valid;
       sum_weighted <= weighted;
-      result_weighted <= sum_weighted;
     end
   end
 
-  fde_clock_gate u_cg_product (
-    .clk        (clk),
-    .enable     (valid || rst),
-    .test_enable(scan_en),
-    .gated_clk  (product_clk)
-  );
+  if (PRODUCTS == 4) begin : g_four
+    logic [5:0][SUM_WIDTH-1:0] rr_rows;
+    logic [5:0][SUM_WIDTH-1:0] ii_rows;
+    logic [5:0][SUM_WIDTH-1:0] ri_rows;
+    logic [5:0][SUM_WIDTH-1:0] ir_rows;
+    logic [SUM_WIDTH-1:0]      rr_sign;
+    logic [SUM_WIDTH-1:0]      ii_sign;
+    logic [SUM_WIDTH-1:0]      ri_sign;
+    logic [SUM_WIDTH-1:0]      ir_sign;
+    logic [SUM_WIDTH-1:0]      rr_bias;
+    logic [SUM_WIDTH-1:0]      ii_bias;
+    logic [SUM_WIDTH-1:0]      ri_bias;
+    logic [SUM_WIDTH-1:0]      ir_bias;
+    logic [SUM_WIDTH-1:0]      re_constant;
+    logic [SUM_WIDTH-1:0]      im_constant;
 
-  // Form partial products
-  always_ff @(posedge product_clk) begin
-    rr_low <= y_re * f_re_low;
-    rr_high <= y_re * f_re_high;
-    ii_low <= y_im * f_im_low;
-    ii_high <= y_im * f_im_high;
-    ri_low <= y_re * f_im_low;
-    ri_high <= y_re * f_im_high;
-    ir_low <= y_im * f_re_low;
-    ir_high <= y_im * f_re_high;
+    // Form Booth rows, the real part as y_re f_re - y_im f_im
+    fde_booth_rows #(.DIGITS(6), .WIDTH(17), .SUM_WIDTH(SUM_WIDTH)) u_rr (
+      .multiplicand(y_re), .multiplier(f_re), .negate(1'b0),
+      .rows(rr_rows), .last_sign(rr_sign), .bias(rr_bias)
+    );
+    fde_booth_rows #(.DIGITS(6), .WIDTH(17), .SUM_WIDTH(SUM_WIDTH)) u_ii (
+      .multiplicand(y_im), .multiplier(f_im), .negate(1'b1),
+      .rows(ii_rows), .last_sign(ii_sign), .bias(ii_bias)
+    );
+    fde_booth_rows #(.DIGITS(6), .WIDTH(17), .SUM_WIDTH(SUM_WIDTH)) u_ri (
+      .multiplicand(y_re), .multiplier(f_im), .negate(1'b0),
+      .rows(ri_rows), .last_sign(ri_sign), .bias(ri_bias)
+    );
+    fde_booth_rows #(.DIGITS(6), .WIDTH(17), .SUM_WIDTH(SUM_WIDTH)) u_ir (
+      .multiplicand(y_im), .multiplier(f_re), .negate(1'b0),
+      .rows(ir_rows), .last_sign(ir_sign), .bias(ir_bias)
+    );
+
+    assign re_constant = rr_bias + ii_bias + rounding;
+    assign im_constant = ri_bias + ir_bias + rounding;
+
+    // Compress each part to carry-save form
+    fde_carry_save #(.ROWS(15), .WIDTH(SUM_WIDTH)) u_re_tree (
+      .rows ({re_constant, ii_sign, rr_sign, ii_rows, rr_rows}),
+      .sum  (re_sum_next),
+      .carry(re_carry_next)
+    );
+    fde_carry_save #(.ROWS(15), .WIDTH(SUM_WIDTH)) u_im_tree (
+      .rows ({im_constant, ir_sign, ri_sign, ir_rows, ri_rows}),
+      .sum  (im_sum_next),
+      .carry(im_carry_next)
+    );
+  end else begin : g_three
+    logic [17:0]               y_sum;
+    logic [12:0]               f_sum;
+    logic [12:0]               f_diff;
+    logic [5:0][SUM_WIDTH-1:0] k1_rows;
+    logic [6:0][SUM_WIDTH-1:0] k2_rows;
+    logic [6:0][SUM_WIDTH-1:0] k3_rows;
+    logic [SUM_WIDTH-1:0]      k1_sign;
+    logic [SUM_WIDTH-1:0]      k2_sign;
+    logic [SUM_WIDTH-1:0]      k3_sign;
+    logic [SUM_WIDTH-1:0]      k1_bias;
+    logic [SUM_WIDTH-1:0]      k2_bias;
+    logic [SUM_WIDTH-1:0]      k3_bias;
+    logic [SUM_WIDTH-1:0]      k1_sum;
+    logic [SUM_WIDTH-1:0]      k1_carry;
+    logic [SUM_WIDTH-1:0]      k2_sum;
+    logic [SUM_WIDTH-1:0]      k2_carry;
+    logic [SUM_WIDTH-1:0]      k3_sum;
+    logic [SUM_WIDTH-1:0]      k3_carry;
+    logic [SUM_WIDTH-1:0]      re_constant;
+    logic [SUM_WIDTH-1:0]      im_constant;
+
+    // Form the operand sums
+    // A weight of -2048 - 2048j gives a factor sum of -4096, so the factor
+    // sums take 13 bits and seven digits.
+    assign y_sum = {y_re[16], y_re} + {y_im[16], y_im};
+    assign f_sum = {f_re[11], f_re} + {f_im[11], f_im};
+    assign f_diff = {f_im[11], f_im} - {f_re[11], f_re};
+
+    // Form Booth rows of k1 = f_re (y_re + y_im), k2 = y_re (f_im - f_re), k3 = y_im (f_re + f_im)
+    fde_booth_rows #(.DIGITS(6), .WIDTH(18), .SUM_WIDTH(SUM_WIDTH)) u_k1 (
+      .multiplicand(y_sum), .multiplier(f_re), .negate(1'b0),
+      .rows(k1_rows), .last_sign(k1_sign), .bias(k1_bias)
+    );
+    fde_booth_rows #(.DIGITS(7), .WIDTH(17), .SUM_WIDTH(SUM_WIDTH)) u_k2 (
+      .multiplicand(y_re), .multiplier({f_diff[12], f_diff}), .negate(1'b0),
+      .rows(k2_rows), .last_sign(k2_sign), .bias(k2_bias)
+    );
+    fde_booth_rows #(.DIGITS(7), .WIDTH(17), .SUM_WIDTH(SUM_WIDTH)) u_k3 (
+      .multiplicand(y_im), .multiplier({f_sum[12], f_sum}), .negate(1'b1),
+      .rows(k3_rows), .last_sign(k3_sign), .bias(k3_bias)
+    );
+
+    // Compress k1 once for both parts, then the real part as k1 - k3 and the imaginary part as k1 + k2
+    assign re_constant = k1_bias + k3_bias + rounding;
+    assign im_constant = k1_bias + k2_bias + rounding;
+
+    fde_carry_save #(.ROWS(7), .WIDTH(SUM_WIDTH)) u_k1_tree (
+      .rows ({k1_sign, k1_rows}),
+      .sum  (k1_sum),
+      .carry(k1_carry)
+    );
+    fde_carry_save #(.ROWS(9), .WIDTH(SUM_WIDTH)) u_k3_tree (
+      .rows ({re_constant, k3_sign, k3_rows}),
+      .sum  (k3_sum),
+      .carry(k3_carry)
+    );
+    fde_carry_save #(.ROWS(9), .WIDTH(SUM_WIDTH)) u_k2_tree (
+      .rows ({im_constant, k2_sign, k2_rows}),
+      .sum  (k2_sum),
+      .carry(k2_carry)
+    );
+    fde_carry_save #(.ROWS(4), .WIDTH(SUM_WIDTH)) u_re_tree (
+      .rows ({k3_carry, k3_sum, k1_carry, k1_sum}),
+      .sum  (re_sum_next),
+      .carry(re_carry_next)
+    );
+    fde_carry_save #(.ROWS(4), .WIDTH(SUM_WIDTH)) u_im_tree (
+      .rows ({k2_carry, k2_sum, k1_carry, k1_sum}),
+      .sum  (im_sum_next),
+      .carry(im_carry_next)
+    );
   end
 
+  // Register each part as a sum and a carry vector
   fde_clock_gate u_cg_sum (
     .clk        (clk),
-    .enable     (sum_valid || rst),
+    .enable     (valid || rst),
     .test_enable(scan_en),
     .gated_clk  (sum_clk)
   );
 
-  // Combine products per part, rounding half in the low sums
-  assign rounding = sum_weighted ? 23'sd1 <<< (WEIGHT_SHIFT - 1) : 23'sd1 <<< (TWIDDLE_SHIFT - 1);
-
   always_ff @(posedge sum_clk) begin
-    re_low <= rr_low - ii_low + rounding;
-    re_high <= rr_high - ii_high;
-    im_low <= ri_low + ir_low + rounding;
-    im_high <= ri_high + ir_high;
+    re_sum <= re_sum_next;
+    re_carry <= re_carry_next;
+    im_sum <= im_sum_next;
+    im_carry <= im_carry_next;
   end
 
-  // Add parts and scale
-  assign re_high_shifted = {re_high, {SPLIT{1'b0}}};
-  assign im_high_shifted = {im_high, {SPLIT{1'b0}}};
-  assign re_sum = 30'(re_high_shifted) + 30'(re_low);
-  assign im_sum = 30'(im_high_shifted) + 30'(im_low);
-  assign re_scaled = result_weighted ? 24'(re_sum >>> WEIGHT_SHIFT) : 24'(re_sum >>> TWIDDLE_SHIFT);
-  assign im_scaled = result_weighted ? 24'(im_sum >>> WEIGHT_SHIFT) : 24'(im_sum >>> TWIDDLE_SHIFT);
-
+  // Add, scale and saturate
   fde_clock_gate u_cg_result (
     .clk        (clk),
-    .enable     (result_valid || rst),
+    .enable     (sum_valid || rst),
     .test_enable(scan_en),
     .gated_clk  (result_clk)
   );
 
-  // Saturate
   always_ff @(posedge result_clk) begin
-    z <= {saturate(im_scaled), saturate(re_scaled)};
+    result <= {scale(im_sum + im_carry, sum_weighted), scale(re_sum + re_carry, sum_weighted)};
+  end
+
+  // Hold the result one more cycle
+  // The engine's read-to-write latency must stay even, so the multiplier keeps
+  // three stages although two would do.
+  fde_clock_gate u_cg_output (
+    .clk        (clk),
+    .enable     (result_valid || rst),
+    .test_enable(scan_en),
+    .gated_clk  (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    z <= result;
   end
 
 endmodule

@@ -4,6 +4,9 @@ package fde_pkg;
   // Weight unit cycles per bin
   localparam int WEIGHT_CYCLES = 8;
 
+  // Real products per complex multiplier, four or three
+  localparam int CMUL_PRODUCTS = 4;
+
   // Arithmetic shifts
   localparam int TWIDDLE_SHIFT = 10;
   localparam int WEIGHT_SHIFT = 4;
