@@ -40,6 +40,8 @@ puts "size: reading [llength $::env(RTL_FILES)] RTL files"
 read_slang -D SYNTHESIS --compat=vcs --ignore-assertions --keep-hierarchy --top fde {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top fde
+yosys proc
+setattr -set keep 1 a:keep %ci1:+\$dff\[Q\] t:\$dff %i
 
 # Keep each unit, every clock gate and the reset synchronizers as modules
 # Everything below a unit, such as the weight unit's multipliers, is flattened into it.
@@ -60,6 +62,11 @@ opt -purge
 # Map flops and logic as the flat synthesis does
 # These steps and the dont-use list repeat flow/synth.tcl, so a change there
 # must be made here too.
+extract_fa -fa
+techmap -map [file dirname [info script]]/full_adders.v
+techmap
+opt -purge
+
 puts "size: mapping flops"
 splitnets
 yosys rename -wire -suffix _reg t:\$_*DFF*

@@ -42,6 +42,11 @@ read_slang -D SYNTHESIS --compat=vcs --ignore-assertions --top fde {*}$::env(RTL
 setattr -unset init
 hierarchy -check -top fde
 
+# Keep registers marked keep, such as the write network's select copies
+# Flop merging looks at the cells, not at the attribute on the register's wire.
+yosys proc
+setattr -set keep 1 a:keep %ci1:+\$dff\[Q\] t:\$dff %i
+
 # Map generic logic, flat
 puts "synth: generic synthesis"
 synth -top fde -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
@@ -115,3 +120,9 @@ puts [format "synth: %d cells, %d flops, %d buffers, %.1f um2 of cells by Libert
 
 write_verilog -noattr -noexpr -nohex -nodec $build/1_synth.v
 puts "synth: wrote $build/1_synth.v"
+
+# Count the write network's select copies
+set netlist [open $build/1_synth.v]
+set copies [llength [regexp -all -inline {u_engine\.g_write_bank\[\d\]\.g_write_half\[\d\]\.(?:source|load)\S*_reg } [read $netlist]]]
+close $netlist
+puts "synth: $copies registered write-select bits (8 lanes, 2 source bits and a load bit each)"

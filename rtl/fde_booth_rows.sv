@@ -8,7 +8,7 @@ module fde_booth_rows #(
   input  logic [2*DIGITS-1:0]              multiplier,
   input  logic                             negate,
   output logic [DIGITS-1:0][SUM_WIDTH-1:0] rows,
-  output logic [SUM_WIDTH-1:0]             last_sign,
+  output logic                             last_sign,
   output logic [SUM_WIDTH-1:0]             bias
 );
 
@@ -53,6 +53,7 @@ module fde_booth_rows #(
     assign placed = SUM_WIDTH'({~row[ROW_WIDTH-1], row[ROW_WIDTH-2:0]}) << (2 * i);
 
     // Carry the previous row's sign bit in the two free bits below this row
+    // The last row's sign bit is left to the caller, at weight 4^(DIGITS-1).
     if (i == 0) begin : g_first
       assign rows[i] = placed;
     end else begin : g_next
@@ -60,6 +61,6 @@ module fde_booth_rows #(
     end
   end
 
-  assign last_sign = SUM_WIDTH'(sign[DIGITS-1]) << (2 * DIGITS - 2);
+  assign last_sign = sign[DIGITS-1];
 
 endmodule

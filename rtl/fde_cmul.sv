@@ -71,10 +71,10 @@ module fde_cmul
     logic [5:0][SUM_WIDTH-1:0] ii_rows;
     logic [5:0][SUM_WIDTH-1:0] ri_rows;
     logic [5:0][SUM_WIDTH-1:0] ir_rows;
-    logic [SUM_WIDTH-1:0]      rr_sign;
-    logic [SUM_WIDTH-1:0]      ii_sign;
-    logic [SUM_WIDTH-1:0]      ri_sign;
-    logic [SUM_WIDTH-1:0]      ir_sign;
+    logic                      rr_sign;
+    logic                      ii_sign;
+    logic                      ri_sign;
+    logic                      ir_sign;
     logic [SUM_WIDTH-1:0]      rr_bias;
     logic [SUM_WIDTH-1:0]      ii_bias;
     logic [SUM_WIDTH-1:0]      ri_bias;
@@ -100,17 +100,20 @@ module fde_cmul
       .rows(ir_rows), .last_sign(ir_sign), .bias(ir_bias)
     );
 
-    assign re_constant = rr_bias + ii_bias + rounding;
-    assign im_constant = ri_bias + ir_bias + rounding;
+    // Fold the last rows' sign bits into the constant
+    // They come from the factor alone, so this small sum is ready before the
+    // rows are, and the tree takes 13 rows in five levels rather than 15 in six.
+    assign re_constant = rr_bias + ii_bias + rounding + ((SUM_WIDTH'(rr_sign) + SUM_WIDTH'(ii_sign)) << 10);
+    assign im_constant = ri_bias + ir_bias + rounding + ((SUM_WIDTH'(ri_sign) + SUM_WIDTH'(ir_sign)) << 10);
 
     // Compress each part to carry-save form
-    fde_carry_save #(.ROWS(15), .WIDTH(SUM_WIDTH)) u_re_tree (
-      .rows ({re_constant, ii_sign, rr_sign, ii_rows, rr_rows}),
+    fde_carry_save #(.ROWS(13), .WIDTH(SUM_WIDTH)) u_re_tree (
+      .rows ({re_constant, ii_rows, rr_rows}),
       .sum  (re_sum_next),
       .carry(re_carry_next)
     );
-    fde_carry_save #(.ROWS(15), .WIDTH(SUM_WIDTH)) u_im_tree (
-      .rows ({im_constant, ir_sign, ri_sign, ir_rows, ri_rows}),
+    fde_carry_save #(.ROWS(13), .WIDTH(SUM_WIDTH)) u_im_tree (
+      .rows ({im_constant, ir_rows, ri_rows}),
       .sum  (im_sum_next),
       .carry(im_carry_next)
     );
@@ -121,9 +124,9 @@ module fde_cmul
     logic [5:0][SUM_WIDTH-1:0] k1_rows;
     logic [6:0][SUM_WIDTH-1:0] k2_rows;
     logic [6:0][SUM_WIDTH-1:0] k3_rows;
-    logic [SUM_WIDTH-1:0]      k1_sign;
-    logic [SUM_WIDTH-1:0]      k2_sign;
-    logic [SUM_WIDTH-1:0]      k3_sign;
+    logic                      k1_sign;
+    logic                      k2_sign;
+    logic                      k3_sign;
     logic [SUM_WIDTH-1:0]      k1_bias;
     logic [SUM_WIDTH-1:0]      k2_bias;
     logic [SUM_WIDTH-1:0]      k3_bias;
@@ -158,21 +161,21 @@ module fde_cmul
     );
 
     // Compress k1 once for both parts, then the real part as k1 - k3 and the imaginary part as k1 + k2
-    assign re_constant = k1_bias + k3_bias + rounding;
-    assign im_constant = k1_bias + k2_bias + rounding;
+    assign re_constant = k1_bias + k3_bias + rounding + (SUM_WIDTH'(k1_sign) << 10) + (SUM_WIDTH'(k3_sign) << 12);
+    assign im_constant = k1_bias + k2_bias + rounding + (SUM_WIDTH'(k1_sign) << 10) + (SUM_WIDTH'(k2_sign) << 12);
 
-    fde_carry_save #(.ROWS(7), .WIDTH(SUM_WIDTH)) u_k1_tree (
-      .rows ({k1_sign, k1_rows}),
+    fde_carry_save #(.ROWS(6), .WIDTH(SUM_WIDTH)) u_k1_tree (
+      .rows (k1_rows),
       .sum  (k1_sum),
       .carry(k1_carry)
     );
-    fde_carry_save #(.ROWS(9), .WIDTH(SUM_WIDTH)) u_k3_tree (
-      .rows ({re_constant, k3_sign, k3_rows}),
+    fde_carry_save #(.ROWS(8), .WIDTH(SUM_WIDTH)) u_k3_tree (
+      .rows ({re_constant, k3_rows}),
       .sum  (k3_sum),
       .carry(k3_carry)
     );
-    fde_carry_save #(.ROWS(9), .WIDTH(SUM_WIDTH)) u_k2_tree (
-      .rows ({im_constant, k2_sign, k2_rows}),
+    fde_carry_save #(.ROWS(8), .WIDTH(SUM_WIDTH)) u_k2_tree (
+      .rows ({im_constant, k2_rows}),
       .sum  (k2_sum),
       .carry(k2_carry)
     );

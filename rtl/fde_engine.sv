@@ -381,29 +381,41 @@ module fde_engine
   // Place results in the write words, butterfly A then B
   logic                  place_row;
   logic [1:0]            place_rotation;
-  logic [3:0][1:0]       lane_load;
+  logic [3:0][1:0][1:0]  lane_source;
   logic [3:0][1:0][31:0] lane_data;
 
-  assign place_row = stage_token[8].pass_number != 3'd3 && stage_token[8].pass_number != 3'd4;
-  assign place_rotation = pair_rotation(stage_token[8].pass_number, stage_token[8].counter);
+  assign place_row = stage_token[7].pass_number != 3'd3 && stage_token[7].pass_number != 3'd4;
+  assign place_rotation = pair_rotation(stage_token[7].pass_number, stage_token[7].counter);
 
   fde_bank_wr_net u_wr_net (
     .results  (product),
-    .row      (place_row),
-    .rotation (place_rotation),
-    .butterfly(stage_token[8].butterfly),
-    .lane_load(lane_load),
+    .source   (lane_source),
     .lane_data(lane_data)
   );
 
   for (genvar b = 0; b < 4; b++) begin : g_write_bank
     for (genvar h = 0; h < 2; h++) begin : g_write_half
-      logic        lane_clk;
-      logic [31:0] lane;
+      logic            lane_clk;
+      logic [31:0]     lane;
+      logic [1:0]      offset;
+      (* keep *) logic [1:0] source;
+      (* keep *) logic       load;
+
+      // Decode this lane's selects a cycle ahead, from the stage-7 token
+      // Each lane keeps its own copy, so no select drives more than one lane's
+      // multiplexers. Synthesis would merge the equal copies unless kept.
+      assign offset = 2'(b) - place_rotation;
+
+      always_ff @(posedge clk) begin
+        source <= place_row ? offset : {offset[1], 1'(h)};
+        load <= place_row ? (stage_token[7].butterfly == 1'(h)) : (stage_token[7].butterfly == offset[0]);
+      end
+
+      assign lane_source[b][h] = source;
 
       fde_clock_gate u_cg_lane (
         .clk        (clk),
-        .enable     ((stage_valid[8] && lane_load[b][h]) || rst),
+        .enable     ((stage_valid[8] && load) || rst),
         .test_enable(scan_en),
         .gated_clk  (lane_clk)
       );
