@@ -13,11 +13,15 @@ set_clock_uncertainty -setup 60 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 
 # Time paths between the clocks with the configuration clock's margin, because
-# the outside divider's jitter is on one end of every such path.
-set_clock_uncertainty -setup 60 -from [get_clocks clk] -to [get_clocks cfg_clk]
-set_clock_uncertainty -setup 60 -from [get_clocks cfg_clk] -to [get_clocks clk]
-set_clock_uncertainty -hold 8 -from [get_clocks clk] -to [get_clocks cfg_clk]
-set_clock_uncertainty -hold 8 -from [get_clocks cfg_clk] -to [get_clocks clk]
+# the outside divider's jitter is on one end of every such path. Both ways get
+# 30 ps more setup and hold uncertainty for the skew that the chip may leave
+# between the clk and cfg_clk ports. Release 1.1 met the cfg_clk to clk hold at
+# FF with +14.5 ps of slack, which held the chip to 14 ps of port skew, and
+# release 2.0 allows 30 ps either way.
+set_clock_uncertainty -setup 90 -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -setup 90 -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 38 -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -hold 38 -from [get_clocks cfg_clk] -to [get_clocks clk]
 
 # Propagate clocks once the tree exists
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
