@@ -32,17 +32,23 @@ foreach {name master_name} {
   set height($name) [expr {double([$master getHeight]) / $dbu}]
 }
 
-# Fix the outline frozen at RTL freeze
-# The routed cells and macros of the last full layout before the freeze,
-# 8,617.9 and 6,143.0 um2, give 32,089 um2 at 46% and 1.25:1. The height is
-# rounded to 594 rows, the nearest count that brings u_wgt and u_llr0 within a
-# row of the north edge on the 2.16 um memory grid, and the width to 3,709 sites.
+# Set the outline
+# Release 2.0 keeps 46% utilization at 1.25:1 on a smaller netlist. Release
+# 1.1 stood on 594 rows, and the north memories stay flush with the north edge
+# on the 2.16 um memory grid only if the count moves in steps of eight rows
+# (586, 578, 570 and so on). The aim is 570 rows (153.90 um) and 3,563 sites
+# (192.402 um, 1.2502:1), a die of 30,363 um2 with the 1.08 um margin. The
+# recovered netlist's routed cells and macros must fill 46% of that core
+# (13,621 um2 of 29,611 um2). The synthesized and routed areas of the recovered
+# netlist are not known yet, and go in this sentence once its first full pass
+# is routed.
+set rows 570
+set sites 3563
+
 set site_width 0.054
 set row_height 0.270
 set memory_grid 2.16
 set margin 1.08
-set rows 594
-set sites 3709
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$sites * $site_width}]
 if {fmod($margin + $core_height - $height(u_wgt) + 1e-6, $memory_grid) >= $row_height} {
@@ -72,12 +78,19 @@ proc snap_y {y} {
 }
 
 # Columns from west to east: framer, west banks, engine, east banks, demapper, LLR memories
-# The framer column keeps its 40.4 um. The room the frozen outline adds goes to
-# the engine between the bank pairs and to the demapper column in front of the
-# LLR memories' pin faces, where the bank wires and the LLR pins crowd.
-set framer_width 40.4
-set demap_width 31.0
-set south_band 33.0
+# Release 1.1 shared the 150.3 um between its macro columns as 40.4 um of
+# framer, 78.9 um of engine and 31.0 um of demapper, having given the room it
+# added over run R5 to the engine and the demapper, where the bank wires and
+# the LLR pins crowd. Those shares are kept on the narrower core, and the south
+# band keeps its 33.0 um share of release 1.1's 160.38 um height.
+set macro_columns [expr {2 * $width(u_bank0) + $width(u_llr0)}]
+set column_scale [expr {($core_width - $macro_columns) / (200.286 - $macro_columns)}]
+set framer_width [expr {40.4 * $column_scale}]
+set demap_width [expr {31.0 * $column_scale}]
+set south_band [expr {33.0 * $core_height / 160.38}]
+puts [format "floorplan: framer %.2f um, demapper %.2f um, south band %.2f um" \
+  $framer_width $demap_width $south_band]
+
 set llr_x [snap_x [expr {$x1 - $width(u_llr0)}]]
 set llr0_y [snap_y [expr {$y1 - $height(u_llr0)}]]
 set llr1_y [snap_y [expr {$llr0_y - $height(u_llr1)}]]
