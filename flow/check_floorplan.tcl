@@ -34,6 +34,39 @@ set ratio [expr {$core_width / $core_height}]
 report [expr {abs($ratio - 1.25) <= 0.0125}] outline \
   [format "core %.2f x %.2f um, %.3f:1 (1.25:1 within 1%%)" $core_width $core_height $ratio]
 
+# Check rows and sites against the floorplan script
+# The counts are read from flow/floorplan.tcl, so the check follows the outline
+# that the script sets. The north memories stay flush with the north edge on
+# the 2.16 um memory grid only at 594 rows less a multiple of 8.
+set planned_rows 0
+set planned_sites 0
+if {[catch {open flow/floorplan.tcl} script]} {
+  report 0 rows "flow/floorplan.tcl can't be read"
+} else {
+  set text [read $script]
+  close $script
+  regexp -line {^set rows (\d+)$} $text -> planned_rows
+  regexp -line {^set sites (\d+)$} $text -> planned_sites
+}
+set site [[lindex [$block getRows] 0] getSite]
+set rows [expr {double([$core dy]) / [$site getHeight]}]
+set sites [expr {double([$core dx]) / [$site getWidth]}]
+report [expr {$rows == $planned_rows && $sites == $planned_sites}] rows \
+  [format "%g rows of %g sites, flow/floorplan.tcl sets %d of %d" $rows $sites $planned_rows $planned_sites]
+report [expr {$rows == round($rows) && $rows <= 594 && (594 - int($rows)) % 8 == 0}] row_step \
+  [format "%g rows, 594 less a multiple of 8" $rows]
+
+# Check the die margin
+set margins [list [expr {[$core xMin] - [$die xMin]}] [expr {[$core yMin] - [$die yMin]}] \
+  [expr {[$die xMax] - [$core xMax]}] [expr {[$die yMax] - [$core yMax]}]]
+set margin_ok 1
+foreach side $margins {
+  if {abs([microns $side] - 1.08) > 1e-3} { set margin_ok 0 }
+}
+report $margin_ok die [format "die %.3f x %.3f um, %.1f um2, margins %s um (1.08 um)" \
+  [microns [$die dx]] [microns [$die dy]] [expr {[microns [$die dx]] * [microns [$die dy]]}] \
+  [lmap side $margins {format %.3f [microns $side]}]]
+
 # Check utilization
 # Every placed standard cell but fill counts, taps, scan flops, the clock tree
 # and repair buffers among them, with the macros, over the core. The final
@@ -202,6 +235,17 @@ foreach macro $macros {
   report [expr {$ok && [llength $blocking] == 0}] macro \
     "$name [$macro getOrient], pins $face: $rule [join $blocking]"
 }
+
+# Check the north memories against the north edge
+set north 0
+foreach macro $macros {
+  if {![regexp {(^|\.)u_(wgt|llr0)\.} [$macro getName]]} continue
+  incr north
+  set gap [microns [expr {[$core yMax] - [[$macro getBBox] yMax]}]]
+  report [expr {$gap >= 0 && $gap < 0.270}] north_edge \
+    [format "%s %.3f um below the north edge, under a row" [$macro getName] $gap]
+}
+report [expr {$north == 2}] north_memories "$north of u_wgt and u_llr0 found"
 
 # Follow a chain from a net to the next scan input or scan_out
 # Buffers and inverters that repair put on the way are passed and counted.
