@@ -263,11 +263,23 @@ and are given for registers and SRAM clock pins together.
      - 165.1 to 172.5
      - 165.1 to 172.5
 
-The block balances ``cfg_clk`` to ``clk`` inside, so the two ports must see
-their rising edges together. In run R9 the tightest hold between the clocks at
-FF was +35.28 ps from ``clk`` to ``cfg_clk`` and +14.50 ps the other way, with
-the 8 ps hold uncertainty already taken. Keep the skew between the two clock
-ports below 14 ps at FF, including the divider's own.
+The block balances ``cfg_clk`` to ``clk`` inside, so the two ports should see
+their rising edges together. Release 2.0 allows you 30 ps of skew between the
+two clock ports, either way and including the divider's own. Its functional
+constraints time every path between the two clocks with 30 ps of setup and
+hold uncertainty on top of the configuration clock's own (90 ps for setup and
+38 ps for hold), and the route and ECO stages repair against those figures.
+
+.. note::
+
+   Release 2.0's tightest hold between the clocks at FF has not been measured
+   yet. It is to be entered here, with the run that measured it, from release
+   2.0's first full layout.
+
+Release 1.1 was timed with 8 ps of hold uncertainty between the clocks. In run
+R9 (release 1.1) the tightest hold at FF was +35.28 ps from ``clk`` to
+``cfg_clk`` and +14.50 ps the other way, so a release 1.1 block needs the skew
+between its clock ports below 14 ps at FF.
 
 The constraints drive each clock port through ``BUFx4_ASAP7_75t_R`` from an
 ideal edge. In run R9 that gave a slew of 52.64 ps at SS and 31.02 ps at FF at

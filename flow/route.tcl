@@ -60,8 +60,9 @@ set clock_tree_built 1
 # input wires, which the estimate gives twice their extracted capacitance (30
 # ps short at worst). Repair takes a 10 ps margin, the ports 2 ps more through
 # the port delays, and the memory clock pins and chain head clock pins 5 and 25
-# ps more hold uncertainty. The finished design is timed with the constraints
-# alone.
+# ps more hold uncertainty. Paths between clk and cfg_clk keep the constraints'
+# inter-clock uncertainty at these pins, because OpenSTA takes it in place of a
+# pin's. The finished design is timed with the constraints alone.
 flow_read_sdc 2.0
 set memory_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
