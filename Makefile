@@ -34,13 +34,16 @@ include flow/checks.mk
 include flow/clock.mk
 include flow/size.mk
 include tests/checks.mk
+include tests/cmul/cmul.mk
+include tests/phase/phase.mk
 
 clean:
 	rm -rf build/fde build/signoff
 
 # Continuous integration: function, flow through placement, and the flow's checks
 CI_STEPS := model cases-unchanged xcheck xcheck-selftest function flow-place ci-flow-checks \
-            check-floorplan check-floorplan-selftest slvt slvt-selftest scan-sim early
+            check-floorplan check-floorplan-selftest slvt slvt-selftest scan-sim early \
+            cmul-test cmul-test-selftest phase-selftest
 
 cases-unchanged: cases
 	git diff --exit-code --stat tests/cases

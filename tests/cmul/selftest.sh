@@ -4,11 +4,12 @@ set -u
 here=$(dirname "$0")
 out=${CMUL_DIR:-build/cmul}/selftest
 rtl=rtl/fde_cmul.sv
-fault=low_factor_signed
+rows=rtl/fde_booth_rows.sv
+fault=no_minus_two
 
-# Treat the low factor part as signed, a recoding fault that shows only when factor bit 5 is set
-pattern='assign f_re_low = {1'"'"'b0, factor[SPLIT-1:0]};'
-replacement='assign f_re_low = {factor[SPLIT-1], factor[SPLIT-1:0]};'
+# Recode the digit -2 (bits 100) as 0, a Booth recoding fault
+pattern='assign two = (group[2] & ~group[1] & ~group[0]) | (~group[2] & group[1] & group[0]);'
+replacement='assign two = ~group[2] & group[1] & group[0];'
 
 # Print the reason and fail
 fail() {
@@ -25,9 +26,10 @@ mismatch_counts() {
 rm -rf "$out"
 mkdir -p "$out/clean" "$out/fault"
 
-# Plant the fault in a copy
-echo "selftest: planting $fault in $out/fault/fde_cmul.sv"
-python3 - "$rtl" "$out/fault/fde_cmul.sv" "$pattern" "$replacement" <<'PY' || fail "the fault could not be planted"
+# Plant the fault in a copy, which the test finds beside the multiplier
+echo "selftest: planting $fault in $out/fault/fde_booth_rows.sv"
+cp "$rtl" "$out/fault/fde_cmul.sv"
+python3 - "$rows" "$out/fault/fde_booth_rows.sv" "$pattern" "$replacement" <<'PY' || fail "the fault could not be planted"
 import sys
 source, target, pattern, replacement = sys.argv[1:]
 text = open(source).read()
