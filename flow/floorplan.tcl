@@ -42,8 +42,8 @@ foreach {name master_name} {
 # (13,621 um2 of 29,611 um2). The synthesized and routed areas of the recovered
 # netlist are not known yet, and go in this sentence once its first full pass
 # is routed.
-set rows 570
-set sites 3563
+set rows 554
+set sites 3463
 
 set site_width 0.054
 set row_height 0.270
