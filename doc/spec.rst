@@ -204,6 +204,84 @@ Pass  Varies      Exponent ``e``
 Each pass divides by 4, so the FFT output is the DFT divided by 256 and the
 inverse output is the true inverse DFT.
 
+Each output ``q`` has its own complex multiplier (``fde_cmul``), which computes
+step 3 in three clock stages. The 12-bit factor parts are recoded radix-4
+Booth, one digit of -2 to 2 from each overlapping triple of factor bits, so a
+real product of a 17-bit sample part and a factor part takes six rows instead
+of twelve. A row is sent with its sign bit inverted, and one constant per
+product removes the offset that this adds, so no row needs sign extension. A
+negative digit sends the inverted multiple, and the 1 that completes the two's
+complement is carried in the two free bits below the next row. The subtracted
+product of the real part (``yi*fi``) negates every digit instead of adding a
+row.
+
+The last row's negation bit depends on the factor alone, so it is folded into
+the constant together with the rounding constant ``2^(SHIFT-1)``. Each output
+part then sums 13 rows (six rows of each product and the constant), which
+five levels of 3:2 carry-save adders reduce to a sum and a carry vector.
+Synthesis maps these full adders to ``FAx1_ASAP7_75t_L`` cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 32 12 46
+
+   * - Stage
+     - Register
+     - Bits
+     - Contents
+   * - 1
+     - Sum and carry of each part
+     - 4 x 30
+     - Booth rows, rounding constant and sign corrections in carry-save form
+   * - 2
+     - Result
+     - 2 x 16
+     - Sum plus carry, shifted right by ``SHIFT`` and saturated to 16 bits
+   * - 3
+     - Output ``z``
+     - 2 x 16
+     - The result, held one cycle
+
+Two stages would be enough for the arithmetic. The third only holds the result
+because the engine's read-to-write latency must stay even (section Bank ports
+and slots). The 30-bit sum holds every product sum exactly, since its
+magnitude is at most 2 x 65,536 x 2,048 = 2^28.
+
+The RTL also contains a three-product form, selected by ``CMUL_PRODUCTS = 3``
+in ``rtl/fde_pkg.sv``. It computes ``k1 = fr*(yr + yi)``, ``k2 = yr*(fi -
+fr)`` and ``k3 = yi*(fr + fi)``, and gives ``re = k1 - k3`` and ``im = k1 +
+k2``. A weight of -2048 - 2048j makes a factor sum of -4096, so the factor sum
+and difference take 13 bits and ``k2`` and ``k3`` take seven Booth rows. The
+sums are formed inside the first stage from the 24-bit factor, so the factor
+register keeps its width. Both forms add exact integers ahead of the one
+rounding and are bit-exact with the model. The block uses ``CMUL_PRODUCTS =
+4``, which gave the smaller multiplier lines in the flat netlist's size report
+and the better placed slack (the run record of the area recovery).
+
+Releases 1.0 to 1.2 used a different multiplier. Its first stage registered
+eight 22-bit partial products of the sample parts by the signed 6-bit high
+and unsigned 6-bit low halves of the factor parts. The second stage added
+them in pairs, and the third added the pairs, shifted the sum, truncated it
+to 24 bits and saturated it. The truncation is wrong in a case that the
+butterfly can reach. With a weight of -2048 - 2048j, which weight saturation
+can produce, and ``y' = -32768 - 32768j``, the imaginary part is 2^27, or 2^23
+after the shift. In 24 bits this wraps to -2^23, so the part saturates to
+-32768 instead of +32767. With ``y' = -32768 + 32768j`` the real part fails in
+the same way. The reference model was right, and the bench vectors never
+reached the case.
+
+``make cmul-test`` compares ``fde_cmul`` in both forms with the plain product
+at every pair of factor values and both shifts, each with a sample pair taken
+from the extremes or at random from the whole 17-bit range. Its corner set
+includes the case above. A run on release 2.0's RTL found all 33,559,044
+products of each form exact::
+
+   cmul: PRODUCTS=4 PASS: 33559044 products exact at latency 3
+   cmul: PRODUCTS=3 PASS: 33559044 products exact at latency 3
+
+``make cmul-test-selftest`` recodes the digit -2 as 0 in a copy of
+``fde_booth_rows`` and requires the test to fail on it.
+
 Bank mapping
 ~~~~~~~~~~~~
 
@@ -260,6 +338,26 @@ memories. On side cycles (phase 1) the framer writes one bank word, the
 demapper reads four, the weight unit may write ``u_wgt`` and the LLR output
 reads an LLR memory. A request is issued only on its own phase, so no request
 ever waits for a port.
+
+The top level drops an engine bank write that comes on a side cycle. The
+engine reads on engine cycles and writes ``L`` cycles later, so ``L`` must be
+even, or every engine write is lost. The engine therefore asserts that every
+one of its bank writes falls on an engine cycle. Release 2.0 keeps ``L = 10``
+because its multiplier keeps a third stage that only holds the result
+(section Butterfly). No stage was added, so the block time and the latency
+stay as counted in section Rate and latency. ``make phase-selftest`` delays
+the engine's writes by one cycle in a copy of the RTL (``L = 11``) and
+requires every bench run on the copy to stop at this assertion.
+
+The write network places the butterfly outputs in eight write lanes, one for
+each half of each bank word. Each lane has its own registered select, a 2-bit
+source and a load bit, which is decoded from the stage-7 token a cycle before
+the results arrive, so the 24 select flops drive only their own lane's
+multiplexers. Synthesis would merge copies with equal inputs, so
+``flow/synth.tcl`` keeps these flops and reports their count
+(``24 registered write-select bits``). In release 1.1 one select decoded from
+the stage-8 token's pass bit drove about 120 multiplexer inputs through two
+chained ``BUFx5`` buffers, and that was the block's worst path.
 
 A block holds one slot from before its first sample beat until its last LLR
 beat has left. A slot is free, filling, ready, transforming or draining. The
@@ -384,6 +482,14 @@ Blocks therefore follow each other with no gap. Bench run test=workload
 measured 512 cycles between blocks at full input rate (``block_cycles``),
 against the required 600, a margin of 88 cycles. At the radio's rate of one
 block every 641 cycles the engine is idle for 129 cycles a block.
+
+Release 2.0 changed the complex multipliers but kept ``L = 10`` and added no
+engine stage (section Bank ports and slots), so the block time and the latency
+below are unchanged. ``make bench`` on release 2.0's RTL reports the same two
+figures from test=workload::
+
+   PASS  bench        16 of 16 items passed, 34 s
+   figures: bench_block_cycles=512 bench_latency_cycles=640
 
 Every other unit has room to spare:
 
