@@ -447,12 +447,11 @@ threshold ``T``, they are for each of ``zi`` and ``zq`` (shown for ``v``):
 Each value becomes ``sat(round(value, LLR_SHIFT), 6)``, sign-extended to 8
 bits. A block with zero weights has ``z = 0`` and ``T = 0``, so every LLR is 0.
 
-The LLR memory holds these values, from -32 to 31, and release 1.1 sends them
-unchanged. Release 1.2 sends -32 as -31, so that every LLR on ``llr_tdata``
-lies in -31 to 31 and the decoder can negate it. The LLR output makes the
-change in each lane of a beat at the D input of the ``llr_tdata`` register,
-after the multiplexer that picks the spare entry (``spare_data``) or the
-direct beat (``send_data``). With ``b5`` to ``b0`` the lane's bits 5:0, the
+The LLR memory holds these values, from -32 to 31. The LLR output sends -32
+as -31, so that every LLR on ``llr_tdata`` lies in -31 to 31 and the decoder
+can negate it. It makes the change in each lane of a beat at the D input of
+the ``llr_tdata`` register, after the multiplexer that picks the spare entry
+(``spare_data``) or the direct beat (``send_data``). With ``b5`` to ``b0`` the lane's bits 5:0, the
 register loads bit 0 as::
 
    b0 | (b5 & ~(b4 | b3 | b2 | b1))
@@ -460,8 +459,12 @@ register loads bit 0 as::
 Bits 7:6 copy bit 5, so every other bit passes unchanged. A saturated -32
 and an exact -32 both leave as -31, in QPSK and 16-QAM alike. Every beat
 reaches the port through this register, and the register is clock-gated, so
-a stalled beat holds its changed value until it is taken. Nothing else
-differs between the two releases.
+a stalled beat holds its changed value until it is taken.
+
+Releases 1.0 and 1.1 send the memory's values unchanged, from -32 to 31.
+Release 1.2 added the change above to release 1.1 as a metal-only ECO, and
+release 2.0 has it in the RTL of record. No other value, beat or cycle
+differs between these releases.
 
 An LLR word holds 32 lanes of 8 bits, lane ``j`` in bits ``8*j + 7`` to
 ``8*j``. For 16-QAM word ``w`` holds symbols ``8*w`` to ``8*w + 7``, and symbol
@@ -1354,3 +1357,5 @@ cells of an island near the output registers make the function of each lane.
 No cell is added, removed, resized or moved, and only the wires of the nets
 whose pins change are new. The integration notes (``doc/integration.rst``,
 section Release 1.2) give the mapping onto the spares and the procedure.
+Release 2.0 carries the change into the RTL of record, the reference model and
+the bench vectors.
