@@ -217,15 +217,17 @@ sample ``n`` of the equalized block.
      - Symbols ``4b`` to ``4b + 3``
      - ``2r`` holds the I LLR and ``2r + 1`` the Q LLR of symbol ``4b + r``
 
-An LLR is a 6-bit two's complement value (-32 to 31), sign-extended to 8 bits.
-A positive LLR favours bit 0. The Gray map per dimension is ``+3: 01``, ``+1:
-00``, ``-1: 10`` and ``-3: 11``, sign bit first. QPSK has the sign bit only.
+An LLR is a 6-bit two's complement value in the range -31 to 31,
+sign-extended to 8 bits. A positive LLR favours bit 0. The Gray map per
+dimension is ``+3: 01``, ``+1: 00``, ``-1: 10`` and ``-3: 11``, sign bit
+first. QPSK has the sign bit only.
 
-Release 1.1 sends LLRs over the whole 6-bit range, -32 to 31. Release 1.2
-sends every LLR in the range -31 to 31, because the decoder negates LLRs and a
-value of -32 has no positive counterpart. An LLR of -32 leaves as -31, whether
-the demapper saturated it or reached it exactly, in QPSK and 16-QAM alike. No
-other value, beat, flag or cycle changes.
+The decoder negates LLRs, and a value of -32 has no positive counterpart, so
+the block sends an LLR of -32 as -31, whether the demapper saturated it or
+reached it exactly, in QPSK and 16-QAM alike. Releases 1.0 and 1.1 send the
+whole 6-bit range. Release 1.2 made the change as a metal-only ECO of release
+1.1, and release 2.0 has it in its RTL. No other value, beat, flag or cycle
+differs between these releases.
 
 .. list-table::
    :header-rows: 1
@@ -234,10 +236,10 @@ other value, beat, flag or cycle changes.
    * - Release
      - LLRs on ``llr_tdata``
      - Lane sent for a demapper LLR of -32
-   * - 1.1
+   * - 1.0, 1.1
      - -32 to 31
      - 0xE0 (-32)
-   * - 1.2
+   * - 1.2, 2.0
      - -31 to 31
      - 0xE1 (-31)
 
