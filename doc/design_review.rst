@@ -238,3 +238,111 @@ which the change gives a wrong result or cannot pass its own sign-off,
        views, and ``record`` of ``fde-eco``: run R10's first pass failed it
        for want of rows, the rows were written from R10's database, and the
        second pass and ``--release`` passed it
+
+Release 2.0 review
+------------------
+
+Release 2.0 keeps the function, ports and memories of release 1.2. It recovers
+cell area in the complex multipliers, registers the write network's selects,
+carries release 1.2's LLR range into the RTL and sets a smaller outline from
+the recovered netlist. Its plan got the same review, aimed at cases in which
+the change gives a wrong result, misses a budget or cannot sign off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 28 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - A1
+     - serious
+     - The engine uses the bank ports on phase 0 only (``L`` = 10), and the
+       top level drops an engine write that comes on phase 1. One register
+       stage added in the multiplier makes ``L`` = 11, so every engine write
+       is lost, pass 1 reads its input unchanged and every LLR is wrong. The
+       engine's assertion compares reads with words in flight only, so it
+       stays silent. The plan also costed the stage as a cycle in every pass,
+       where it costs two cycles once a block.
+     - ``L`` must stay even. The plan moved it to 12. The design keeps
+       ``L`` = 10 instead, with a third multiplier stage that only holds the
+       result, so no stage is added and the block time and latency do not
+       change. An assertion in ``fde_engine`` requires every engine bank
+       write to fall on phase 0.
+     - The phase assertion and ``make phase-selftest`` (``L`` = 11 in a copy,
+       every bench run stops at the assertion). The bench's bit-exact runs,
+       with ``bench_block_cycles`` 512 and ``bench_latency_cycles`` 640 as
+       before.
+   * - A2
+     - serious
+     - The plan locked the die area at 30,600 um² before the netlist existed.
+       The north memories stand flush on the 2.16 um grid, so the core height
+       moves in steps of eight rows, and at the aspect ratio's 1% edge 578
+       rows already give 30,897 um². Booth rows in four products were
+       expected to save about 690 um², which on 570 rows is 47.7%
+       utilization, over the 47% edge, and on 578 rows a die over the goal.
+       The release could never sign off.
+     - The die-area goal is locked at release 2.0's RTL freeze from the
+       routed area, at 46% utilization and 1.25:1 on a legal row count (594
+       rows less a multiple of 8). Until then the locked goal is a die no
+       larger than release 1.1's.
+     - The first full pass on the new outline (run R11), with its rows and
+       utilization held by ``make check-floorplan``.
+   * - A3
+     - medium
+     - Release 1.1's worst path starts at the stage-8 token's pass bit and
+       reaches about 120 multiplexer inputs through one AO21 and two chained
+       ``BUFx5``. A copy of the token register has the same inputs, so
+       synthesis merges it back, and the one AO21 would still drive every
+       load.
+     - The write network's selects are decoded from the stage-7 token and
+       registered once per write lane, 24 flops kept through synthesis.
+     - The 24 copies that synthesis counts (``24 registered write-select
+       bits``). The placed worst path at SS in run R11's record.
+   * - A4
+     - medium
+     - A weight of -2048 - 2048j makes a factor sum of -4096, so the
+       three-product form needs 13-bit sums, seven Booth rows for ``k2`` and
+       ``k3`` and 38 factor bits a multiplier, not the plan's widths. A
+       multiplier synthesized alone maps to 11,677 cells against about 6,900
+       in the flat netlist, because it is mapped against its own longest
+       path, so it cannot compare the two forms.
+     - Both forms are in the RTL (``CMUL_PRODUCTS``), with 13-bit sums and
+       seven rows, formed in the first stage so that the factor register
+       keeps 24 bits. The forms are judged by the multipliers' lines in the
+       flat netlist's size report and by placed slack at SS.
+     - ``make cmul-test`` (every factor pair, both forms, both shifts,
+       samples over the full 17-bit range, the -2048 - 2048j weight) and
+       ``make cmul-test-selftest``. The size report by unit in the
+       specification.
+   * - A5
+     - low
+     - ``runs/signoff.csv`` holds release 1.1's figures (die 32,905.6 um²),
+       and ``record`` allows 2%. A clean ``make signoff`` at the release
+       commit would fail ``record``, as the first passes of runs R9 and R10
+       did.
+     - Release 2.0's figures are recorded with ``--record`` from a full run
+       and committed, and the release run is made from an empty build folder
+       at that commit.
+     - Release 2.0's figures recorded from a full run before the release run.
+       Open until the release.
+   * - A6
+     - low
+     - Once the locked limits change, ``make signoff`` of an earlier
+       release's commit beside the new lock fails ``lock``, and with the new
+       file copied in it fails ``goals``.
+     - An earlier release is rebuilt by make to its fingerprint and
+       hand-off, and its sign-off is repeated only against the limits that
+       its own commit holds.
+     - The README's rebuild instructions for releases 1.0 to 1.2.
+
+The multiplier's unit test found one more fault, in the released design
+rather than in the plan. Releases 1.0 to 1.2 truncated the multiplier's
+shifted sum to 24 bits before saturating, so a weight of -2048 - 2048j times a
+butterfly output of -32768 - 32768j gave -32768 instead of +32767 in the
+imaginary part, and -32768 + 32768j did the same in the real part. The model
+was right, and no bench vector reaches the case. The Booth multiplier keeps
+the whole 30-bit sum, and ``make cmul-test`` covers the case in both forms
+(specification, section Butterfly).
