@@ -280,7 +280,9 @@ products of each form exact::
    cmul: PRODUCTS=3 PASS: 33559044 products exact at latency 3
 
 ``make cmul-test-selftest`` recodes the digit -2 as 0 in a copy of
-``fde_booth_rows`` and requires the test to fail on it.
+``fde_booth_rows`` and requires the test to fail on it. On release 2.0's RTL
+the copy gave 15,664,001 wrong products with ``CMUL_PRODUCTS = 4`` and
+15,150,823 with ``CMUL_PRODUCTS = 3``.
 
 Bank mapping
 ~~~~~~~~~~~~
@@ -347,7 +349,9 @@ because its multiplier keeps a third stage that only holds the result
 (section Butterfly). No stage was added, so the block time and the latency
 stay as counted in section Rate and latency. ``make phase-selftest`` delays
 the engine's writes by one cycle in a copy of the RTL (``L = 11``) and
-requires every bench run on the copy to stop at this assertion.
+requires every bench run on the copy to stop at this assertion. Run on release
+2.0's RTL, it reported ``bench fail, 12 runs failed, 12 at
+fde_engine.sv:505``.
 
 The write network places the butterfly outputs in eight write lanes, one for
 each half of each bank word. Each lane has its own registered select, a 2-bit
