@@ -1187,8 +1187,10 @@ Clocks, resets and scan
      - 10
      - 60 / 8
 
-The two clocks are synchronous and are timed together, with 60 ps of setup
-uncertainty on paths between them. Every ``cfg_clk`` edge coincides with a
+The two clocks are synchronous and are timed together. Paths between them
+carry 90 ps of setup and 38 ps of hold uncertainty, the configuration clock's
+own 60 ps and 8 ps plus 30 ps either way for the skew that the chip may leave
+between the two clock ports. Every ``cfg_clk`` edge coincides with a
 ``clk`` edge, so each such path has one ``clk`` period. The paths run from
 ``fde_regs`` to ``fde_ctrl`` (``CTRL.MOD16`` and the status clears) and from
 the core state into the read data register (``STATUS``, ``BLOCK``,
