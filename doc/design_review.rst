@@ -150,7 +150,8 @@ Release 1.2 review
 Release 1.2 sends an LLR of -32 as -31 and is made as a metal-only ECO on
 release 1.1's routed database. Its plan got the same review, aimed at cases in
 which the change gives a wrong result or cannot pass its own sign-off,
-``fde-eco`` (``signoff/fde_eco.toml``).
+``fde-eco`` (``signoff/fde_eco.toml``). The files and make targets named
+in this table are found at release 1.2's commit 7084cf6.
 
 .. list-table::
    :header-rows: 1

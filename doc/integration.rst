@@ -718,6 +718,9 @@ The change is made in the metal layers of release 1.1's routed database with
 the spare cells. No cell is added, removed, resized or moved, so the outline,
 the pins, the clock tree and the scan chains are release 1.1's.
 
+The make targets and scripts named in this section are found at release
+1.2's commit 7084cf6, from which release 1.2 is rebuilt.
+
 Hand-off
 ~~~~~~~~
 

@@ -1349,6 +1349,10 @@ Release 1.2
 -----------
 
 Release 1.2 is release 1.1 with the symmetric LLR range of section Demapper.
+The ECO flow described here, with its make targets, ``eco/``, the
+``flow/eco_llr_*`` scripts and ``signoff/fde_eco.toml``, is found at release
+1.2's commit 7084cf6. It works only on release 1.1's database, so release
+2.0's sources no longer hold it.
 The RTL of record stays release 1.1's, so that make still rebuilds release
 1.1 as it was released. ``make eco-src`` copies the RTL, the reference model,
 the testbench, the vector generator, this specification and the interface
