@@ -111,8 +111,8 @@ The `llr_tdata` figures come from `flow/eco_llr_lanes.tcl` on each
 release's database, the port-register hold from `flow/time.sh`, and the rest
 from sign-off.
 
-`make signoff` now rebuilds release 1.1, builds the ECO on it, and signs off
-both: `signoff/fde.toml` (`fde`) and `signoff/fde_eco.toml` (`fde-eco`,
+At commit 7084cf6, `make signoff` rebuilds release 1.1, builds the ECO on it,
+and signs off both: `signoff/fde.toml` (`fde`) and `signoff/fde_eco.toml` (`fde-eco`,
 with the same locked limits, the `[frozen]` table against release 1.1's
 database and the goals of no cell added, removed, resized or moved and at
 most 96 nets rerouted). It runs the project's own checks on both final
@@ -212,26 +212,34 @@ Open, or resting on estimates:
   the two clock ports differ by 14 ps at most (`doc/integration.rst`,
   section Clocks).
 
-To rebuild a release from a clean checkout, link `build/` to an empty folder
-and run `make signoff` at the release's commit. From release 1.2 on, the
-Makefile's default is release 1.1's 12 threads, and the command rebuilds
-release 1.1 and then release 1.2's ECO on it. At the commits of releases 1.1
-and 1.0 the default was 4 threads, so name the count there:
+## Rebuilding a release
 
-```
-make signoff NUM_THREADS=12 SIGNOFF_JOBS=10
-```
+Each release is rebuilt by `make signoff` at its own commit, in a clean
+checkout with `build/` linked to an empty folder. The command rebuilds the
+layout to GDS and the hand-off, then runs `signoff` and the project's own
+checks. A release's sign-off is repeated only against the limits it was
+signed with, which its commit holds in `signoff/fde.limits.toml`: leave that
+file as the commit has it. The locked limits have since changed for release
+2.0, so `signoff`'s `lock` check, which compares the checkout with the
+current lock, fails at an earlier commit, and that failure says only that
+the limits moved. Copying today's limits into an old checkout would judge it
+against release 2.0's goals instead.
 
-Release 1.1 is commit 9ab1166, whose stages are those of 3a2f6a6, and took
-94 minutes on 12 threads in run R9. Run R10 rebuilt it at 12 threads from
-release 1.2's commit into the same database, DEF and fingerprint.
-Release 1.0 is commit 024a965 and took 80 minutes in run R7: check out
-024a965 and run the same command. Note that `signoff`'s `record` check
-compares a run with `runs/signoff.csv` of the checkout, so release 1.0 at its
-own commit compares with its own figures. `make handoff` alone builds the
-hand-off, and `make handoff-check` reads it back.
+| Release | Commit | Command at that commit | What it rebuilds |
+|---|---|---|---|
+| 1.2 | 7084cf6 | `make signoff` (12 threads by default) | Release 1.1 to its fingerprint (`runs/r9_fingerprint.txt`), then the metal-only ECO on it, both hand-offs, and sign-off of `fde` and `fde-eco` (run R10) |
+| 1.1 | 9ab1166 | `make signoff NUM_THREADS=12 SIGNOFF_JOBS=10` | Release 1.1's layout and hand-off; run R9 took 94 minutes, and run R10 rebuilt it into the same database, DEF and fingerprint |
+| 1.0 | 024a965 | `make signoff NUM_THREADS=12 SIGNOFF_JOBS=10` | Release 1.0's layout and hand-off; run R7 took 80 minutes |
 
-The hand-off in `build/handoff/` holds the GDS, the abstract LEF, Liberty
+Placement follows the thread count, so a release repeats exactly only at the
+count it was built with. `signoff`'s `record` check compares a run with
+`runs/signoff.csv` of the same checkout, so each release compares with its
+own figures.
+
+## Hand-off
+
+`make handoff` alone builds the hand-off, and `make handoff-check` reads it
+back. The hand-off in `build/handoff/` holds the GDS, the abstract LEF, Liberty
 views at SS, TT and FF (each written in a session of its own corner), the
 final netlist with scan, the DEF, the SPEF (the kit has one RC corner), the
 SDC of both modes with their reference registers named, the scan chain list,
@@ -267,12 +275,10 @@ the flow through placement (`make flow-place`), the flow's checks for
 unconstrained endpoints, unmatched constraints, illegal macros and unconnected
 supplies (`make ci-flow-checks`), the floorplan and scan check and its
 self-test, the SLVT share and its self-test, the scan shift simulation on the
-placed netlist, `signoff run --early` on the placed database, and release
-1.2's function checks: the patched model's checks (`make eco-model`), the
-count of LLR lanes of -32 before and after the change and its self-test
-(`make eco-count`, `make eco-count-selftest`), and
-`signoff run signoff/fde_eco.toml --only lock,design,bench` on the patched
-copy (`make eco-bench`). It prints `ci: N passed, N failed` at the end.
+placed netlist, `signoff run --early` on the placed database, the complex
+multiplier's unit test and its self-test (`make cmul-test`,
+`make cmul-test-selftest`), and the engine phase assertion's planted-fault
+run (`make phase-selftest`). It prints `ci: N passed, N failed` at the end.
 
 ## Make targets
 
@@ -292,11 +298,9 @@ copy (`make eco-bench`). It prints `ci: N passed, N failed` at the end.
 | `power-groups` | Sign-off's power of the final layout split into memories, clock tree, registers, logic, hold cells and spares |
 | `hold-classes` | The route stage's hold estimate against the extracted figure, by endpoint class, and the hold buffers on the shift paths |
 | `picture` | Floorplan picture of `PICTURE_DB` with cells coloured by unit, macros named and pins by interface, written to `PICTURE` |
-| `eco-src`, `eco-model`, `eco-count`, `eco-bench`, `eco-synth` | Release 1.2's patched copy in `build/eco/src`, its model checks, the count of LLR lanes of -32, its bench, and its resynthesized netlist for equivalence |
-| `eco-layout`, `eco-gds`, `eco-views`, `eco-handoff`, `eco-handoff-check` | Release 1.2's ECO on release 1.1's final database in `build/eco/fde/`, its GDS, views and hand-off in `build/eco/handoff/` |
-| `eco-fingerprint`, `eco-fingerprint-selftest` | Writes release 1.1's fingerprint to `runs/r9_fingerprint.txt`; moves one cell of a copy and requires the ECO to stop |
-| `eco-own-checks` | Scan shift simulation, four-state reset simulation, clock report, floorplan check, SLVT share and hand-off check on release 1.2 |
-| `signoff` | Everything from a clean checkout to GDS for releases 1.1 and 1.2, then `signoff` and the project's own checks on both |
+| `cmul-test`, `cmul-test-selftest` | The complex multiplier against the plain product over every pair of factor parts, in both forms; the self-test recodes the digit -2 as 0 in a copy and requires the test to fail |
+| `phase-selftest` | Delays the engine's bank writes by a cycle in a copy of the RTL and requires every bench run to stop at the phase assertion |
+| `signoff` | Everything from a clean checkout to GDS, then `signoff` and the project's own checks |
 
 The flow's stages are Tcl scripts in `flow/`: synthesis with Yosys, then
 floorplan (macros, pins and the scan swap), power grid, placement with scan
