@@ -38,22 +38,14 @@ module fde_weight #(
   output logic         err_cut
 );
 
-  localparam int RECIP_STAGES = (16 + WEIGHT_CYCLES - 1) / WEIGHT_CYCLES;
-
   // A weight is the product shifted right by h = 36 - RECIP_EXP - z, which is
   // negative down to 4 - RECIP_EXP. The shift is carried as h + LEFT, never negative.
   localparam int LEFT = (fde_pkg::RECIP_EXP > 4) ? fde_pkg::RECIP_EXP - 4 : 0;
   localparam int SHIFT_BASE = 36 - fde_pkg::RECIP_EXP + LEFT;
 
-  // A multiplier shared by two products adds one cycle.
-  localparam int PAIR_LATENCY = (WEIGHT_CYCLES == 1) ? 2 : 3;
-
-  // A bin read from u_chan reaches its lane register at the end of cycle
-  // LANE_LATENCY after the read. Reading starts on START_PHASE so that every
-  // word completes on a side cycle, because at one cycle a bin the first lane
-  // of the next word follows at once.
-  localparam int LANE_LATENCY = 6 + 3 * PAIR_LATENCY + RECIP_STAGES * WEIGHT_CYCLES;
-  localparam bit START_PHASE = 1'((7 * WEIGHT_CYCLES + LANE_LATENCY) % 2);
+  localparam logic [1:0] SQUARE = 2'd0;
+  localparam logic [1:0] SCALE = 2'd1;
+  localparam logic [1:0] WEIGHT = 2'd2;
 
   logic         start;
   logic         link_wr_en;
@@ -68,45 +60,43 @@ module fde_weight #(
   logic         half;
   logic         reading;
   logic [7:0]   read_count;
-  logic [2:0]   read_step;
+  logic [2:0]   slot;
   logic         issue;
   logic [7:0]   read_addr;
+  logic [3:0]   frame;
   logic         read_valid;
   logic         bin_clk;
-  logic         bin_valid;
   logic [15:0]  bin_i;
   logic [15:0]  bin_q;
-  logic         square_valid;
-  logic [31:0]  square_i;
-  logic [31:0]  square_q;
-  logic [31:0]  square_side;
-  logic [31:0]  power_sum;
+  logic         copy_clk;
+  logic [15:0]  early_i;
+  logic [15:0]  early_q;
+  logic         late_clk;
+  logic [15:0]  channel_i;
+  logic [15:0]  channel_q;
+  logic         multiply;
+  logic [1:0]   pair;
+  logic [31:0]  product;
+  logic [15:0]  gain;
   logic         sum_clk;
-  logic         sum_valid;
   logic [31:0]  power;
   logic [32:0]  denominator;
-  logic [31:0]  sum_side;
-  logic         normal_valid;
+  logic         normal_load;
+  logic         normal_finish;
   logic [5:0]   zeros;
-  logic [5:0]   weight_shift;
   logic [15:0]  divisor;
   logic [15:0]  power_top;
-  logic [31:0]  normal_side;
-  logic         reciprocal_valid;
+  logic         recip_load;
+  logic         recip_enable;
   logic [15:0]  reciprocal;
-  logic [53:0]  reciprocal_side;
-  logic         gain_valid;
-  logic [31:0]  gain_product;
-  logic [37:0]  gain_side;
-  logic [15:0]  gain;
-  logic [31:0]  bias_product;
-  logic         product_valid;
-  logic [31:0]  product_i;
-  logic [31:0]  product_q;
-  logic [5:0]   product_shift;
-  logic         lane_valid;
+  logic         keep_clk;
+  logic [15:0]  power_kept;
+  logic [5:0]   weight_shift;
+  logic         sat_valid;
+  logic [11:0]  weight;
+  logic         weight_clk;
   logic [11:0]  weight_i;
-  logic [11:0]  weight_q;
+  logic         lane_valid;
   logic [2:0]   lane;
   logic         word_full;
   logic [4:0]   word_index;
@@ -159,8 +149,10 @@ module fde_weight #(
     half <= pend_half;
   end
 
-  // Read one bin every WEIGHT_CYCLES cycles in weight order
-  assign issue = reading && read_step == '0 && (read_count != '0 || phase == START_PHASE);
+  // Read one bin every eight cycles in weight order
+  // Slot counts the cycles of each bin's frame and keeps running after the last
+  // read, so that the last bins can drain through the schedule below.
+  assign issue = reading && slot == '0;
   assign read_addr = {read_count[1:0], read_count[3:2], read_count[5:4], read_count[7:6]};
 
   always_ff @(posedge clk) begin
@@ -168,7 +160,7 @@ module fde_weight #(
       busy <= 1'b0;
       reading <= 1'b0;
       read_count <= '0;
-      read_step <= '0;
+      slot <= '0;
       read_valid <= 1'b0;
     end else begin
       if (start) begin
@@ -184,8 +176,10 @@ module fde_weight #(
       if (issue) begin
         read_count <= read_count + 8'd1;
       end
-      if (issue || read_step != '0) begin
-        read_step <= (read_step == 3'(WEIGHT_CYCLES - 1)) ? 3'd0 : read_step + 3'd1;
+      if (start) begin
+        slot <= '0;
+      end else if (issue || slot != '0 || (busy && !reading)) begin
+        slot <= slot + 3'd1;
       end
       read_valid <= issue;
     end
@@ -195,6 +189,17 @@ module fde_weight #(
   assign chan_ce = link_wr_en || issue;
   assign chan_we = link_wr_en;
   assign chan_addr = reading ? read_addr : link_wr_addr;
+
+  // Tag the frames that hold a bin
+  // Bit k is set while the bin read k frames ago is in the schedule, from
+  // slot 1 of its frame to slot 0 of the next.
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      frame <= '0;
+    end else if (slot == '0) begin
+      frame <= {frame[2:0], issue};
+    end
+  end
 
   // Register the bin
   fde_clock_gate u_cg_bin (
@@ -209,180 +214,151 @@ module fde_weight #(
     bin_q <= chan_rd[31:16];
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      bin_valid <= 1'b0;
-    end else begin
-      bin_valid <= read_valid;
+  // Keep I and Q for the weight products two frames later
+  fde_clock_gate u_cg_copy (
+    .clk        (clk),
+    .enable     ((frame[0] && slot == 3'd7) || rst),
+    .test_enable(scan_en),
+    .gated_clk  (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    early_i <= bin_i;
+    early_q <= bin_q;
+  end
+
+  fde_clock_gate u_cg_late (
+    .clk        (clk),
+    .enable     ((frame[1] && slot == 3'd7) || rst),
+    .test_enable(scan_en),
+    .gated_clk  (late_clk)
+  );
+
+  always_ff @(posedge late_clk) begin
+    channel_i <= early_i;
+    channel_q <= early_q;
+  end
+
+  // Schedule the six products of a bin on one multiplier
+  // Slots 2 and 3 of the first frame take the squares, slots 4 and 5 of the
+  // third frame the gain and bias products, and slots 6 and 7 the weights.
+  always_comb begin
+    multiply = 1'b0;
+    pair = SQUARE;
+    if (frame[0] && slot[2:1] == 2'd1) begin
+      multiply = 1'b1;
+    end
+    if (frame[2] && slot[2]) begin
+      multiply = 1'b1;
+      pair = slot[1] ? WEIGHT : SCALE;
     end
   end
 
-  // Square I and Q
-  fde_weight_mul_pair #(
-    .WEIGHT_CYCLES(WEIGHT_CYCLES),
-    .A_BITS       (16),
-    .B_BITS       (16),
-    .A_SIGNED     (1'b1),
-    .B_SIGNED     (1'b1),
-    .PRODUCT_BITS (32),
-    .SIDE_BITS    (32)
-  ) u_square (
-    .clk           (clk),
-    .rst           (rst),
-    .scan_en       (scan_en),
-    .in_valid      (bin_valid),
-    .first_a       (bin_i),
-    .first_b       (bin_i),
-    .first_addend  ('0),
-    .second_a      (bin_q),
-    .second_b      (bin_q),
-    .second_addend ('0),
-    .side_in       ({bin_q, bin_i}),
-    .out_valid     (square_valid),
-    .first_product (square_i),
-    .second_product(square_q),
-    .side_out      (square_side)
+  fde_weight_mul_pair u_mul (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .in_valid  (multiply),
+    .pair      (pair),
+    .second    (slot[0]),
+    .bin_i     (bin_i),
+    .bin_q     (bin_q),
+    .scale     (scale),
+    .reciprocal(reciprocal),
+    .power_top (power_kept),
+    .channel_i (channel_i),
+    .channel_q (channel_q),
+    .product   (product),
+    .gain      (gain)
   );
 
-  // Add the squares and the noise variance, taking a zero denominator as one
-  assign power_sum = square_i + square_q;
-
+  // Add the noise variance to the squares, taking a zero denominator as one
   fde_clock_gate u_cg_sum (
     .clk        (clk),
-    .enable     (square_valid || rst),
+    .enable     ((frame[0] && slot == 3'd5) || rst),
     .test_enable(scan_en),
     .gated_clk  (sum_clk)
   );
 
   always_ff @(posedge sum_clk) begin
-    power <= power_sum;
-    denominator <= 33'(power_sum) + 33'(noise) | 33'(square_side == '0 && noise_zero);
-    sum_side <= square_side;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      sum_valid <= 1'b0;
-    end else begin
-      sum_valid <= square_valid;
-    end
+    power <= product;
+    denominator <= 33'(product) + 33'(noise) | 33'({bin_q, bin_i} == '0 && noise_zero);
   end
 
   // Normalise the denominator and the power
-  fde_weight_normalise #(
-    .SIDE_BITS(32)
-  ) u_normalise (
+  // The result is taken at slot 3 of the second frame and held for the eight
+  // cycles of the division, which starts at slot 4.
+  assign normal_load = frame[0] && slot == 3'd6;
+  assign normal_finish = frame[1] && slot == 3'd3;
+
+  fde_weight_normalise u_normalise (
     .clk            (clk),
     .rst            (rst),
     .scan_en        (scan_en),
-    .in_valid       (sum_valid),
+    .load           (normal_load),
+    .finish         (normal_finish),
     .denominator    (denominator),
     .power          (power),
-    .side_in        (sum_side),
-    .out_valid      (normal_valid),
     .zeros          (zeros),
     .denominator_top(divisor),
-    .power_top      (power_top),
-    .side_out       (normal_side)
+    .power_top      (power_top)
   );
 
-  // Divide, carrying the weight shift with the bin
-  assign weight_shift = 6'(SHIFT_BASE) - zeros;
+  // Divide from slot 4 of the second frame to slot 3 of the third
+  assign recip_load = frame[1] && slot == 3'd4;
+  assign recip_enable = (frame[1] && (slot[2] || slot == '0)) || (frame[2] && !slot[2] && slot != '0);
 
-  fde_recip #(
-    .WEIGHT_CYCLES(WEIGHT_CYCLES),
-    .SIDE_BITS    (54)
-  ) u_recip (
-    .clk      (clk),
-    .rst      (rst),
-    .scan_en  (scan_en),
-    .in_valid (normal_valid),
-    .divisor  (divisor),
-    .side_in  ({power_top, weight_shift, normal_side}),
-    .out_valid(reciprocal_valid),
-    .quotient (reciprocal),
-    .side_out (reciprocal_side)
+  fde_recip u_recip (
+    .clk     (clk),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .load    (recip_load),
+    .enable  (recip_enable),
+    .divisor (divisor),
+    .quotient(reciprocal)
   );
 
-  // Scale the reciprocal and form the bias term
-  fde_weight_mul_pair #(
-    .WEIGHT_CYCLES(WEIGHT_CYCLES),
-    .A_BITS       (16),
-    .B_BITS       (16),
-    .PRODUCT_BITS (32),
-    .SIDE_BITS    (38)
-  ) u_gain (
-    .clk           (clk),
-    .rst           (rst),
-    .scan_en       (scan_en),
-    .in_valid      (reciprocal_valid),
-    .first_a       (reciprocal),
-    .first_b       (16'(scale)),
-    .first_addend  (32'd2048),
-    .second_a      (reciprocal),
-    .second_b      (reciprocal_side[53:38]),
-    .second_addend ('0),
-    .side_in       (reciprocal_side[37:0]),
-    .out_valid     (gain_valid),
-    .first_product (gain_product),
-    .second_product(bias_product),
-    .side_out      (gain_side)
+  // Keep the power and the weight shift past the next bin's normalisation
+  fde_clock_gate u_cg_keep (
+    .clk        (clk),
+    .enable     ((frame[2] && slot == 3'd3) || rst),
+    .test_enable(scan_en),
+    .gated_clk  (keep_clk)
   );
 
-  assign gain = gain_product[27:12];
+  always_ff @(posedge keep_clk) begin
+    power_kept <= power_top;
+    weight_shift <= 6'(SHIFT_BASE) - zeros;
+  end
 
-  // Multiply I and -Q by the gain, with -Q*g taken as ~Q*g + g
-  fde_weight_mul_pair #(
-    .WEIGHT_CYCLES(WEIGHT_CYCLES),
-    .A_BITS       (16),
-    .B_BITS       (16),
-    .A_SIGNED     (1'b1),
-    .PRODUCT_BITS (32),
-    .SIDE_BITS    (6)
-  ) u_product (
-    .clk           (clk),
-    .rst           (rst),
-    .scan_en       (scan_en),
-    .in_valid      (gain_valid),
-    .first_a       (gain_side[15:0]),
-    .first_b       (gain),
-    .first_addend  ('0),
-    .second_a      (~gain_side[31:16]),
-    .second_b      (gain),
-    .second_addend (32'(gain)),
-    .side_in       (gain_side[37:32]),
-    .out_valid     (product_valid),
-    .first_product (product_i),
-    .second_product(product_q),
-    .side_out      (product_shift)
-  );
-
-  // Round, shift and saturate to 12 bits
-  fde_weight_sat #(
-    .LEFT(LEFT)
-  ) u_sat_i (
-    .clk      (clk),
-    .rst      (rst),
-    .scan_en  (scan_en),
-    .in_valid (product_valid),
-    .value    (product_i),
-    .shift    (product_shift),
-    .out_valid(lane_valid),
-    .weight   (weight_i)
-  );
+  // Round, shift and saturate I, then Q, to 12 bits
+  assign sat_valid = (frame[2] && slot == '0) || (frame[3] && slot == 3'd1);
 
   fde_weight_sat #(
     .LEFT(LEFT)
-  ) u_sat_q (
+  ) u_sat (
     .clk      (clk),
     .rst      (rst),
     .scan_en  (scan_en),
-    .in_valid (product_valid),
-    .value    (product_q),
-    .shift    (product_shift),
+    .in_valid (sat_valid),
+    .value    (product),
+    .shift    (weight_shift),
     .out_valid(),
-    .weight   (weight_q)
+    .weight   (weight)
   );
+
+  fde_clock_gate u_cg_weight (
+    .clk        (clk),
+    .enable     ((frame[3] && slot == 3'd1) || rst),
+    .test_enable(scan_en),
+    .gated_clk  (weight_clk)
+  );
+
+  always_ff @(posedge weight_clk) begin
+    weight_i <= weight;
+  end
+
+  assign lane_valid = frame[3] && slot == 3'd2;
 
   // Collect eight lanes into a word
   for (genvar l = 0; l < 8; l++) begin : g_lane
@@ -399,7 +375,7 @@ module fde_weight #(
 
     always_ff @(posedge lane_clk) begin
       lane_i <= weight_i;
-      lane_q <= weight_q;
+      lane_q <= weight;
     end
 
     assign wgt_wr_data[32*l +: 32] = {4'd0, lane_q, 4'd0, lane_i};
@@ -440,8 +416,8 @@ module fde_weight #(
     .scan_en   (scan_en),
     .clear     (start),
     .scale     (scale),
-    .bias_valid(gain_valid),
-    .bias      (bias_product[30:15]),
+    .bias_valid(frame[2] && slot == 3'd7),
+    .bias      (product[30:15]),
     .ready     (threshold_ready),
     .threshold (set_threshold)
   );

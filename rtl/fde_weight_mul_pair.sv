@@ -1,154 +1,94 @@
-// Weight unit multiplier pair
-module fde_weight_mul_pair #(
-  parameter int WEIGHT_CYCLES = 4,
-  parameter int A_BITS = 16,
-  parameter int B_BITS = 16,
-  parameter bit A_SIGNED = 1'b0,
-  parameter bit B_SIGNED = 1'b0,
-  parameter int PRODUCT_BITS = A_BITS + B_BITS,
-  parameter int SIDE_BITS = 1
-) (
-  input  logic                    clk,
-  input  logic                    rst,
-  input  logic                    scan_en,
-  input  logic                    in_valid,
-  input  logic [A_BITS-1:0]       first_a,
-  input  logic [B_BITS-1:0]       first_b,
-  input  logic [PRODUCT_BITS-1:0] first_addend,
-  input  logic [A_BITS-1:0]       second_a,
-  input  logic [B_BITS-1:0]       second_b,
-  input  logic [PRODUCT_BITS-1:0] second_addend,
-  input  logic [SIDE_BITS-1:0]    side_in,
-  output logic                    out_valid,
-  output logic [PRODUCT_BITS-1:0] first_product,
-  output logic [PRODUCT_BITS-1:0] second_product,
-  output logic [SIDE_BITS-1:0]    side_out
+// Weight unit shared multiplier
+module fde_weight_mul_pair (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic        in_valid,
+  input  logic [1:0]  pair,
+  input  logic        second,
+  input  logic [15:0] bin_i,
+  input  logic [15:0] bin_q,
+  input  logic [11:0] scale,
+  input  logic [15:0] reciprocal,
+  input  logic [15:0] power_top,
+  input  logic [15:0] channel_i,
+  input  logic [15:0] channel_q,
+  output logic [31:0] product,
+  output logic [15:0] gain
 );
 
-  if (WEIGHT_CYCLES == 1) begin : g_parallel
+  localparam logic [1:0] SQUARE = 2'd0;
+  localparam logic [1:0] SCALE = 2'd1;
+  localparam logic [1:0] WEIGHT = 2'd2;
 
-    // Use two multipliers at one bin a cycle
-    fde_weight_mul #(
-      .A_BITS      (A_BITS),
-      .B_BITS      (B_BITS),
-      .A_SIGNED    (A_SIGNED),
-      .B_SIGNED    (B_SIGNED),
-      .PRODUCT_BITS(PRODUCT_BITS),
-      .SIDE_BITS   (SIDE_BITS)
-    ) u_first (
-      .clk      (clk),
-      .rst      (rst),
-      .scan_en  (scan_en),
-      .in_valid (in_valid),
-      .a        (first_a),
-      .b        (first_b),
-      .addend   (first_addend),
-      .side_in  (side_in),
-      .out_valid(out_valid),
-      .product  (first_product),
-      .side_out (side_out)
-    );
+  logic        hold_clk;
+  logic [15:0] hold;
+  logic [16:0] a;
+  logic [16:0] b;
+  logic [15:0] addend;
+  logic        accumulate;
 
-    fde_weight_mul #(
-      .A_BITS      (A_BITS),
-      .B_BITS      (B_BITS),
-      .A_SIGNED    (A_SIGNED),
-      .B_SIGNED    (B_SIGNED),
-      .PRODUCT_BITS(PRODUCT_BITS),
-      .SIDE_BITS   (1)
-    ) u_second (
-      .clk      (clk),
-      .rst      (rst),
-      .scan_en  (scan_en),
-      .in_valid (in_valid),
-      .a        (second_a),
-      .b        (second_b),
-      .addend   (second_addend),
-      .side_in  (1'b0),
-      .out_valid(),
-      .product  (second_product),
-      .side_out ()
-    );
+  // Take the gain from the scaled reciprocal as soon as it is out
+  assign gain = product[27:12];
 
-  end else begin : g_shared
+  // Hold the reciprocal, then the gain, for the second product of the pair
+  fde_clock_gate u_cg_hold (
+    .clk        (clk),
+    .enable     ((in_valid && !second && pair != SQUARE) || rst),
+    .test_enable(scan_en),
+    .gated_clk  (hold_clk)
+  );
 
-    logic [2:0]              turn;
-    logic                    hold_clk;
-    logic                    first_clk;
-    logic [A_BITS-1:0]       hold_a;
-    logic [B_BITS-1:0]       hold_b;
-    logic [PRODUCT_BITS-1:0] hold_addend;
-    logic [SIDE_BITS-1:0]    hold_side;
-
-    // Track the second operand, the first product and the pair
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        turn <= '0;
-      end else begin
-        turn <= {turn[1:0], in_valid};
-      end
-    end
-
-    assign out_valid = turn[2];
-
-    // Hold the second operands for the next cycle
-    fde_clock_gate u_cg_hold (
-      .clk        (clk),
-      .enable     (in_valid || rst),
-      .test_enable(scan_en),
-      .gated_clk  (hold_clk)
-    );
-
-    always_ff @(posedge hold_clk) begin
-      hold_a <= second_a;
-      hold_b <= second_b;
-      hold_addend <= second_addend;
-      hold_side <= side_in;
-    end
-
-    // Multiply the first operands, then the second
-    fde_weight_mul #(
-      .A_BITS      (A_BITS),
-      .B_BITS      (B_BITS),
-      .A_SIGNED    (A_SIGNED),
-      .B_SIGNED    (B_SIGNED),
-      .PRODUCT_BITS(PRODUCT_BITS),
-      .SIDE_BITS   (1)
-    ) u_shared (
-      .clk      (clk),
-      .rst      (rst),
-      .scan_en  (scan_en),
-      .in_valid (in_valid || turn[0]),
-      .a        (turn[0] ? hold_a : first_a),
-      .b        (turn[0] ? hold_b : first_b),
-      .addend   (turn[0] ? hold_addend : first_addend),
-      .side_in  (1'b0),
-      .out_valid(),
-      .product  (second_product),
-      .side_out ()
-    );
-
-    // Keep the first product until the second is out
-    fde_clock_gate u_cg_first (
-      .clk        (clk),
-      .enable     (turn[1] || rst),
-      .test_enable(scan_en),
-      .gated_clk  (first_clk)
-    );
-
-    always_ff @(posedge first_clk) begin
-      first_product <= second_product;
-    end
-
-    // Delay the side data to the pair, unless the next bin comes later
-    if (WEIGHT_CYCLES == 2) begin : g_side_reg
-      always_ff @(posedge first_clk) begin
-        side_out <= hold_side;
-      end
-    end else begin : g_side_hold
-      assign side_out = hold_side;
-    end
-
+  always_ff @(posedge hold_clk) begin
+    hold <= (pair == SCALE) ? reciprocal : gain;
   end
+
+  // Select the operands of each pair
+  // The squares sum in the multiplier, and -Q*g is taken as ~Q*g + g.
+  always_comb begin
+    addend = '0;
+    accumulate = 1'b0;
+    case ({pair, second})
+      {SQUARE, 1'b0}: begin
+        a = {bin_i[15], bin_i};
+        b = {bin_i[15], bin_i};
+      end
+      {SQUARE, 1'b1}: begin
+        a = {bin_q[15], bin_q};
+        b = {bin_q[15], bin_q};
+        accumulate = 1'b1;
+      end
+      {SCALE, 1'b0}: begin
+        a = 17'(scale);
+        b = {1'b0, reciprocal};
+        addend = 16'd2048;
+      end
+      {SCALE, 1'b1}: begin
+        a = {1'b0, power_top};
+        b = {1'b0, hold};
+      end
+      {WEIGHT, 1'b0}: begin
+        a = {channel_i[15], channel_i};
+        b = {1'b0, gain};
+      end
+      default: begin
+        a = ~{channel_q[15], channel_q};
+        b = {1'b0, hold};
+        addend = hold;
+      end
+    endcase
+  end
+
+  fde_weight_mul u_mul (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .in_valid  (in_valid),
+    .a         (a),
+    .b         (b),
+    .addend    (addend),
+    .accumulate(accumulate),
+    .product   (product)
+  );
 
 endmodule

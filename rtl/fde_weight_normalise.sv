@@ -1,56 +1,39 @@
 // Weight unit normaliser
-module fde_weight_normalise #(
-  parameter int SIDE_BITS = 1
-) (
-  input  logic                 clk,
-  input  logic                 rst,
-  input  logic                 scan_en,
-  input  logic                 in_valid,
-  input  logic [32:0]          denominator,
-  input  logic [31:0]          power,
-  input  logic [SIDE_BITS-1:0] side_in,
-  output logic                 out_valid,
-  output logic [5:0]           zeros,
-  output logic [15:0]          denominator_top,
-  output logic [15:0]          power_top,
-  output logic [SIDE_BITS-1:0] side_out
+module fde_weight_normalise (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic        load,
+  input  logic        finish,
+  input  logic [32:0] denominator,
+  input  logic [31:0] power,
+  output logic [5:0]  zeros,
+  output logic [15:0] denominator_top,
+  output logic [15:0] power_top
 );
 
-  logic                 mid_valid;
-  logic                 mid_clk;
-  logic                 out_clk;
-  logic [1:0]           coarse;
-  logic [32:0]          denominator_coarse;
-  logic [32:0]          power_coarse;
-  logic [1:0]           coarse_reg;
-  logic [32:0]          denominator_mid;
-  logic [32:0]          power_mid;
-  logic [SIDE_BITS-1:0] side_mid;
-  logic [3:0]           fine;
-  logic [32:0]          denominator_fine;
-  logic [32:0]          power_fine;
-
-  // Track the two stages
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      mid_valid <= 1'b0;
-      out_valid <= 1'b0;
-    end else begin
-      mid_valid <= in_valid;
-      out_valid <= mid_valid;
-    end
-  end
+  logic        mid_clk;
+  logic        out_clk;
+  logic [1:0]  coarse;
+  logic [32:0] denominator_coarse;
+  logic [32:0] power_coarse;
+  logic [1:0]  coarse_reg;
+  logic [32:0] denominator_mid;
+  logic [32:0] power_mid;
+  logic [3:0]  fine;
+  logic [32:0] denominator_fine;
+  logic [32:0] power_fine;
 
   fde_clock_gate u_cg_mid (
     .clk        (clk),
-    .enable     (in_valid || rst),
+    .enable     (load || rst),
     .test_enable(scan_en),
     .gated_clk  (mid_clk)
   );
 
   fde_clock_gate u_cg_out (
     .clk        (clk),
-    .enable     (mid_valid || rst),
+    .enable     (finish || rst),
     .test_enable(scan_en),
     .gated_clk  (out_clk)
   );
@@ -75,7 +58,6 @@ module fde_weight_normalise #(
     coarse_reg <= coarse;
     denominator_mid <= denominator_coarse;
     power_mid <= power_coarse;
-    side_mid <= side_in;
   end
 
   // Shift by 8, 4, 2 and 1 where the top bits are zero
@@ -95,7 +77,6 @@ module fde_weight_normalise #(
     zeros <= {coarse_reg, fine};
     denominator_top <= denominator_fine[32:17];
     power_top <= power_fine[32:17];
-    side_out <= side_mid;
   end
 
 endmodule
