@@ -43,10 +43,6 @@ module fde_weight #(
   localparam int LEFT = (fde_pkg::RECIP_EXP > 4) ? fde_pkg::RECIP_EXP - 4 : 0;
   localparam int SHIFT_BASE = 36 - fde_pkg::RECIP_EXP + LEFT;
 
-  localparam logic [1:0] SQUARE = 2'd0;
-  localparam logic [1:0] SCALE = 2'd1;
-  localparam logic [1:0] WEIGHT = 2'd2;
-
   logic         start;
   logic         link_wr_en;
   logic [7:0]   link_wr_addr;
@@ -75,11 +71,7 @@ module fde_weight #(
   logic [15:0]  channel_i;
   logic [15:0]  channel_q;
   logic         multiply;
-  logic [1:0]   pair;
   logic [31:0]  product;
-  logic [15:0]  gain;
-  logic         sum_clk;
-  logic [31:0]  power;
   logic [32:0]  denominator;
   logic         normal_load;
   logic         normal_finish;
@@ -239,28 +231,18 @@ module fde_weight #(
     channel_q <= early_q;
   end
 
-  // Schedule the six products of a bin on one multiplier
-  // Slots 2 and 3 of the first frame take the squares, slots 4 and 5 of the
-  // third frame the gain and bias products, and slots 6 and 7 the weights.
-  always_comb begin
-    multiply = 1'b0;
-    pair = SQUARE;
-    if (frame[0] && slot[2:1] == 2'd1) begin
-      multiply = 1'b1;
-    end
-    if (frame[2] && slot[2]) begin
-      multiply = 1'b1;
-      pair = slot[1] ? WEIGHT : SCALE;
-    end
-  end
+  // Schedule the seven products of a bin on one multiplier
+  // Slots 2 and 3 of the first frame take the squares, slots 4 to 7 of the
+  // third frame the gain, the bias and the weights, and slot 0 after them the
+  // scaled bias.
+  assign multiply = (frame[0] && slot[2:1] == 2'd1) || (frame[2] && (slot[2] || slot == '0));
 
   fde_weight_mul_pair u_mul (
     .clk       (clk),
     .rst       (rst),
     .scan_en   (scan_en),
     .in_valid  (multiply),
-    .pair      (pair),
-    .second    (slot[0]),
+    .slot      (slot),
     .bin_i     (bin_i),
     .bin_q     (bin_q),
     .scale     (scale),
@@ -268,27 +250,17 @@ module fde_weight #(
     .power_top (power_kept),
     .channel_i (channel_i),
     .channel_q (channel_q),
-    .product   (product),
-    .gain      (gain)
+    .product   (product)
   );
 
   // Add the noise variance to the squares, taking a zero denominator as one
-  fde_clock_gate u_cg_sum (
-    .clk        (clk),
-    .enable     ((frame[0] && slot == 3'd5) || rst),
-    .test_enable(scan_en),
-    .gated_clk  (sum_clk)
-  );
-
-  always_ff @(posedge sum_clk) begin
-    power <= product;
-    denominator <= 33'(product) + 33'(noise) | 33'({bin_q, bin_i} == '0 && noise_zero);
-  end
+  assign denominator = 33'(product) + 33'(noise) | 33'({bin_q, bin_i} == '0 && noise_zero);
 
   // Normalise the denominator and the power
-  // The result is taken at slot 3 of the second frame and held for the eight
-  // cycles of the division, which starts at slot 4.
-  assign normal_load = frame[0] && slot == 3'd6;
+  // The sum of squares is out of the multiplier at slot 5 only. The result is
+  // taken at slot 3 of the second frame and held for the eight cycles of the
+  // division, which starts at slot 4.
+  assign normal_load = frame[0] && slot == 3'd5;
   assign normal_finish = frame[1] && slot == 3'd3;
 
   fde_weight_normalise u_normalise (
@@ -298,7 +270,7 @@ module fde_weight #(
     .load           (normal_load),
     .finish         (normal_finish),
     .denominator    (denominator),
-    .power          (power),
+    .power          (product),
     .zeros          (zeros),
     .denominator_top(divisor),
     .power_top      (power_top)
@@ -409,15 +381,14 @@ module fde_weight #(
     end
   end
 
-  // Sum the bias terms and form the threshold
+  // Sum the scaled bias terms and form the threshold
   fde_weight_thresh u_thresh (
     .clk       (clk),
     .rst       (rst),
     .scan_en   (scan_en),
     .clear     (start),
-    .scale     (scale),
-    .bias_valid(frame[2] && slot == 3'd7),
-    .bias      (product[30:15]),
+    .term_valid(frame[3] && slot == 3'd2),
+    .term      (product[27:0]),
     .ready     (threshold_ready),
     .threshold (set_threshold)
   );
