@@ -1,6 +1,6 @@
 // Weight unit
 module fde_weight #(
-  parameter int WEIGHT_CYCLES = 4
+  parameter int WEIGHT_CYCLES = 8
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -93,6 +93,7 @@ module fde_weight #(
   logic         word_full;
   logic [4:0]   word_index;
   logic         words_done;
+  logic         term_valid;
   logic         threshold_ready;
 
   // Receive channel sets
@@ -315,7 +316,6 @@ module fde_weight #(
     .in_valid (sat_valid),
     .value    (product),
     .shift    (weight_shift),
-    .out_valid(),
     .weight   (weight)
   );
 
@@ -382,16 +382,29 @@ module fde_weight #(
   end
 
   // Sum the scaled bias terms and form the threshold
+  // Bins follow each other in every frame, so the last term is the one with no
+  // bin behind it.
+  assign term_valid = frame[3] && slot == 3'd2;
+
   fde_weight_thresh u_thresh (
     .clk       (clk),
     .rst       (rst),
     .scan_en   (scan_en),
     .clear     (start),
-    .term_valid(frame[3] && slot == 3'd2),
+    .term_valid(term_valid),
+    .last_term (term_valid && frame[2:0] == '0),
     .term      (product[27:0]),
     .ready     (threshold_ready),
     .threshold (set_threshold)
   );
+
+  // Check that the frame is the unit's cycles per bin
+  // The schedule above is laid out for eight cycles a bin.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (WEIGHT_CYCLES == 8);
+    end
+  end
 
   // Report the set once its last word is written
   always_ff @(posedge clk) begin

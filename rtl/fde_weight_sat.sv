@@ -8,7 +8,6 @@ module fde_weight_sat #(
   input  logic        in_valid,
   input  logic [31:0] value,
   input  logic [5:0]  shift,
-  output logic        out_valid,
   output logic [11:0] weight
 );
 
@@ -21,15 +20,6 @@ module fde_weight_sat #(
   logic                   fits_reg;
   logic [12:0]            unrounded_reg;
   logic [13:0]            rounded;
-
-  // Track the stage
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      out_valid <= 1'b0;
-    end else begin
-      out_valid <= in_valid;
-    end
-  end
 
   fde_clock_gate u_cg_mid (
     .clk        (clk),

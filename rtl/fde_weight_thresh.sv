@@ -7,6 +7,7 @@ module fde_weight_thresh
   input  logic        scan_en,
   input  logic        clear,
   input  logic        term_valid,
+  input  logic        last_term,
   input  logic [27:0] term,
   output logic        ready,
   output logic [15:0] threshold
@@ -14,26 +15,18 @@ module fde_weight_thresh
 
   localparam logic [35:0] ROUND = 36'(1) << (THRESHOLD_SHIFT - 1);
 
-  logic        last_term;
-  logic [7:0]  term_count;
   logic        finish;
   logic        sum_clk;
   logic        threshold_clk;
   logic [35:0] sum;
   logic [35:0] rounded;
 
-  // Count the terms of the set
-  assign last_term = term_valid && term_count == 8'd255;
-
+  // Finish after the last term
   always_ff @(posedge clk) begin
     if (rst || clear) begin
-      term_count <= '0;
       finish <= 1'b0;
       ready <= 1'b0;
     end else begin
-      if (term_valid) begin
-        term_count <= term_count + 8'd1;
-      end
       finish <= last_term;
       if (finish) begin
         ready <= 1'b1;
