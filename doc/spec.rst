@@ -153,7 +153,7 @@ Constant               Value    Use
 ``RECIP_EXP``          9        Exponent of the weight formula
 ``THRESHOLD_SHIFT``    26       Shift of the threshold formula
 ``LLR_SHIFT``          4        Shift from a demapper value to an LLR
-``WEIGHT_CYCLES``      8        Weight unit cycles per bin (1 to 8)
+``WEIGHT_CYCLES``      8        Weight unit cycles per bin (8 only)
 =====================  =======  ==============================================
 
 Transform schedule
@@ -282,8 +282,7 @@ and the LLR scale. The set goes into ``u_chan``, one bin a word at address
 3. ``z`` is the number of leading zeros of ``d`` in 33 bits, and ``m`` is bits
    32 to 17 of ``d << z`` (16 bits, top bit set).
 4. ``r = floor((2^31 - 1) / m)`` (16 bits, 32768 to 65535), by restoring
-   division in ``ceil(16 / WEIGHT_CYCLES)`` stages, each taking one quotient
-   bit a cycle.
+   division in one stage that takes two quotient bits a cycle.
 5. ``g = round(s * r, 12)`` (16 bits, unsigned).
 6. ``a = I * g`` and ``b = -Q * g`` (33 bits, signed).
 7. With ``h = 48 - RECIP_EXP - 12 - z``: if ``h > 0`` the weight is
@@ -293,7 +292,59 @@ and the LLR scale. The set goes into ``u_chan``, one bin a word at address
    ``p << z``. The set's bias sum ``M`` (24 bits) adds ``u`` over all bins.
 
 After the last bin the threshold is ``T = min(round(s * M, THRESHOLD_SHIFT),
-65535)``.
+65535)``. The RTL sums ``s * u`` over the bins in 36 bits, which is ``s * M``
+exactly, so ``T`` is at most 1,024 and the limit is never reached.
+
+The unit is laid out for ``WEIGHT_CYCLES = 8``, and an assertion in
+``fde_weight`` fails at any other value. Every bin has a frame of eight cycles
+from its read, and bins follow each other in every frame until the set is
+read. One 17 x 17 multiplier with radix-4 Booth rows serves all seven products
+of a bin, in the slots of the table, so at most one product starts in any
+cycle. Its first stage reduces the rows to a sum and a carry vector, and its
+second adds them to a 16-bit addend or to the previous product, which sums the
+two squares. A product is out two cycles after it starts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Frame of the bin
+     - Slot
+     - Work
+   * - 1st
+     - 0, 1
+     - Read ``u_chan``, register ``I`` and ``Q``
+   * - 1st
+     - 2, 3
+     - Start ``I*I``, then ``Q*Q`` added to it
+   * - 1st
+     - 5
+     - Add ``sigma^2`` and take the first normalising shift (32 and 16)
+   * - 2nd
+     - 3
+     - Take the second shift (8 to 1), ``m``, ``m_p`` and ``z``
+   * - 2nd and 3rd
+     - 4 to 3
+     - Divide, two quotient bits a cycle
+   * - 3rd
+     - 4, 5
+     - Start ``s*r + 2048``, then ``m_p*r``
+   * - 3rd
+     - 6, 7
+     - Start ``I*g``, then ``~Q*g + g`` (which is ``-Q*g``)
+   * - 4th
+     - 0
+     - Start ``s*u``, round and shift ``a``
+   * - 4th
+     - 1, 2
+     - Round and shift ``b``, then write both weights into their lane
+   * - 4th
+     - 2
+     - Add ``s*u`` to the threshold sum
+
+``I`` and ``Q`` are kept in three registers in turn, and ``m_p`` and the
+weight shift in one more, because each of them is still needed after the next
+bin has taken the register before it.
 
 Channel bins and the noise variance are given in transform data units, for
 symbols whose I and Q levels are 1 (QPSK) or 1 and 3 (16-QAM) in magnitude.
@@ -312,11 +363,10 @@ and lane ``4*f + q`` of position ``n = 64*d3 + 16*d2 + 4*(2*e + f) + q`` with
 zero. The weight unit reads ``u_chan`` in that order, so each word of eight
 weights is complete before it is written.
 
-A set is ready ``256 * WEIGHT_CYCLES`` cycles plus about 50 cycles of pipeline
-after its last bin has been written, which is about 300 to 2,100 cycles across
-the range of ``WEIGHT_CYCLES``. Bench run test=headers saw sets ready within
-2,090 and 2,091 cycles of their last bin beat at ``WEIGHT_CYCLES = 8`` (found
-by polling, so an upper bound). A set is used from the block that its header
+A set is ready ``256 * WEIGHT_CYCLES`` cycles plus about 30 cycles of pipeline
+after its last bin has been written, within the required 300 to 2,100 cycles.
+Bench run test=headers saw sets ready within 2,079 and 2,080 cycles of their
+last bin beat (found by polling, so an upper bound). A set is used from the block that its header
 names, provided that the set is ready when that block starts its first pass, so
 that ready time is the lead that a header must give.
 
