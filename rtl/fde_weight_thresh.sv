@@ -15,22 +15,16 @@ module fde_weight_thresh
 
   localparam logic [35:0] ROUND = 36'(1) << (THRESHOLD_SHIFT - 1);
 
-  logic        finish;
   logic        sum_clk;
-  logic        threshold_clk;
   logic [35:0] sum;
   logic [35:0] rounded;
 
-  // Finish after the last term
+  // Mark the set ready once its last term is in
   always_ff @(posedge clk) begin
     if (rst || clear) begin
-      finish <= 1'b0;
       ready <= 1'b0;
-    end else begin
-      finish <= last_term;
-      if (finish) begin
-        ready <= 1'b1;
-      end
+    end else if (last_term) begin
+      ready <= 1'b1;
     end
   end
 
@@ -50,20 +44,10 @@ module fde_weight_thresh
     end
   end
 
-  // Round the sum
+  // Round the sum, which holds until the next set clears it
   // Each term is below 2^28, so the sum of 256 is below 2^36 and the rounded
   // threshold is at most 1024, never at the 16-bit limit.
   assign rounded = (sum + ROUND) >> THRESHOLD_SHIFT;
-
-  fde_clock_gate u_cg_threshold (
-    .clk        (clk),
-    .enable     (finish || rst),
-    .test_enable(scan_en),
-    .gated_clk  (threshold_clk)
-  );
-
-  always_ff @(posedge threshold_clk) begin
-    threshold <= rounded[15:0];
-  end
+  assign threshold = rounded[15:0];
 
 endmodule
