@@ -57,6 +57,7 @@ module fde_weight #(
   logic         reading;
   logic [7:0]   read_count;
   logic [2:0]   slot;
+  logic [2:0]   next_slot;
   logic         issue;
   logic [7:0]   read_addr;
   logic [3:0]   frame;
@@ -146,6 +147,7 @@ module fde_weight #(
   // Slot counts the cycles of each bin's frame and keeps running after the last
   // read, so that the last bins can drain through the schedule below.
   assign issue = reading && slot == '0;
+  assign next_slot = start ? '0 : (issue || slot != '0 || (busy && !reading)) ? slot + 3'd1 : slot;
   assign read_addr = {read_count[1:0], read_count[3:2], read_count[5:4], read_count[7:6]};
 
   always_ff @(posedge clk) begin
@@ -169,11 +171,7 @@ module fde_weight #(
       if (issue) begin
         read_count <= read_count + 8'd1;
       end
-      if (start) begin
-        slot <= '0;
-      end else if (issue || slot != '0 || (busy && !reading)) begin
-        slot <= slot + 3'd1;
-      end
+      slot <= next_slot;
       read_valid <= issue;
     end
   end
@@ -243,7 +241,7 @@ module fde_weight #(
     .rst       (rst),
     .scan_en   (scan_en),
     .in_valid  (multiply),
-    .slot      (slot),
+    .next_slot (next_slot),
     .bin_i     (bin_i),
     .bin_q     (bin_q),
     .scale     (scale),

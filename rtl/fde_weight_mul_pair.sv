@@ -4,7 +4,7 @@ module fde_weight_mul_pair (
   input  logic        rst,
   input  logic        scan_en,
   input  logic        in_valid,
-  input  logic [2:0]  slot,
+  input  logic [2:0]  next_slot,
   input  logic [15:0] bin_i,
   input  logic [15:0] bin_q,
   input  logic [11:0] scale,
@@ -15,6 +15,7 @@ module fde_weight_mul_pair (
   output logic [31:0] product
 );
 
+  logic [7:0]  slot;
   logic        hold_clk;
   logic [15:0] hold;
   logic [15:0] gain;
@@ -23,64 +24,53 @@ module fde_weight_mul_pair (
   logic [15:0] addend;
   logic        accumulate;
 
+  // Decode the slot a cycle ahead
+  // The operand multiplexers sit in front of the Booth rows on the unit's
+  // slowest path, so their selects come straight from one-hot flops.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot <= 8'd1;
+    end else begin
+      slot <= 8'd1 << next_slot;
+    end
+  end
+
   // Take the gain from the scaled reciprocal as soon as it is out
   assign gain = product[27:12];
 
   // Hold the reciprocal, the gain or the bias for the next product
   fde_clock_gate u_cg_hold (
     .clk        (clk),
-    .enable     ((in_valid && slot[2] && slot != 3'd5) || rst),
+    .enable     ((in_valid && (slot[4] || slot[6] || slot[7])) || rst),
     .test_enable(scan_en),
     .gated_clk  (hold_clk)
   );
 
   always_ff @(posedge hold_clk) begin
-    case (slot[1:0])
-      2'd0: hold <= reciprocal;
-      2'd2: hold <= gain;
-      default: hold <= product[30:15];
-    endcase
+    if (slot[4]) begin
+      hold <= reciprocal;
+    end else if (slot[6]) begin
+      hold <= gain;
+    end else begin
+      hold <= product[30:15];
+    end
   end
 
   // Select the operands of each slot
   // The squares sum in the multiplier, and -Q*g is taken as ~Q*g + g.
-  always_comb begin
-    addend = '0;
-    accumulate = 1'b0;
-    case (slot)
-      3'd2: begin
-        a = {bin_i[15], bin_i};
-        b = {bin_i[15], bin_i};
-      end
-      3'd3: begin
-        a = {bin_q[15], bin_q};
-        b = {bin_q[15], bin_q};
-        accumulate = 1'b1;
-      end
-      3'd4: begin
-        a = 17'(scale);
-        b = {1'b0, reciprocal};
-        addend = 16'd2048;
-      end
-      3'd5: begin
-        a = {1'b0, power_top};
-        b = {1'b0, hold};
-      end
-      3'd6: begin
-        a = {channel_i[15], channel_i};
-        b = {1'b0, gain};
-      end
-      3'd7: begin
-        a = ~{channel_q[15], channel_q};
-        b = {1'b0, hold};
-        addend = hold;
-      end
-      default: begin
-        a = 17'(scale);
-        b = {1'b0, hold};
-      end
-    endcase
-  end
+  assign a = ({17{slot[2]}} & {bin_i[15], bin_i})
+           | ({17{slot[3]}} & {bin_q[15], bin_q})
+           | ({17{slot[4] || slot[0]}} & 17'(scale))
+           | ({17{slot[5]}} & {1'b0, power_top})
+           | ({17{slot[6]}} & {channel_i[15], channel_i})
+           | ({17{slot[7]}} & ~{channel_q[15], channel_q});
+  assign b = ({17{slot[2]}} & {bin_i[15], bin_i})
+           | ({17{slot[3]}} & {bin_q[15], bin_q})
+           | ({17{slot[4]}} & {1'b0, reciprocal})
+           | ({17{slot[5] || slot[7] || slot[0]}} & {1'b0, hold})
+           | ({17{slot[6]}} & {1'b0, gain});
+  assign addend = ({16{slot[4]}} & 16'd2048) | ({16{slot[7]}} & hold);
+  assign accumulate = slot[3];
 
   fde_weight_mul u_mul (
     .clk       (clk),
