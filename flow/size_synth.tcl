@@ -120,8 +120,9 @@ while {[gets $stat line] >= 0} {
   }
 }
 close $stat
-if {[array size cells] < 100} {
-  error "size: [array size cells] modules in $build/size_stat.txt, expected one per instance"
+set gate_modules [llength [lsearch -all -glob [array names cells] {fde_clock_gate*}]]
+if {$gate_modules == 0 || [array size cells] < $gate_modules + [llength $units] - 1} {
+  error "size: [array size cells] modules in $build/size_stat.txt ($gate_modules clock gates), expected one per instance"
 }
 
 # Name the unit of each module by its instance path
