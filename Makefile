@@ -17,6 +17,7 @@ model:
 # Bench vectors, generated from the model
 cases:
 	$(PYTHON) tests/gen_cases.py
+	$(PYTHON) tests/gen_threshold_case.py
 
 # Bench on the RTL
 bench:
