@@ -33,17 +33,17 @@ foreach {name master_name} {
 }
 
 # Set the outline
-# Release 2.0 keeps 46% utilization at 1.25:1 on a smaller netlist. Release
-# 1.1 stood on 594 rows, and the north memories stay flush with the north edge
-# on the 2.16 um memory grid only if the count moves in steps of eight rows
-# (586, 578, 570 and so on). The aim is 570 rows (153.90 um) and 3,563 sites
-# (192.402 um, 1.2502:1), a die of 30,363 um2 with the 1.08 um margin. The
-# recovered netlist's routed cells and macros must fill 46% of that core
-# (13,621 um2 of 29,611 um2). The synthesized and routed areas of the recovered
-# netlist are not known yet, and go in this sentence once its first full pass
-# is routed.
-set rows 554
-set sites 3463
+# Release 2.0 keeps 46% utilization at 1.25:1 on the recovered netlist. The
+# north memories stay flush with the north edge on the 2.16 um memory grid only
+# if the row count moves in steps of eight from release 1.1's 594. The
+# recovered netlist synthesizes to 4,803.7 um2 and placed at 5,325.3 um2 of
+# cells and 111.2 um2 of taps on this core. Release 1.1 grew by 444 um2 from
+# placement to its final layout, so about 12,020 um2 with the 6,143.0 um2 of
+# macros fills 46% of 26,130 um2, or 144.6 x 180.7 um at 1.25:1. The nearest
+# legal count is 538 rows (145.26 um) and 3,363 sites (181.602 um, 1.2502:1),
+# a die of 27,090 um2 with the 1.08 um margin.
+set rows 538
+set sites 3363
 
 set site_width 0.054
 set row_height 0.270
