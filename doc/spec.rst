@@ -612,14 +612,164 @@ which is at least ``3P - 636`` cycles after the sink stopped (1,164 cycles at
 Size
 ----
 
-The requirement estimates the block at about 47,000 placed cells. The design
-itself is larger. At its smallest setting (``WEIGHT_CYCLES`` = 8) it
-synthesizes to 61,777 cells, and runs R7 and R9 placed and routed 69,045
-and 66,416. The four 16x12 complex multipliers alone take 27,686 cells, 59%
-of the estimate, and together with the weight unit (14,211) and the demapper
-(5,739) they hold 77% of the netlist.
+The requirement estimates the block at about 47,000 placed cells. Release
+2.0 synthesizes to 38,634 cells and 4,803.7 um² (``make synth`` and
+``make size-report`` at the RTL freeze), against release 1.1's 61,777 cells
+and 7,374.5 um². Three changes recovered the area. The complex multipliers
+take Booth rows in carry-save form (section Butterfly), which took their four
+lines from 3,187.0 to 2,401.4 um². Synthesis maps full adders to FAx1, a
+0.20 um² cell that replaces two XOR2x2 and a MAJx2 (0.45 um²), which took
+the multipliers to 1,569.9 um² and the block to 5,490.1 um². The weight unit
+runs every product of a bin on one Booth multiplier (section Weights), which
+took it from 1,327.5 um² (after the FAx1 mapping) to 685.1 um². The area recovery's
+run record gives each step and the multiplier forms that were compared.
 
-The table gives the netlist of run R5's synthesis by unit, as
+Cells are attributed as described below. Units that did not change move by a
+few percent between the two columns, because ABC maps the flat netlist as a
+whole.
+
+.. list-table:: Flat netlist by unit, release 1.1 (run R5's synthesis) and release 2.0
+   :header-rows: 1
+   :widths: 34 11 9 11 11 9 11
+
+   * - Unit
+     - Cells, 1.1
+     - Flops, 1.1
+     - Area, 1.1 (um²)
+     - Cells, 2.0
+     - Flops, 2.0
+     - Area, 2.0 (um²)
+   * - Input framer
+     - 633
+     - 254
+     - 107.1
+     - 642
+     - 254
+     - 107.4
+   * - Transform engine, without the units below
+     - 2,712
+     - 1,101
+     - 450.6
+     - 2,664
+     - 1,109
+     - 448.7
+   * - Complex multiplier 0 (``g_cmul[0]``)
+     - 6,981
+     - 297
+     - 802.2
+     - 3,214
+     - 178
+     - 388.8
+   * - Complex multiplier 1
+     - 6,991
+     - 292
+     - 803.4
+     - 3,247
+     - 174
+     - 389.7
+   * - Complex multiplier 2
+     - 6,878
+     - 292
+     - 790.9
+     - 3,290
+     - 174
+     - 392.9
+   * - Complex multiplier 3
+     - 6,836
+     - 292
+     - 790.5
+     - 3,226
+     - 174
+     - 388.6
+   * - Butterfly
+     - 2,176
+     - 275
+     - 262.2
+     - 2,244
+     - 275
+     - 267.1
+   * - Bank networks
+     - 2,781
+     - 0
+     - 230.0
+     - 2,946
+     - 0
+     - 250.7
+   * - Twiddle ROMs, three
+     - 931
+     - 95
+     - 101.4
+     - 966
+     - 95
+     - 105.2
+   * - Weight unit
+     - 14,211
+     - 1,555
+     - 1,656.3
+     - 5,534
+     - 856
+     - 685.1
+   * - Demapper
+     - 5,739
+     - 852
+     - 693.6
+     - 5,740
+     - 851
+     - 694.7
+   * - LLR output
+     - 2,368
+     - 672
+     - 344.4
+     - 2,426
+     - 672
+     - 347.7
+   * - Control and reset synchronizers
+     - 1,523
+     - 247
+     - 181.6
+     - 1,489
+     - 241
+     - 180.3
+   * - Registers
+     - 412
+     - 81
+     - 51.3
+     - 414
+     - 81
+     - 51.0
+   * - Pass-through
+     - 520
+     - 258
+     - 86.9
+     - 519
+     - 258
+     - 86.8
+   * - Clock gates
+     - 84
+     - 0
+     - 22.0
+     - 72
+     - 0
+     - 18.9
+   * - Not attributed (tie cells)
+     - 1
+     - 0
+     - 0.0
+     - 1
+     - 0
+     - 0.0
+   * - Total
+     - 61,777
+     - 6,563
+     - 7,374.5
+     - 38,634
+     - 5,392
+     - 4,803.7
+
+Release 1.1 in detail
+~~~~~~~~~~~~~~~~~~~~~
+
+The table below gives the netlist of run R5's synthesis by unit, as
 ``make size-report`` counts it. The netlist is flat, so only the registers
 carry their unit in their names. Every other cell takes the unit of the
 registers that it feeds through logic, or else of the registers that feed it
