@@ -56,3 +56,9 @@ reason = "the interface ignores address bits 1:0, write data above bit 6 and str
 top = "fde_threshold_tb"
 files = ["tests/fde_threshold_tb.sv"]
 plusargs = ["+test=threshold"]
+
+# Sink held while blocks keep arriving, so that all four slots fill
+[[extra_bench]]
+top = "fde_slots_tb"
+files = ["tests/fde_slots_tb.sv"]
+plusargs = ["+test=slots"]

@@ -49,3 +49,30 @@ unless the sum is at that point and a threshold one higher changes the LLRs (it 
 | `samples.hex` | 160 sample beats of the block |
 | `set.hex` | Header, with target 0, and 128 bin beats of the set |
 | `llr.hex` | 128 LLR beats of the block with the set, demapped as 16-QAM |
+
+## Slot backpressure
+
+`tests/fde_slots_tb.sv`, an extra bench of the sign-off configuration, holds `llr_tready` low
+while blocks keep arriving and checks that exactly four blocks hold slots. It reads the pool in
+`link/` and needs no files of its own. Every block is demapped as 16-QAM with the first set of
+the pool, and the pool blocks are sent in the order 0, 1, 2, 6, 7, 8, 9, 3, 4, 5, 0, 1.
+
+The sink is held twice for 3,000 cycles:
+
+| Stall | Sink held | Blocks arriving | Sample beats taken by the end |
+|---|---|---|---|
+| First | from reset, before block 0 leaves | back to back at the full input rate | 640 (blocks 0 to 3) |
+| Second | at beat 40 of block 6 | one every 600 cycles | 1,600 (blocks 0 to 9) |
+
+In each stall the next block must have been offered for at least 500 cycles and still be
+waiting, and `llr_tvalid` must stay high with its beat unchanged. After the first release,
+blocks 0 to 3 must leave within 640 cycles, which is less than one transform of 512 cycles plus
+the 512 beats, so blocks 1 to 3 must have been demapped during the stall. Block 4 must be taken
+within 8 cycles of block 0's last LLR beat. Every LLR beat of all 12 blocks is compared with
+`llr_qam16.hex`.
+
+A copy of `rtl/fde_ctrl.sv` in which slot 3 never counts as free fails the first stall with
+`BENCH FAIL slots: first stall: the sample port took 480 beats, not the 640 of blocks 0 to 3`.
+The control logic also keeps a filling state for each slot, which nothing reads while the framer
+holds its slot, so a slot that never enters that state changes no output and no bench can tell
+it apart.
