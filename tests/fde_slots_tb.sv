@@ -269,7 +269,7 @@ module fde_slots_tb;
     // Block 4 takes the slot that block 0 gave up
     while (beats_taken <= SLOTS * BLOCK_BEATS) begin
       @(negedge clk);
-      if (cycle - last_llr[0] > RESUME_CYCLES + 1)
+      if (cycle - last_llr[0] > RESUME_CYCLES)
         fail($sformatf("block %0d was not taken within %0d cycles of block 0 leaving", SLOTS,
                        RESUME_CYCLES));
     end

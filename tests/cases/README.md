@@ -54,7 +54,8 @@ unless the sum is at that point and a threshold one higher changes the LLRs (it 
 
 `tests/fde_slots_tb.sv`, an extra bench of the sign-off configuration, holds `llr_tready` low
 while blocks keep arriving and checks that exactly four blocks hold slots. It reads the pool in
-`link/` and needs no files of its own. Every block is demapped as 16-QAM with the first set of
+`link/` and needs no files of its own. Sign-off runs it in its coverage and mutants checks (`make function`),
+not in its bench check (`make bench`). Every block is demapped as 16-QAM with the first set of
 the pool, and the pool blocks are sent in the order 0, 1, 2, 6, 7, 8, 9, 3, 4, 5, 0, 1.
 
 The sink is held twice for 3,000 cycles:
@@ -71,8 +72,15 @@ the 512 beats, so blocks 1 to 3 must have been demapped during the stall. Block 
 within 8 cycles of block 0's last LLR beat. Every LLR beat of all 12 blocks is compared with
 `llr_qam16.hex`.
 
-A copy of `rtl/fde_ctrl.sv` in which slot 3 never counts as free fails the first stall with
-`BENCH FAIL slots: first stall: the sample port took 480 beats, not the 640 of blocks 0 to 3`.
-The control logic also keeps a filling state for each slot, which nothing reads while the framer
-holds its slot, so a slot that never enters that state changes no output and no bench can tell
-it apart.
+To see the bench fail, run it as the design's bench on a copy of the RTL in which slot 3 never
+counts as free (`slot_free[3]` held low in `fde_ctrl`). `signoff run --only lock,design,bench` on
+that copy stopped at the first stall:
+
+```
+fail run/test=slots: BENCH FAIL slots: first stall: the sample port took 480 beats, not the 640 of blocks 0 to 3 (cycle 5395)
+```
+
+The control logic also marks a slot as filling while the framer owns it. Nothing reads that state
+while the framer holds the slot, so a slot that never enters it changes no output. The same run
+on a copy in which no slot ever enters the filling state passed, and no bench can tell that fault
+apart from the design.
