@@ -6,7 +6,7 @@ CLOCK_LOGS ?= build/clock_report
 NUM_THREADS ?= 4
 CLOCK_OPENROAD = openroad -threads $(NUM_THREADS) -no_init -exit
 
-.PHONY: clock-report clock-report-selftest
+.PHONY: clock-report clock-report-selftest interclock-report
 
 # Report each corner in a session of its own
 # With several corners loaded, one corner's latencies mix with another's.
@@ -32,3 +32,16 @@ clock-report-selftest:
 	  echo "selftest: weak_leaves passed the report"; echo FAIL; exit 1; fi
 	@grep "^FAIL " $(CLOCK_LOGS)/selftest/report.log
 	@echo "selftest: weak_leaves failed the report"; echo PASS
+
+# Slack between clk and cfg_clk with the inter-clock uncertainty, SS and FF in sessions of their own
+INTERCLOCK_DB ?= build/fde/6_final.odb
+INTERCLOCK_SPEF ?= build/fde/6_final.spef
+interclock-report:
+	@mkdir -p $(CLOCK_LOGS); rm -f $(CLOCK_LOGS)/interclock.*; failed=""; \
+	for corner in slow fast; do \
+	  TIME_DB=$(INTERCLOCK_DB) TIME_SPEF=$(INTERCLOCK_SPEF) TIME_SDC=constraints/fde_func.sdc TIME_CORNER=$$corner \
+	    TIME_OUT=$(CLOCK_LOGS)/interclock.$$corner.txt FLOW_BUILD=$(FLOW_BUILD) \
+	    $(CLOCK_OPENROAD) flow/interclock.tcl > $(CLOCK_LOGS)/interclock.$$corner.log 2>&1 || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "interclock-report: failed at$$failed (see $(CLOCK_LOGS)/interclock.*.log)"; exit 1; fi; \
+	cat $(CLOCK_LOGS)/interclock.slow.txt $(CLOCK_LOGS)/interclock.fast.txt
