@@ -220,3 +220,43 @@ figure rests on the typical-only SRAM views and is an estimate.
      - 0
      - 66,416
      - 8,553
+   * - `S1 <s1_area_recovery.rst>`_, four-product Booth form, 570 rows
+     - 7859d89, weight unit of release 1.1
+     - placement
+     - +31.9
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 46,007
+     - 6,151
+   * - `S1 <s1_area_recovery.rst>`_, three-product Booth form, 570 rows
+     - 7859d89 with ``CMUL_PRODUCTS`` 3
+     - placement
+     - -66.6
+     - -2,514
+     - not timed
+     - not routed
+     - not routed
+     - 47,671
+     - 6,191
+   * - `S1 <s1_area_recovery.rst>`_, recovered RTL, 538 rows
+     - 4fb0337
+     - placement
+     - +55.6
+     - 0
+     - -12.5 (ideal clocks)
+     - not routed
+     - not routed
+     - 39,880
+     - 5,325
+   * - `R11 <r11_first_pass.rst>`_, ``make signoff``, clean checkout
+     - 4fb0337
+     - GDS and sign-off (failed ``record`` only)
+     - +33.4
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 42,602
+     - 5,714

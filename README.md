@@ -16,7 +16,101 @@ The specification is `doc/spec.rst`, the ports and registers are in
 the plan's review findings with their tests are in `doc/design_review.rst`.
 The bit-exact reference model is in `model/`.
 
-## Targets and results
+Release 1.2 (commit 7084cf6, run R10) is the signed-off release, and stays so
+until release 2.0 is signed off. Release 2.0, which recovers a third of the
+cell area and shrinks the die by 18%, has its RTL frozen and has been
+through one full pass (section Release 2.0). The rows below name the commit
+and run that each figure comes from.
+
+## Release 2.0
+
+Release 2.0 keeps the function, formats, ports, clocks, modes, memories and
+sign-off names of release 1.2. Its RTL is frozen at commit 4fb0337, and run
+R11, `make signoff` on a clean checkout of that commit with an empty build
+folder and HOME, took it to GDS and sign-off on the new outline
+(`runs/r11_first_pass.rst`). It is not signed off: sign-off failed its
+`record` check only, because `runs/signoff.csv` still holds release 1.1's
+figures.
+
+What changed from release 1.2:
+
+- The LLR saturation of release 1.2 is in the RTL of record: a lane of -32
+  leaves as -31 at the D inputs of `llr_tdata`, so release 2.0 sends -31 to
+  31, as release 1.2 does (`doc/interface.rst`, section LLR output).
+- The four complex multipliers recode the factor radix-4 Booth, six rows a
+  real product, compressed to a registered sum and carry in the first stage
+  (`doc/spec.rst`, section Butterfly). The three-product form was tried and
+  gave larger multipliers and -66.6 ps of placed slack
+  (`runs/s1_area_recovery.rst`). `make cmul-test` checks both forms against
+  the plain product over every pair of factor parts and the full sample
+  range. It found that releases 1.0 to 1.2 saturate a product of the weight
+  -2048 - 2048j and the sample -32768 - 32768j to -32768 instead of +32767,
+  which the Booth multiplier does not.
+- Synthesis maps full adders to FAx1.
+- The weight unit runs every product of a bin on one Booth multiplier,
+  divides two bits a cycle in one reciprocal stage and sums the threshold
+  per bin (`doc/spec.rst`, section Weights). A set now takes effect after
+  2,079 to 2,080 cycles (bench run `test=headers`).
+- The write network's selects are registered per lane from the stage-7
+  token, 24 flops that synthesis keeps and counts. The engine's
+  read-to-write latency stays 10, even, because the multiplier keeps three
+  stages, and an assertion requires every engine bank write to fall on a
+  phase-0 cycle (`make phase-selftest` shows it firing at a latency of 11).
+- The functional constraints add 30 ps of setup and hold uncertainty between
+  `clk` and `cfg_clk` in both directions, so the chip may skew the two clock
+  ports by 30 ps either way (`doc/integration.rst`, section Clocks).
+- The outline is 538 rows of 3,363 sites, derived from the recovered netlist
+  at 46% and 1.25:1 (`flow/floorplan.tcl`, `runs/s1_area_recovery.rst`).
+
+![Floorplan of run R11: macros named, cells coloured by unit, spare cells in black, pins by interface](runs/r11_floorplan.png)
+
+The picture is drawn by `make picture` from run R11's final layout. The
+routed layout is in `runs/r11_final.png`.
+
+| Figure | Release 1.1, run R9 | Release 2.0, run R11 |
+|---|---|---|
+| Synthesized cells, area (`make synth`) | 61,777, 7,374.5 um² | 38,634, 4,803.7 um² |
+| Complex multipliers, four, flat netlist (`make size-report`) | 27,686 cells, 3,187.0 um² | 12,977 cells, 1,560.0 um² |
+| Weight unit, flat netlist | 14,211 cells, 1,656.3 um² | 5,534 cells, 685.1 um² |
+| Rows, core | 594, 200.286 x 160.380 um | 538, 181.602 x 145.260 um (1.250:1) |
+| Die | 32,906 um² | 27,090 um² (183.762 x 147.420 um) |
+| Utilization, every placed cell but fill, with the macros | 46.17% | 45.37% |
+| Routed cells, cell area | 66,416, 8,553.4 um² | 42,602, 5,713.9 um² (and 3,812 taps) |
+| `clk` setup at SS | +28.3 ps | +33.4 ps |
+| Hold at FF, both modes | +4.6 ps | +4.2 ps |
+| `cfg_clk` to `clk` / `clk` to `cfg_clk` hold at FF (`make interclock-report`) | +14.5 / +35.3 ps with 8 ps of uncertainty | +15.6 / +8.9 ps with 38 ps |
+| Power at TT on the workload | 72.97 mW | 68.69 mW |
+| Block cycles, latency (bench run `test=workload`) | 512, 640 | 512, 640 |
+| DRC, LVS, routing | clean | clean |
+| Sign-off | `SIGNOFF PASS fde: 29 passed` | `SIGNOFF FAIL fde: 28 passed; failed: record` |
+
+Every figure comes from sign-off unless the row names another command, and
+rests on the SRAMs' typical-only views, so it is an estimate. Every own check
+and self-test passed in R11.
+
+Closed in release 2.0 so far: the area recovery in the multipliers and the
+weight unit, the RTL freeze, the LLR saturation in the RTL, the registered
+write selects, the inter-clock allowance, the outline at 46% on a legal row
+count, and a first full pass that met timing, DRC and LVS with no ECO round.
+
+Open:
+
+- `record` fails until release 2.0's figures are recorded from a full run,
+  and release 2.0's die-area goal is still to be locked from this outline.
+  Release 2.0 is then to be signed off by one uninterrupted `make signoff`
+  from an empty build folder at the commit that holds those figures.
+- The two clock trees' mean insertions are 27.8 ps apart at SS, against the
+  plan's 30 ps (release 1.1: 2.9 ps). Not traced.
+- The spare islands keep release 1.1's mix and reach, 975 cells, which is
+  1.44% of the smaller cell area against about 1%.
+- Two mutants survive and cannot be caught by any bench: one marks a slot as
+  filling in a state that nothing reads, the other enables extra reads of
+  the channel memory whose data is never used (`tests/cases/README.md`,
+  section Slot backpressure).
+- All timing and power rest on the SRAMs' typical-only views and are
+  estimates.
+
+## Targets and results of release 1.1
 
 Every figure below comes from run R9, `make signoff` on a clean checkout of
 commit 3a2f6a6 (`runs/r9_release.rst`), unless the row names another run.
@@ -299,6 +393,7 @@ run (`make phase-selftest`). It prints `ci: N passed, N failed` at the end.
 | `hold-classes` | The route stage's hold estimate against the extracted figure, by endpoint class, and the hold buffers on the shift paths |
 | `picture` | Floorplan picture of `PICTURE_DB` with cells coloured by unit, macros named and pins by interface, written to `PICTURE` |
 | `cmul-test`, `cmul-test-selftest` | The complex multiplier against the plain product over every pair of factor parts, in both forms; the self-test recodes the digit -2 as 0 in a copy and requires the test to fail |
+| `interclock-report` | Slack between `clk` and `cfg_clk` at SS and FF with the inter-clock uncertainty, on `INTERCLOCK_DB` (the final database by default) |
 | `phase-selftest` | Delays the engine's bank writes by a cycle in a copy of the RTL and requires every bench run to stop at the phase assertion |
 | `signoff` | Everything from a clean checkout to GDS, then `signoff` and the project's own checks |
 
@@ -326,9 +421,16 @@ date alone. `build/` may be a link to a cache folder.
 
 ## RTL freeze
 
-The RTL is frozen at commit 4696683. No later run called for an RTL change:
-the misses of runs R1 and R2 were in the layout, and runs R3 to R9 changed
-only the flow and the floorplan. Runs are recorded in `runs/`, each with the
+Release 2.0's RTL is frozen at commit 4fb0337, the commit of run R11, with
+the outline of 538 rows and 3,363 sites and a routed cell area of 5,713.9
+um². A later RTL change needs a reason from a report, a review or a failing
+test.
+
+Releases 1.0 to 1.2 were built on the RTL frozen at commit 4696683. It was
+changed for release 2.0 for a reason from a report: the size table
+(`doc/spec.rst`, section Size) put the block at 61,777 cells against the
+requirement's estimate of 47,000, with the multipliers at 43% of the area and
+the weight unit at 22% (`runs/s1_area_recovery.rst`). Runs are recorded in `runs/`, each with the
 commit it was made from, and `runs/README.rst` tables them. `runs/signoff.csv`
 holds the main figures that sign-off's `record` check compares against,
 written by `signoff run --record`.
