@@ -270,11 +270,11 @@ constraints time every path between the two clocks with 30 ps of setup and
 hold uncertainty on top of the configuration clock's own (90 ps for setup and
 38 ps for hold), and the route and ECO stages repair against those figures.
 
-.. note::
-
-   Release 2.0's tightest hold between the clocks at FF has not been measured
-   yet. It is to be entered here, with the run that measured it, from release
-   2.0's first full layout.
+In release 2.0's first full layout (run R11, ``make interclock-report``),
+the tightest hold at FF with those 38 ps was +15.6 ps from ``cfg_clk`` to
+``clk`` and +8.9 ps from ``clk`` to ``cfg_clk``, and the setup at SS +539.0
+and +517.9 ps, so the 30 ps allowance holds with no path missed. Release 2.0
+is not signed off yet, and its figures may move before its release.
 
 Release 1.1 was timed with 8 ps of hold uncertainty between the clocks. In run
 R9 (release 1.1) the tightest hold at FF was +35.28 ps from ``clk`` to
