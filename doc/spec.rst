@@ -1073,16 +1073,22 @@ five buffers an input pin, no memory needs more than its room. In R7
 Floorplan
 ---------
 
-The outline was frozen at RTL freeze from the routed areas of the last full
-layout before it (run R5): 8,617.9 um² of standard cells and 6,143.0 um² of
-macros. At 46% utilization they need a core of 32,089 um², which at 1.25:1 is
-200.28 x 160.22 um. The floorplan script holds the core at fixed numbers
-rounded to the grids. The height is 594 rows of 0.27 um (160.380 um), the
-nearest row count that puts ``u_wgt`` and ``u_llr0`` on the 2.16 um memory
-grid within a row of the north edge. The width is 3,709 sites of 0.054 um
-(200.286 um). The core is therefore 200.286 x 160.380 um (1.249:1, 32,122 um²),
-and with a 1.08 um margin all round the die is 202.446 x 162.540 um
-(32,906 um²). The macro area follows from the kit's LEF abstracts:
+Release 2.0's outline is set from the recovered netlist. It synthesizes to
+4,803.7 um² and placed at 5,325.3 um² of cells and 111.2 um² of taps on the
+outline below. Release 1.1 grew by 444 um² from placement to its final
+layout, so about 12,020 um² of cells, taps and macros are expected, which at
+46% utilization need a core of about 26,130 um², 180.7 x 144.6 um at 1.25:1.
+The north memories stand on the 2.16 um memory grid flush with the north
+edge only if the row count moves in steps of eight from release 1.1's 594.
+The nearest legal count is 538 rows of 0.27 um (145.260 um), and the width is
+3,363 sites of 0.054 um (181.602 um). The core is therefore 181.602 x 145.260
+um (1.250:1, 26,380 um²), and with a 1.08 um margin all round the die is
+183.762 x 147.420 um (27,090 um²). The first full layout on it (run R11)
+routed 5,713.9 um² of cells and stood at 45.37%.
+
+Release 1.1 stood on 594 rows of 3,709 sites, a core of 200.286 x 160.380 um
+and a die of 202.446 x 162.540 um (32,906 um²). The macro area follows from
+the kit's LEF abstracts:
 
 .. list-table::
    :header-rows: 1
@@ -1114,10 +1120,10 @@ clock tree, hold and repair buffers included) plus the macros, over the core
 area. The final layout must stand at 46% within one point, which
 ``make check-floorplan`` holds it to.
 
-Data flows west to east in columns. The framer takes the west 40.4 um. The
-west bank pair follows, then the engine (78.9 um between the bank pairs), the
-east bank pair, a demapper column of 31.0 um, and the LLR memories against the
-east edge. The south 33.0 um of the core is kept for the pass-through, with
+Data flows west to east in columns. The framer takes the west 35.4 um. The
+west bank pair follows, then the engine (69.1 um between the bank pairs), the
+east bank pair, a demapper column of 27.2 um, and the LLR memories against the
+east edge. The south 29.9 um of the core is kept for the pass-through, with
 its first stage near the west pins and its second near the east pins, away
 from the bank wires at the center. Each bank brings 144 signal pins to the
 engine, 576 in all. Each LLR memory brings 520 to the demapper column, which
@@ -1129,8 +1135,11 @@ multipliers filled most of the west column and the south band, with the
 framer's own cells at the west pins and the pass-through registers at both
 ends (``runs/r5_floorplan.png``).
 
-The frozen outline is 7.9 um wider and 6.5 um taller than the layout of run
-R5, whose core was sized from the synthesized netlist. In R5 the congestion
+The column widths and the south band keep release 1.1's shares of the width
+between the macro columns and of the height (40.4, 78.9 and 31.0 um of
+200.286 um, and 33.0 of 160.38 um), which came from the following.
+Release 1.1's outline was 7.9 um wider and 6.5 um taller than the layout of
+run R5, whose core was sized from the synthesized netlist. In R5 the congestion
 map peaked in two places: the center, where the bank wires meet the engine and
 the pass-through crosses, and the demapper column in front of the LLR
 memories' pin faces. The extra width therefore goes to the engine column
@@ -1154,42 +1163,42 @@ mirrored (MY) to face east. Macro corners are on the site grid in x and the
      - Pin face
    * - ``u_bank0``
      - ``fakeregfile_128x64``
-     - 41.472, 73.440
+     - 36.450, 62.640
      - MY
      - east, to the engine
    * - ``u_bank1``
      - ``fakeregfile_128x64``
-     - 41.472, 38.880
+     - 36.450, 28.080
      - MY
      - east, to the engine
    * - ``u_bank2``
      - ``fakeregfile_128x64``
-     - 128.736, 73.440
+     - 113.886, 62.640
      - R0
      - west, to the engine
    * - ``u_bank3``
      - ``fakeregfile_128x64``
-     - 128.736, 38.880
+     - 113.886, 28.080
      - R0
      - west, to the engine
    * - ``u_chan``
      - ``fakeram7_256x32``
-     - 41.472, 118.800
+     - 36.450, 103.680
      - MY
      - east, to the weight unit
    * - ``u_wgt``
      - ``fakeram7_64x256``
-     - 103.842, 114.480
+     - 88.992, 99.360
      - R0
      - west, to the weight unit
    * - ``u_llr0``
      - ``fakeram7_64x256``
-     - 168.102, 114.480
+     - 149.418, 99.360
      - R0
      - west, to the demapper column
    * - ``u_llr1``
      - ``fakeram7_64x256``
-     - 168.102, 66.960
+     - 149.418, 51.840
      - R0
      - west, to the demapper column
 
@@ -1214,11 +1223,11 @@ Pins are placed by interface on M4 (west and east) and M5 (north and south).
    * - West
      - ``pt_in_*``
      - 129
-     - South band, y 1.08 to 34.08 um
+     - South band, y 1.08 to 30.97 um
    * - West
      - ``smp_*``
      - 67
-     - y 34.08 to 73.44 um
+     - y 30.97 to 62.64 um
    * - East
      - ``pt_out_*``
      - 129
@@ -1226,7 +1235,7 @@ Pins are placed by interface on M4 (west and east) and M5 (north and south).
    * - East
      - ``llr_*``
      - 67
-     - y 34.08 um to below ``u_llr1``
+     - y 30.97 um to below ``u_llr1``
    * - North
      - ``axil_*``
      - 106
@@ -1240,8 +1249,7 @@ Pins are placed by interface on M4 (west and east) and M5 (north and south).
      - 49
      - Whole edge
 
-The narrowest span holds 129 pass-through pins in 33.0 um, 0.26 um a pin or
-five M4 tracks.
+The narrowest span holds 129 pass-through pins in 29.9 um, 0.23 um a pin.
 
 Signals use M2 to M7, and only M1 to M4 are blocked over the macros, so M5 to
 M7 carry wires across them. The power grid is:
