@@ -169,8 +169,11 @@ tapcell -distance 25 \
   -halo_width_y $halo_y
 
 # Place the spare-cell islands
+# Eight columns by six rows of islands keep a spare of each kind within about
+# 25 um of every row point and come to about 1% of the recovered netlist's
+# cell area. Release 1.1's nine by eight came to 1.44% of it (run R11).
 source [file dirname [info script]]/spares.tcl
-spare_place_islands $halo_x $halo_y
+spare_place_islands $halo_x $halo_y 8 6
 
 # Place pins by interface side
 # East pins stay below the LLR memories and north pins keep clear of u_chan and u_wgt.
