@@ -10,7 +10,8 @@ products of the 17-bit sample by a signed 6-bit high and an unsigned 6-bit
 low factor part, registered them (176 flops) and added them in a second
 stage, so every real product was an array of twelve rows.
 
-This record covers the multipliers and the synthesis mapping. Every figure
+This record covers the multipliers, the synthesis mapping, the weight unit
+and the outline. Every figure
 comes from ``make synth`` and ``make size-report`` (flat netlist, cells by the
 registers they feed) and from placement runs with the flow's
 ``flow/place.tcl``, at 4 threads, in the build folders named below. None of
@@ -123,6 +124,65 @@ the engine's read-to-write latency must stay even, so the multiplier keeps
 three and ``L`` stays 10. The block time stays 512 cycles and the latency 640
 (bench run ``test=workload``). A multiplier holds 178 or 174 flops against
 release 1.1's 297 or 292.
+
+Weight unit
+-----------
+
+The weight unit's area was read by sub-unit in a scratch synthesis with the
+unit as top and each sub-unit kept apart, so each sub-unit is mapped alone
+and the totals come out above the unit's flat line. The scratch script was not
+committed. At one bin every eight cycles, each of the three multiplier pairs
+stood idle most of the time.
+
+.. list-table:: Weight unit by sub-unit, kept apart (cells / flops / area in um²)
+   :header-rows: 1
+
+   * - Sub-unit
+     - Release 1.1 RTL
+     - Release 2.0 RTL
+   * - Squares, gain and weight products
+     - three multiplier pairs: 11,044 / 760 / 1,268.5
+     - one Booth multiplier: 2,751 / 133 / 317.4
+   * - Reciprocal
+     - 952 / 199 / 122.7
+     - 664 / 32 / 73.9
+   * - Normaliser
+     - 879 / 168 / 111.7
+     - 742 / 102 / 88.8
+   * - Saturation
+     - two: 1,162 / 32 / 123.6
+     - one: 586 / 15 / 61.0
+   * - Threshold
+     - 1,420 / 109 / 158.6
+     - 639 / 37 / 70.6
+   * - Link
+     - 634 / 142 / 83.3
+     - unchanged
+   * - Top level and clock gates
+     - 2,190 / 411 / 282.2
+     - 1,573 / 414 / 217.9
+   * - Total
+     - 18,281 / 1,821 / 2,150.6
+     - 7,589 / 875 / 912.9
+
+One 17x17 multiplier with Booth rows in carry-save form now forms the seven
+products of a bin in fixed cycles of the eight (both squares, summed in the
+multiplier, the two reciprocal products, the two gain products and the
+threshold term). The reciprocal takes two quotient bits a cycle in one stage,
+one saturation unit serves both parts, and the threshold sums its term per
+bin, so its serial multiply and registers are gone. Operand selects come from
+one-hot flops loaded a cycle ahead, after the first placement put the block's
+worst path (+30.7 ps) through the slot decode into the Booth rows. In the
+flat netlist the unit went from 1,327.5 to 685.1 um² (FAx1 mapping in both).
+A set now takes effect 2,079 to 2,080 cycles after its last bin, against
+release 1.1's 2,090 to 2,091 (bench run ``test=headers``). ``WEIGHT_CYCLES``
+is 8 only, and an assertion fails at any other value.
+
+The first mutant run on the new unit left bit 6 of the threshold's rounding
+constant alive, because no set in the pool comes within 3,872,233 of the
+rounding point. ``tests/fde_threshold_tb.sv``, an extra bench of the
+sign-off configuration, now loads a set whose sum lies one below it, and
+catches that mutant.
 
 Outline
 -------
