@@ -96,7 +96,9 @@ count, and a first full pass that met timing, DRC and LVS with no ECO round.
 Open:
 
 - `record` fails until release 2.0's figures are recorded from a full run,
-  and release 2.0's die-area goal is still to be locked from this outline.
+  and stands in `signoff/pending` with R11's figures until then, so sign-off
+  reports it as open. Release 2.0's die-area goal is still to be locked from
+  this outline.
   Release 2.0 is then to be signed off by one uninterrupted `make signoff`
   from an empty build folder at the commit that holds those figures.
 - The two clock trees' mean insertions are 27.8 ps apart at SS, against the
