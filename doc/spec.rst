@@ -1315,11 +1315,13 @@ Spare cells
 -----------
 
 Spare gates let a late fix be made in the metal layers alone. They stand in
-66 islands on a grid of 9 columns by 8 rows (22.25 x 20.05 um pitch). The six
-grid points that fall on a macro have no island, and eight islands sit up to
-6.2 um off their grid point, next to the blockages in front of ``u_wgt`` and
-the LLR memories. Every point of the standard-cell rows is within 22.0 um
-(Manhattan) of a spare of each kind.
+44 islands on a grid of 8 columns by 6 rows (22.70 x 24.21 um pitch). Four
+grid points next to the macros, whose nearest free site lies 20 to 28 um
+away and within 11.4 um of another island, have no island, and six islands
+sit up to 11.4 um off their grid point. Every point of the standard-cell rows
+is within 24.1 um (Manhattan) of a spare of each kind. Release 1.1 had 66
+islands on a grid of 9 by 8 on its larger core (990 cells, 0.98% of its cell
+area), and the same grid on release 2.0's core came to 1.44% in run R11.
 
 .. list-table::
    :header-rows: 1
@@ -1354,8 +1356,8 @@ the LLR memories. Every point of the standard-cell rows is within 22.0 um
      - 1 each
      - The island's tied inputs
 
-An island holds 15 cells and 1.268 um², and the block 990 cells and 83.7 um²,
-0.97% of run R7's standard-cell area. Each gate is the smallest size of its
+An island holds 15 cells and 1.268 um², and the block 660 cells and 55.8 um²,
+0.98% of run R12's standard-cell area. Each gate is the smallest size of its
 function that the flow allows. The inputs of the NAND2 and AND2 spares are
 tied high and all others low, so a spare that an ECO wires in part passes its
 wired input. Outputs are left open. The islands hold no flip-flops, because a

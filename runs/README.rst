@@ -260,3 +260,13 @@ figure rests on the typical-only SRAM views and is an estimate.
      - 0
      - 42,602
      - 5,714
+   * - `R12 <r12_spares.rst>`_, ``make signoff``, clean checkout, spare islands at 1%
+     - 4fb0337 (flow at e8317da)
+     - GDS and sign-off
+     - +44.3
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 42,174
+     - 5,677

@@ -88,10 +88,18 @@ Every figure comes from sign-off unless the row names another command, and
 rests on the SRAMs' typical-only views, so it is an estimate. Every own check
 and self-test passed in R11.
 
+Run R12 repeated the pass at commit e8317da, whose only change to the flow
+places eight by six spare islands (660 cells, 0.98% of the cell area, every
+row point within 24.1 um of a spare of each kind) where R11 kept release
+1.1's nine by eight (975 cells, 1.44%). It gave +44.3 ps of setup at SS,
++5.8 ps of hold at FF and 45.2% utilization after one ECO round, which
+added three hold buffers on `clk` to `cfg_clk` paths (`runs/r12_spares.rst`).
+
 Closed in release 2.0 so far: the area recovery in the multipliers and the
 weight unit, the RTL freeze, the LLR saturation in the RTL, the registered
 write selects, the inter-clock allowance, the outline at 46% on a legal row
-count, and a first full pass that met timing, DRC and LVS with no ECO round.
+count, spare islands at 1%, and a first full pass that met timing, DRC and
+LVS with no ECO round.
 
 Open:
 
@@ -103,8 +111,6 @@ Open:
   from an empty build folder at the commit that holds those figures.
 - The two clock trees' mean insertions are 27.8 ps apart at SS, against the
   plan's 30 ps (release 1.1: 2.9 ps). Not traced.
-- The spare islands keep release 1.1's mix and reach, 975 cells, which is
-  1.44% of the smaller cell area against about 1%.
 - Two mutants survive and cannot be caught by any bench: one marks a slot as
   filling in a state that nothing reads, the other enables extra reads of
   the channel memory whose data is never used (`tests/cases/README.md`,
