@@ -158,8 +158,10 @@ Open
 - ``record`` stays failed until release 2.0's figures are recorded from a
   full run.
 - The two trees' mean insertions are 27.8 ps apart at SS, against the plan's
-  30 ps and release 1.1's 2.9 ps. The cause has not been traced.
+  30 ps and release 1.1's 2.9 ps. The cause has not been traced. Run R12
+  gave 8.7 ps.
 - The spare islands keep release 1.1's mix and reach, so they now come to
-  1.44% of the smaller cell area, against about 1%.
+  1.44% of the smaller cell area, against about 1%. Run R12 places eight by
+  six islands instead (0.98%).
 - The die-area goal of release 2.0 is not locked yet. This run's outline is
   the one that the goal is to be taken from.

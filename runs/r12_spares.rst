@@ -58,3 +58,25 @@ designed for such misses.
    * - ECO rounds
      - 0
      - 1 (3 hold buffers)
+
+Sign-off failed only ``record``, as in R11, because commit e8317da predates
+the ``signoff/pending`` row that lists it::
+
+  fail cell_area_um2: 5677.2, recorded as 8553.4 (within 171)
+  fail die_area_um2: 27090, recorded as 32906 (within 658)
+  fail power_mw: 68.797, recorded as 72.966 (within 1.46)
+  fail wire_length_um: 3.0193e+05, recorded as 3.9389e+05 (within 7.88e+03)
+  SIGNOFF FAIL fde (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its other figures: utilization 45.23%, setup +44.3 ps at SS, hold +5.8 ps at
+FF, power 68.80 mW at TT, IR drop 1.60%, DRC and router violations 0, wire
+length 301,932 um, mutants 29 of 30 and 19 of 20, coverage 99.76% of lines
+and 99.72% of branches.
+
+Every own check and self-test passed, and ``make signoff`` ended ``make
+signoff exit 1`` for ``record`` alone. The clock report at SS gave 48.1 ps of
+``clk`` skew, 23.1 ps at the port registers and mean insertions of 279.6 and
+270.9 ps, 8.7 ps apart (R11: 27.8 ps). ``make interclock-report`` on R12's
+database gave a hold at FF of +22.4 ps from ``cfg_clk`` to ``clk`` and +6.1 ps
+from ``clk`` to ``cfg_clk``, with no endpoint missed, after the ECO round's
+three buffers.

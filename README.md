@@ -109,8 +109,9 @@ Open:
   this outline.
   Release 2.0 is then to be signed off by one uninterrupted `make signoff`
   from an empty build folder at the commit that holds those figures.
-- The two clock trees' mean insertions are 27.8 ps apart at SS, against the
-  plan's 30 ps (release 1.1: 2.9 ps). Not traced.
+- The two clock trees' mean insertions were 27.8 ps apart at SS in R11 and
+  8.7 ps in R12, against the plan's 30 ps (release 1.1: 2.9 ps). The spread
+  has not been traced.
 - Two mutants survive and cannot be caught by any bench: one marks a slot as
   filling in a state that nothing reads, the other enables extra reads of
   the channel memory whose data is never used (`tests/cases/README.md`,
