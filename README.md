@@ -19,7 +19,7 @@ The bit-exact reference model is in `model/`.
 Release 1.2 (commit 7084cf6, run R10) is the signed-off release, and stays so
 until release 2.0 is signed off. Release 2.0, which recovers a third of the
 cell area and shrinks the die by 18%, has its RTL frozen and has been
-through one full pass (section Release 2.0). The rows below name the commit
+through two full passes (section Release 2.0). The rows below name the commit
 and run that each figure comes from.
 
 ## Release 2.0
