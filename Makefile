@@ -68,7 +68,7 @@ include flow/handoff.mk
 
 # Sign-off: rebuild to GDS, and run the sign-off command and the project's own checks
 SIGNOFF_OWN := scan-sim scan-sim-selftest xcheck xcheck-selftest clock-report clock-report-selftest \
-               handoff-check handoff-check-selftest
+               interclock-report handoff-check handoff-check-selftest
 FINAL_DB := build/fde/6_final.odb
 FINAL_CHECK := CHECK_DB=$(FINAL_DB) CHECK_CHAINS=build/fde/scan_chains_cts.txt CHECK_STAGE=final
 

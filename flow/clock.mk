@@ -34,14 +34,17 @@ clock-report-selftest:
 	@echo "selftest: weak_leaves failed the report"; echo PASS
 
 # Slack between clk and cfg_clk with the inter-clock uncertainty, SS and FF in sessions of their own
+# It fails on a setup miss at SS or a hold slack under INTERCLOCK_HOLD_MIN ps at FF.
 INTERCLOCK_DB ?= build/fde/6_final.odb
 INTERCLOCK_SPEF ?= build/fde/6_final.spef
+INTERCLOCK_HOLD_MIN ?= 5
 interclock-report:
 	@mkdir -p $(CLOCK_LOGS); rm -f $(CLOCK_LOGS)/interclock.*; failed=""; \
 	for corner in slow fast; do \
 	  TIME_DB=$(INTERCLOCK_DB) TIME_SPEF=$(INTERCLOCK_SPEF) TIME_SDC=constraints/fde_func.sdc TIME_CORNER=$$corner \
-	    TIME_OUT=$(CLOCK_LOGS)/interclock.$$corner.txt FLOW_BUILD=$(FLOW_BUILD) \
+	    TIME_OUT=$(CLOCK_LOGS)/interclock.$$corner.txt FLOW_BUILD=$(FLOW_BUILD) INTERCLOCK_HOLD_MIN=$(INTERCLOCK_HOLD_MIN) \
 	    $(CLOCK_OPENROAD) flow/interclock.tcl > $(CLOCK_LOGS)/interclock.$$corner.log 2>&1 || failed="$$failed $$corner"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "interclock-report: failed at$$failed (see $(CLOCK_LOGS)/interclock.*.log)"; exit 1; fi; \
-	cat $(CLOCK_LOGS)/interclock.slow.txt $(CLOCK_LOGS)/interclock.fast.txt
+	cat $(CLOCK_LOGS)/interclock.slow.txt $(CLOCK_LOGS)/interclock.fast.txt 2>/dev/null; \
+	if [ -n "$$failed" ]; then echo "interclock-report: failed at$$failed (see $(CLOCK_LOGS)/interclock.*.log)"; echo FAIL; exit 1; fi; \
+	echo PASS

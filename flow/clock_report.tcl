@@ -295,8 +295,9 @@ foreach clock {clk cfg_clk} {
 # sign-off judges it at the typical one. The plan keeps the skew of each tree
 # within 60 ps and every port register within 30 ps of the mean, where
 # sign-off's own limit is 50 ps, and the two trees' mean insertion delays
-# within 30 ps, because paths between clk and cfg_clk are timed together with
-# no allowance for a late configuration clock.
+# within 10 ps, because paths between clk and cfg_clk are timed together and
+# their 30 ps allowance is for the chip's port skew, not for the block's own.
+# Release 1.1 kept the means 2.9 ps apart at SS; R11 left them 27.8 ps apart.
 if {$corner eq "SS"} {
   foreach clock {clk cfg_clk} {
     report [expr {[dict get $slews $clock] <= 60.0}] pin_slew_$clock \
@@ -312,7 +313,7 @@ foreach clock {clk cfg_clk} {
     [expr {[dict exists $port_offsets $clock] ? [dict get $port_offsets $clock] : -1}]]
 }
 set balance [expr {abs([dict get $means clk] - [dict get $means cfg_clk])}]
-report [expr {$balance <= 30.0}] balance [format "mean insertion delays %.1f and %.1f ps differ by %.1f ps, plan 30 ps" \
+report [expr {$balance <= 10.0}] balance [format "mean insertion delays %.1f and %.1f ps differ by %.1f ps, plan 10 ps" \
   [dict get $means clk] [dict get $means cfg_clk] $balance]
 
 puts "clock_report: $corner took [expr {[clock seconds] - $started}] s"

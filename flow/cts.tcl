@@ -340,43 +340,76 @@ dict for {inst iterms} $memory_pins {
 
 # Delay cfg_clk to the latency of clk
 # The clocks are timed together, so the configuration tree is lengthened at its
-# root until its mean latency at the slow corner is within half a buffer of its
-# target. The tree's own skew is small, so one register follows the mean. The
-# second buffer's delay sets how many more go in, because the first also
-# relieves the port's driver. The target is 29 ps under the core tree's
-# latency, because routing took that much more off the core tree's estimate
-# than off the short configuration tree (27 ps in run R5, 31 ps in R6).
+# root until its mean latency at the slow corner meets a target, and then the
+# delay buffers are resized one at a time while that brings the mean closer.
+# The target lies 17 ps under the core tree's latency, because extraction
+# takes that much more off the core tree's placement estimate than off the
+# short configuration tree's: from this stage to sign-off at SS, 16.3 ps in
+# R11 and 17.7 ps in R12 (27 and 31 ps on release 1.1's larger die). Each
+# buffer goes in alone and the mean of every cfg_clk register decides. R11
+# followed one register and added buffers in batches sized by the second
+# buffer's delay, stopped 16.9 ps short of its target, and its trees came out
+# 27.8 ps apart at SS.
 set port_box [[lindex [[$block findBTerm cfg_clk] getBPins] 0] getBBox]
 set core [$block getCoreArea]
 set root_location [list [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}] \
   [expr {double([$core yMax]) / $dbu - 2.0}]]
 set core_latency [mean_clock_arrival clk slow]
 set config_latency [mean_clock_arrival cfg_clk slow]
-puts [format "cts: mean latency at the slow corner clk %.1f ps, cfg_clk %.1f ps" $core_latency $config_latency]
-set probe [lindex [all_registers -clock cfg_clk -clock_pins] 0]
-set probe_start [get_property $probe arrival_max_rise]
-set needed [expr {$core_latency - 29.0 - $config_latency}]
-set added 0.0
+set config_offset 17.0
+set config_target [expr {$core_latency - $config_offset}]
+puts [format "cts: mean latency at the slow corner clk %.1f ps, cfg_clk %.1f ps, target %.1f ps" \
+  $core_latency $config_latency $config_target]
 set step $buffer_delay
 set delay_buffers 0
-set count 1
-while {$added < $needed - $step / 2 && $delay_buffers < 24} {
-  for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -net [get_nets cfg_clk] -buffer_cell BUFx4_ASAP7_75t_L -location $root_location \
-      -buffer_name clkbuf_cfg_delay -net_name clknet_cfg_delay
-  }
-  incr delay_buffers $count
+while {$config_target - $config_latency > $step / 2 && $delay_buffers < 24} {
+  insert_buffer -net [get_nets cfg_clk] -buffer_cell BUFx4_ASAP7_75t_L -location $root_location \
+    -buffer_name clkbuf_cfg_delay -net_name clknet_cfg_delay
+  incr delay_buffers
   estimate_parasitics -placement
-  set previous $added
-  set added [expr {[get_property $probe arrival_max_rise] - $probe_start}]
-  if {$delay_buffers == 2} {
-    set step [expr {$added - $previous}]
+  set previous $config_latency
+  set config_latency [mean_clock_arrival cfg_clk slow]
+  # The first buffer also relieves the port's driver, so the second one's
+  # delay is the step.
+  if {$delay_buffers >= 2} {
+    set step [expr {max(5.0, $config_latency - $previous)}]
   }
-  set count [expr {$delay_buffers < 2 ? 1 : max(1, round(($needed - $added) / $step))}]
+  puts [format "cts: cfg_clk delay buffer %d, mean latency %.1f ps" $delay_buffers $config_latency]
 }
+
+# Resize the delay buffers towards the target
+# Sizes from BUFx2 to BUFx5 move the chain's delay by a few ps each.
+set delay_insts {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_cfg_delay* [$inst getName]]} { lappend delay_insts $inst }
+}
+set sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L}
+set resized 0
+for {set pass 0} {$pass < 2} {incr pass} {
+  foreach inst $delay_insts {
+    set best_master [[$inst getMaster] getName]
+    set best_error [expr {abs([mean_clock_arrival cfg_clk slow] - $config_target)}]
+    foreach size $sizes {
+      if {$size eq [[$inst getMaster] getName]} continue
+      set kept [[$inst getMaster] getName]
+      replace_cell [$inst getName] $size
+      set error [expr {abs([mean_clock_arrival cfg_clk slow] - $config_target)}]
+      if {$error < $best_error - 0.1} {
+        set best_master $size
+        set best_error $error
+      }
+      replace_cell [$inst getName] $kept
+    }
+    if {$best_master ne [[$inst getMaster] getName]} {
+      replace_cell [$inst getName] $best_master
+      incr resized
+    }
+  }
+}
+estimate_parasitics -placement
 set config_latency [mean_clock_arrival cfg_clk slow]
-puts [format "cts: %d delay buffers on cfg_clk, mean latency %.1f ps against %.1f ps, target %.1f ps" \
-  $delay_buffers $config_latency $core_latency [expr {$core_latency - 29.0}]]
+puts [format "cts: %d delay buffers on cfg_clk, %d resized, mean latency %.1f ps against %.1f ps, target %.1f ps" \
+  $delay_buffers $resized $config_latency $core_latency $config_target]
 
 # Restitch the scan chains by clock leaf
 source [file dirname [info script]]/scan.tcl

@@ -6,13 +6,14 @@ rounds=${ECO_ROUNDS:-3}
 export ECO_SETUP_TARGET=${ECO_SETUP_TARGET:-0}
 export ECO_HOLD_TARGET=${ECO_HOLD_TARGET:-2}
 export ECO_PORT_HOLD_TARGET=${ECO_PORT_HOLD_TARGET:-5}
+export ECO_INTERCLOCK_HOLD_TARGET=${ECO_INTERCLOCK_HOLD_TARGET:-5}
 openroad="openroad -exit -no_init -threads ${NUM_THREADS:-4}"
 work=$build/eco
 summary=$build/reports/5_eco.timing.txt
 rm -rf "$work"
 mkdir -p "$work" "$build/reports"
 : > "$summary"
-echo "eco: targets setup $ECO_SETUP_TARGET ps, hold $ECO_HOLD_TARGET ps, hold at ports $ECO_PORT_HOLD_TARGET ps, at most $rounds rounds"
+echo "eco: targets setup $ECO_SETUP_TARGET ps, hold $ECO_HOLD_TARGET ps, hold at ports $ECO_PORT_HOLD_TARGET ps, hold between clk and cfg_clk $ECO_INTERCLOCK_HOLD_TARGET ps, at most $rounds rounds"
 
 database=$build/5_route.odb
 for ((round = 0; ; round++)); do
@@ -34,10 +35,12 @@ for ((round = 0; ; round++)); do
   # Compare with the targets
   # Hold comes first, because its buffers can take setup slack that the next
   # round then repairs.
-  verdict=$(awk -v setup="$ECO_SETUP_TARGET" -v hold="$ECO_HOLD_TARGET" -v port="$ECO_PORT_HOLD_TARGET" '
+  verdict=$(awk -v setup="$ECO_SETUP_TARGET" -v hold="$ECO_HOLD_TARGET" -v port="$ECO_PORT_HOLD_TARGET" \
+      -v interclock="$ECO_INTERCLOCK_HOLD_TARGET" '
     $1 ~ /^setup_/ && $4 < setup { setup_missed = 1 }
     $1 == "hold" && $4 < hold { hold_missed = 1 }
     $1 ~ /^hold_(from|to)_ports$/ && $4 < port { hold_missed = 1 }
+    $1 ~ /^hold_(clk_to_cfg|cfg_to_clk)$/ && $4 < interclock { hold_missed = 1 }
     END { print hold_missed ? "hold" : setup_missed ? "setup" : "met" }' "$work"/round$round.*.txt)
   if [ "$verdict" = met ]; then
     echo "eco: round $round meets every target" | tee -a "$summary"

@@ -14,6 +14,7 @@ source [file dirname [info script]]/setup.tcl
 set setup_target $::env(ECO_SETUP_TARGET)
 set hold_target $::env(ECO_HOLD_TARGET)
 set port_target $::env(ECO_PORT_HOLD_TARGET)
+set interclock_target $::env(ECO_INTERCLOCK_HOLD_TARGET)
 set reports $build/reports
 
 # Read the constraints with the port registers' higher target
@@ -28,6 +29,16 @@ read_spef $::env(ECO_SPEF)
 set clock_tree_built 1
 set flow_port_hold_margin [expr {max(0.0, $port_target - $hold_target)}]
 read_sdc $::env(FLOW_SDC)
+
+# Give the paths between clk and cfg_clk their higher hold target
+# Repair takes one margin for all paths, so these paths get the difference as
+# more hold uncertainty, on top of the constraints' 38 ps.
+set interclock_extra [expr {max(0.0, $interclock_target - $hold_target)}]
+if {$interclock_extra > 0} {
+  foreach {from to} {clk cfg_clk cfg_clk clk} {
+    set_clock_uncertainty -hold [expr {38.0 + $interclock_extra}] -from [get_clocks $from] -to [get_clocks $to]
+  }
+}
 
 # Take out the fill
 flow_banner "eco: repair"

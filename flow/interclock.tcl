@@ -26,6 +26,11 @@ set clock_tree_built 1
 read_sdc $::env(TIME_SDC)
 
 # Count each direction's endpoints and misses
+# Setup counts at SS and hold at FF, where hold must keep a margin beyond the
+# constraints' 38 ps (INTERCLOCK_HOLD_MIN, 5 ps by default) for the chip's
+# estimate of its port skew.
+set hold_min [expr {[info exists ::env(INTERCLOCK_HOLD_MIN)] ? $::env(INTERCLOCK_HOLD_MIN) : 5.0}]
+set failures 0
 set file [open $out w]
 foreach {from to} {cfg_clk clk clk cfg_clk} {
   foreach {check delay} {setup max hold min} {
@@ -43,6 +48,17 @@ foreach {from to} {cfg_clk clk clk cfg_clk} {
     set line [format "%-7s -> %-7s %-5s %-4s worst %8.2f ps  endpoints %5d  missed %4d  total %9.2f ps  %s -> %s" \
       $from $to $check $tag [get_property $path slack] $count $missed $total \
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    set slack [get_property $path slack]
+    if {$corner eq "slow" && $check eq "setup"} {
+      set verdict [expr {$slack >= 0.0 ? "PASS" : "FAIL"}]
+      append line [format "  %s (at least 0 ps)" $verdict]
+    } elseif {$corner eq "fast" && $check eq "hold"} {
+      set verdict [expr {$slack >= $hold_min ? "PASS" : "FAIL"}]
+      append line [format "  %s (at least %.1f ps)" $verdict $hold_min]
+    } else {
+      set verdict ""
+    }
+    if {$verdict eq "FAIL"} { incr failures }
     puts $file $line
     puts "interclock: $line"
     report_checks -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay -digits 2 \
@@ -50,3 +66,8 @@ foreach {from to} {cfg_clk clk clk cfg_clk} {
   }
 }
 close $file
+if {$failures} {
+  puts "interclock: $failures checks failed at $corner"
+  exit 1
+}
+puts "interclock: passed at $corner"

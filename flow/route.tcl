@@ -85,6 +85,15 @@ puts "route: hold margin widened at [llength $memory_clock_pins] memory and [lle
 set_clock_uncertainty -hold 13 $memory_clock_pins
 set_clock_uncertainty -hold 33 $head_clock_pins
 
+# Widen the hold uncertainty from clk to cfg_clk by the trees' estimate error
+# From this estimate to extraction at the fast corner, the core tree's mean
+# latency fell 17.9 ps and the configuration tree's 7.6 ps in R11 (17.9 and
+# 7.4 ps in R12), so a path launched on clk and captured on cfg_clk loses about
+# 10.5 ps of hold slack that this estimate does not see: R12 met it here and
+# missed it by 2.8 ps once extracted. Repair takes 12 ps more than the
+# constraints' 38 ps in that direction. The other direction gains as much.
+set_clock_uncertainty -hold 50 -from [get_clocks clk] -to [get_clocks cfg_clk]
+
 # Repair slew, capacitance and fanout on global routes
 # The margins cover long nets of many loads, whose extracted slew came out 30%
 # above the global-route estimate on M2. Mode func holds scan_en at 0, and

@@ -26,8 +26,8 @@ for pid in "${pids[@]}"; do
   wait "$pid" || failed=1
 done
 lines=$(cat "$prefix".*.txt 2>/dev/null | wc -l)
-if [ $failed -ne 0 ] || [ "$lines" -ne 10 ]; then
-  echo "time: a session failed or gave $lines of 10 figures, see $prefix.*.log"
+if [ $failed -ne 0 ] || [ "$lines" -ne 12 ]; then
+  echo "time: a session failed or gave $lines of 12 figures, see $prefix.*.log"
   exit 1
 fi
 cat "$prefix".*.txt

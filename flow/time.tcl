@@ -60,7 +60,8 @@ proc worst {args} {
 }
 
 # Time setup at the slow corner and hold at the fast one
-# Port paths are the hold paths from an input port or to an output port.
+# Port paths are the hold paths from an input port or to an output port. Mode
+# func also gives the hold paths between clk and cfg_clk each way.
 set results {}
 if {$corner eq "slow"} {
   foreach clock {clk cfg_clk} {
@@ -70,6 +71,10 @@ if {$corner eq "slow"} {
   lappend results hold [worst -path_delay min]
   lappend results hold_from_ports [worst -path_delay min -from [all_inputs -no_clocks]]
   lappend results hold_to_ports [worst -path_delay min -to [all_outputs]]
+  if {$mode eq "func"} {
+    lappend results hold_clk_to_cfg [worst -path_delay min -from [get_clocks clk] -to [get_clocks cfg_clk]]
+    lappend results hold_cfg_to_clk [worst -path_delay min -from [get_clocks cfg_clk] -to [get_clocks clk]]
+  }
 }
 
 # Write the figures, one line each

@@ -118,9 +118,12 @@ max = 600
 figure = "bench_latency_cycles"
 max = 700
 
-# Outline of release 2.0, set at its RTL freeze from the routed area at 46%
-# utilization and 1.25:1; until then no larger than release 1.1's die of
-# 32,905.6 um2
+# Outline of release 2.0, fixed at its RTL freeze: 538 rows of 3,363 sites,
+# a core of 181.602 x 145.260 um (1.25:1) at 45.4% utilization of the routed
+# layout, a die of 183.762 x 147.420 um = 27,090 um2. The window admits this
+# row count only: the legal counts next to it, 530 and 546 rows, give dies of
+# about 26,300 and 27,900 um2.
 [[goal]]
 figure = "die_area_um2"
-max = 32906
+min = 26950
+max = 27230
