@@ -702,192 +702,3 @@ port the block does not have.
        compared at SS and at FF, the worst 0.001 ps from the block's timing
    * - ``make handoff-check-selftest``
      - PASS. Each of the four damaged copies failed its own item and no other
-
-Release 1.2
------------
-
-Release 1.2 sends every LLR in the range -31 to 31, where release 1.1 sends
-the whole range from -32 to 31. An LLR of -32 leaves as -31, because the
-decoder negates LLRs and a value of -32 has no positive counterpart. The LLR
-memory still holds -32, and every other port, register and cycle behaves as
-in release 1.1. ``ID`` reads the same value in both releases, so software
-cannot tell them apart by register. The interface document, section LLR
-output, gives the range, and the specification, section Demapper, the logic.
-
-The change is made in the metal layers of release 1.1's routed database with
-the spare cells. No cell is added, removed, resized or moved, so the outline,
-the pins, the clock tree and the scan chains are release 1.1's.
-
-The make targets and scripts named in this section are found at release
-1.2's commit 7084cf6, from which release 1.2 is rebuilt.
-
-Hand-off
-~~~~~~~~
-
-``make eco-handoff`` collects release 1.2's hand-off in ``build/eco/handoff/``.
-It holds the same views as release 1.1's (see Deliverables), written from the
-ECO's final database, and the patched reference model from
-``build/eco/src/model``. ``MANIFEST.txt`` comes from
-``flow/handoff_manifest.py --eco``, which names ``flow/eco_llr_finish.tcl``
-as the writer of the DEF and the netlist and marks the model as the committed
-source with ``eco/llr_saturation.patch``. ``make eco-handoff-check`` reads
-the hand-off back as section Hand-off check describes.
-
-Spares in use
-~~~~~~~~~~~~~
-
-Each lane ``L`` (0 to 7) of ``llr_tdata`` takes four spares of one island
-``C_R``. Bit ``b`` below is the net that drives the D pin of
-``llr_tdata[8L+b]_reg`` in release 1.1.
-
-.. list-table:: Spares of one lane
-   :header-rows: 1
-   :widths: 24 14 36 26
-
-   * - Spare
-     - Master
-     - Inputs
-     - Output net
-   * - ``spare_C_R_nor2_0``
-     - ``NOR2x1``
-     - A bit 4, B bit 3
-     - ``llr_sat_L_upper_zero``
-   * - ``spare_C_R_nor2_1``
-     - ``NOR2x1``
-     - A bit 2, B bit 1
-     - ``llr_sat_L_lower_zero``
-   * - ``spare_C_R_and2_0``
-     - ``AND2x2``
-     - A ``llr_sat_L_upper_zero``, B ``llr_sat_L_lower_zero``
-     - ``llr_sat_L_zero``
-   * - ``spare_C_R_ao22_0``
-     - ``AO22x1``
-     - A1 bit 5, A2 ``llr_sat_L_zero``, B1 bit 0, B2 the island's tie-high
-       net ``spare_C_R_hi``
-     - ``llr_sat_L_bit0``, to the D pin of ``llr_tdata[8L]_reg``
-
-An island holds one AND2, so each lane takes an island of its own. The flow
-reads the setup slack into each lane's registers at SS on release 1.1 and
-gives the lanes with the least slack the nearest free islands, because a far
-island adds wire and three gate levels to the lane's path. The registers
-stand near x 183 to 198 um and y 61 to 66 um. Distances are Manhattan, from
-the center of the lanes' registers to the island.
-
-.. list-table:: Lanes and islands
-   :header-rows: 1
-   :widths: 14 40 20 26
-
-   * - Lane
-     - Setup slack at SS, release 1.1 (ps)
-     - Island
-     - Distance (um)
-   * - 0
-     - 309.2
-     - 7_2
-     - 37.4
-   * - 1
-     - 272.5
-     - 8_1
-     - 35.2
-   * - 2
-     - 268.5
-     - 7_3
-     - 28.2
-   * - 3
-     - 267.2
-     - 8_2
-     - 15.2
-   * - 4
-     - 259.4
-     - 8_3
-     - 5.9
-   * - 5
-     - 323.0
-     - 8_0
-     - 55.2
-   * - 6
-     - 379.6
-     - 7_1
-     - 57.4
-   * - 7
-     - 368.3
-     - 6_3
-     - 55.9
-
-The change uses 32 spares, four in each of the eight islands, and 958 of the
-990 remain. The eight islands keep their XOR2, second AO22, two NAND2, OR2,
-four INV and ties, and the other 58 islands are untouched. None of the eight
-has a NOR2 or an AND2 left, so a later fix near the LLR output that needs one
-must reach beyond them.
-
-Procedure
-~~~~~~~~~
-
-``make eco-layout`` runs the ECO on release 1.1's final database in
-``build/fde`` and writes release 1.2's in ``build/eco/fde``, with a log of
-each step in ``build/eco/fde/logs``. ``make signoff`` builds release 1.1,
-then release 1.2, and signs off both. The steps are:
-
-#. ``flow/eco_llr.tcl`` reads release 1.1's database and stops with "the
-   start is not release 1.1" unless its cells, masters, places and
-   orientations hash to ``runs/r9_fingerprint.txt``, which
-   ``make eco-fingerprint`` writes from release 1.1's database.
-#. It reads release 1.1's SPEF and times the D pins of each lane's registers
-   at SS.
-#. It finds the free islands by query, those whose NOR2s, AND2 and first AO22
-   have an open output and their inputs on the island's tie nets, and
-   assigns them to the lanes.
-#. It lifts ``dont_touch`` from the spares and the island's tie nets, rewires
-   the four spares, moves the D pin of the lane's bit-0 register to the AO22
-   output and sets ``dont_touch`` again.
-#. It takes the wires off the 96 nets whose pins changed and off any net
-   listed in ``eco/pin_access_nets.txt``, and writes the edited database and
-   DEF.
-#. ``flow/eco_llr_route.sh`` then routes in rounds. In each round
-   ``flow/eco_llr_hold.py hold`` writes a scratch DEF in which every routed
-   net but the open ones is special wiring, with its wires, patches and vias
-   as fixed shapes. ``flow/eco_llr_route.tcl`` routes the open nets on M2 to
-   M4, a global route and then a detailed route, and stops unless the
-   detailed route ends with 0 violations and no antenna violation.
-   ``flow/eco_llr_hold.py splice`` copies their wires into the DEF.
-#. ``flow/eco_llr_finish.tcl`` reads the spliced DEF, checks the fingerprint
-   again, so that no cell was added, removed or moved, checks antennas and
-   open nets, and writes ``6_final.odb``, the DEF and the netlist. It also
-   checks the routing rules around the changed nets with the router's own
-   checker (``drt::check_drc``), because the router does not apply M3's
-   corner-to-corner spacing (20 nm) against special wiring. A violation
-   between a changed net and another sends that changed net into the next
-   round, alone among held nets, with the violation's place blocked. The
-   rounds end when no such violation is left, and fail after five.
-#. Extraction runs in a session of its own (``flow/extract.tcl``).
-   ``flow/eco_llr_nets.py`` compares the nets and layers with release 1.1's
-   DEF, and ``flow/time.sh`` times the result at SS and FF.
-#. ``make eco-gds`` streams the GDS from the DEF.
-
-The new wires lie on M1 (pin access) to M4 and V1 to V3. Three of the changed
-nets lose old wires on M5 and M6, with their V4 and V5 vias. M7 to M9 and V6
-to V9 are unchanged. A metal-only change from release 1.1 to release 1.2
-therefore needs new masks for M1 to M6 and V1 to V5.
-
-The changed nets are not routed in place, because a ``detailed_route`` of
-the whole routed database after the edit started a full first pass over the
-die. It stood at 361 violations at 40% of that pass and 764 at 80%, used
-about 24 GB and would have rerouted nets that the change does not touch. It
-ended when the machine ran out of memory beside another run, so its final
-count is unknown. With every other net held as special wiring the router
-needed about two minutes and 3 GB and changed only the 96 nets. Use the
-same procedure for any later metal-only change.
-
-Figures
-~~~~~~~
-
-Run R10 built release 1.2 and signed it off (``runs/r10_release.rst``). Its
-figures at the ports are release 1.1's within the rounding of these notes:
-setup at SS +28.3 ps, hold at FF +5.0 ps (release 1.1: +4.6 ps), hold at the
-port registers +12.5 ps from inputs and +42.7 ps to outputs, port registers
-19.9 ps from the mean ``clk`` arrival, and 72.97 mW at TT. The ``llr_tdata``
-registers' bit 0 keeps at least +119.4 ps of setup slack at SS after the
-spare gates (release 1.1: +268.5 ps), so the output budget of the LLR link
-is unchanged. The other figures in these notes are release 1.1's, from run
-R9, and hold for release 1.2 as well, because its cells, clock tree and pins
-are release 1.1's.

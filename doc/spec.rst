@@ -1575,7 +1575,7 @@ release 1.1's.
 The layout is a metal-only ECO on release 1.1's routed database. Four spare
 cells of an island near the output registers make the function of each lane.
 No cell is added, removed, resized or moved, and only the wires of the nets
-whose pins change are new. The integration notes (``doc/integration.rst``,
+whose pins change are new. The release notes (``doc/releases.rst``,
 section Release 1.2) give the mapping onto the spares and the procedure.
 Release 2.0 carries the change into the RTL of record, the reference model and
 the bench vectors.

@@ -128,10 +128,17 @@ release 1.1's 297 or 292.
 Weight unit
 -----------
 
-The weight unit's area was read by sub-unit in a scratch synthesis with the
-unit as top and each sub-unit kept apart, so each sub-unit is mapped alone
-and the totals come out above the unit's flat line. The scratch script was not
-committed. At one bin every eight cycles, each of the three multiplier pairs
+The weight unit's area is read by sub-unit in a synthesis with the unit as
+top and each sub-unit kept apart, so each sub-unit is mapped alone and the
+totals come out above the unit's flat line. The table comes from
+``make size-weight`` for release 2.0 and from
+``make size-weight SIZE_WEIGHT_REV=3a2f6a6`` for release 1.1. Both cut the
+unit out of the block with the block's parameters and map it as
+``make size-report`` does, and the top level and clock gate lines of their
+output are summed here. The figures differ from the earlier ones, which came
+from an uncommitted scratch synthesis with the same flop counts but larger
+products and a larger release 1.1 threshold (2,150.6 and 912.9 um² in
+total). At one bin every eight cycles, each of the three multiplier pairs
 stood idle most of the time.
 
 .. list-table:: Weight unit by sub-unit, kept apart (cells / flops / area in um²)
@@ -141,29 +148,29 @@ stood idle most of the time.
      - Release 1.1 RTL
      - Release 2.0 RTL
    * - Squares, gain and weight products
-     - three multiplier pairs: 11,044 / 760 / 1,268.5
-     - one Booth multiplier: 2,751 / 133 / 317.4
+     - three multiplier pairs: 7,134 / 760 / 845.3
+     - one Booth multiplier: 1,828 / 133 / 218.8
    * - Reciprocal
-     - 952 / 199 / 122.7
-     - 664 / 32 / 73.9
+     - 968 / 199 / 124.6
+     - 579 / 32 / 64.3
    * - Normaliser
      - 879 / 168 / 111.7
-     - 742 / 102 / 88.8
+     - 742 / 102 / 88.7
    * - Saturation
-     - two: 1,162 / 32 / 123.6
+     - two: 1,162 / 32 / 123.5
      - one: 586 / 15 / 61.0
    * - Threshold
-     - 1,420 / 109 / 158.6
-     - 639 / 37 / 70.6
+     - 1,080 / 109 / 124.6
+     - 653 / 37 / 70.8
    * - Link
-     - 634 / 142 / 83.3
-     - unchanged
+     - 686 / 142 / 88.3
+     - 675 / 142 / 88.3
    * - Top level and clock gates
-     - 2,190 / 411 / 282.2
-     - 1,573 / 414 / 217.9
+     - 2,132 / 411 / 276.6
+     - 1,588 / 414 / 220.5
    * - Total
-     - 18,281 / 1,821 / 2,150.6
-     - 7,589 / 875 / 912.9
+     - 14,041 / 1,821 / 1,694.6
+     - 6,651 / 875 / 812.5
 
 One 17x17 multiplier with Booth rows in carry-save form now forms the seven
 products of a bin in fixed cycles of the eight (both squares, summed in the
