@@ -273,9 +273,9 @@ the change gives a wrong result, misses a budget or cannot sign off.
        change. An assertion in ``fde_engine`` requires every engine bank
        write to fall on phase 0.
      - The phase assertion and ``make phase-selftest`` (``L`` = 11 in a copy,
-       every bench run stops at the assertion). The bench's bit-exact runs,
-       with ``bench_block_cycles`` 512 and ``bench_latency_cycles`` 640 as
-       before.
+       every bench run stops at the assertion). The bench's bit-exact runs in
+       the release run R14, with ``bench_block_cycles`` 512 and
+       ``bench_latency_cycles`` 640 as before.
    * - A2
      - serious
      - The plan locked the die area at 30,600 um² before the netlist existed.
@@ -289,8 +289,10 @@ the change gives a wrong result, misses a budget or cannot sign off.
        routed area, at 46% utilization and 1.25:1 on a legal row count (594
        rows less a multiple of 8). Until then the locked goal is a die no
        larger than release 1.1's.
-     - The first full pass on the new outline (run R11), with its rows and
-       utilization held by ``make check-floorplan``.
+     - The locked window of 26,950 to 27,230 um², which admits 538 rows
+       only, and the release run R14: a die of 27,090 um² and 45.23%
+       utilization at sign-off. ``make check-floorplan`` holds the rows and
+       the placed utilization in CI.
    * - A3
      - medium
      - Release 1.1's worst path starts at the stage-8 token's pass bit and
@@ -301,7 +303,8 @@ the change gives a wrong result, misses a budget or cannot sign off.
      - The write network's selects are decoded from the stage-7 token and
        registered once per write lane, 24 flops kept through synthesis.
      - The 24 copies that synthesis counts (``24 registered write-select
-       bits``). The placed worst path at SS in run R11's record.
+       bits``). The worst setup path at SS of the release run R14 (+49.4 ps)
+       runs through the factor's Booth decode, not the write selects.
    * - A4
      - medium
      - A weight of -2048 - 2048j makes a factor sum of -4096, so the
@@ -316,8 +319,8 @@ the change gives a wrong result, misses a budget or cannot sign off.
        flat netlist's size report and by placed slack at SS.
      - ``make cmul-test`` (every factor pair, both forms, both shifts,
        samples over the full 17-bit range, the -2048 - 2048j weight) and
-       ``make cmul-test-selftest``. The size report by unit in the
-       specification.
+       ``make cmul-test-selftest``, both in CI. The size report by unit in
+       the specification. The four-product form in the release run R14.
    * - A5
      - low
      - ``runs/signoff.csv`` holds release 1.1's figures (die 32,905.6 um²),
@@ -327,8 +330,9 @@ the change gives a wrong result, misses a budget or cannot sign off.
      - Release 2.0's figures are recorded with ``--record`` from a full run
        and committed, and the release run is made from an empty build folder
        at that commit.
-     - Release 2.0's figures recorded from a full run before the release run.
-       Open until the release.
+     - Release 2.0's figures recorded with ``--record`` from run R13 and
+       committed as df52e55, with no ``record`` row left pending. The release
+       run R14 at that commit passed ``record`` and ``--release``.
    * - A6
      - low
      - Once the locked limits change, ``make signoff`` of an earlier
@@ -337,7 +341,9 @@ the change gives a wrong result, misses a budget or cannot sign off.
      - An earlier release is rebuilt by make to its fingerprint and
        hand-off, and its sign-off is repeated only against the limits that
        its own commit holds.
-     - The README's rebuild instructions for releases 1.0 to 1.2.
+     - The rebuild instructions for releases 1.0 to 1.2 in
+       ``doc/releases.rst``. The release run R14 passed ``lock`` against the
+       current lock at release 2.0's commit.
 
 The multiplier's unit test found one more fault, in the released design
 rather than in the plan. Releases 1.0 to 1.2 truncated the multiplier's

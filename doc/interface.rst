@@ -226,8 +226,12 @@ The decoder negates LLRs, and a value of -32 has no positive counterpart, so
 the block sends an LLR of -32 as -31, whether the demapper saturated it or
 reached it exactly, in QPSK and 16-QAM alike. Releases 1.0 and 1.1 send the
 whole 6-bit range. Release 1.2 made the change as a metal-only ECO of release
-1.1, and release 2.0 has it in its RTL. No other value, beat, flag or cycle
-differs between these releases.
+1.1, and release 2.0 has it in its RTL. No other value, beat or flag
+differs between these releases. Release 2.0's weight unit completes a set
+2,079 to 2,080 cycles after its last bin beat at ``WEIGHT_CYCLES`` 8, 11
+cycles sooner than releases 1.0 to 1.2 (bench run ``test=headers``), inside
+the ``256 * WEIGHT_CYCLES + 50`` cycles of section Weight sets and block
+numbers.
 
 .. list-table::
    :header-rows: 1

@@ -270,3 +270,23 @@ figure rests on the typical-only SRAM views and is an estimate.
      - 0
      - 42,174
      - 5,677
+   * - `R13 <r13_clock_balance.rst>`_, ``make signoff``, clean checkout, clock trees balanced; its figures recorded
+     - 4fb0337 (flow at 3877a64)
+     - GDS and sign-off (``record`` open)
+     - +49.4
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 42,175
+     - 5,677
+   * - `R14 <r14_release.rst>`_, release 2.0, ``make signoff``, clean checkout
+     - 4fb0337 (flow at df52e55)
+     - GDS and sign-off, ``SIGNOFF PASS``
+     - +49.4
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 42,175
+     - 5,677

@@ -4,120 +4,185 @@ Grassland-FDE is the frequency-domain MMSE equalizer and soft demapper of a UWB
 ranging receiver. It takes 256-sample blocks behind a 64-sample cyclic prefix,
 transforms them with a 256-point FFT, weights every bin by
 `s * conj(H) / (|H|^2 + sigma^2)`, transforms back and demaps the equalized
-symbols to 6-bit max-log LLRs for Gray QPSK or 16-QAM. It is one flat ASAP7
-block, `fde`, clocked at 1.0 GHz, with eight SRAM macros.
+symbols to 6-bit max-log LLRs (-31 to 31) for Gray QPSK or 16-QAM. It is one
+flat ASAP7 block, `fde`, clocked at 1.0 GHz, with eight SRAM macros.
 
-![Floorplan of run R9: macros named, cells coloured by unit, spare cells in black, pins by interface](runs/r9_floorplan.png)
+![Floorplan of run R14: macros named, cells coloured by unit, spare cells in black, pins by interface](runs/r14_floorplan.png)
 
-The picture is drawn by `make picture` from run R9's final layout, with the
-routing left out. The routed and filled layout is in `runs/r9_final.png`.
+The picture is drawn by `make picture` from run R14's final layout, with the
+routing left out. The routed and filled layout is in `runs/r14_final.png`.
 The specification is `doc/spec.rst`, the ports and registers are in
-`doc/interface.rst`, the integration notes are in `doc/integration.rst`, and
-the plan's review findings with their tests are in `doc/design_review.rst`.
-The bit-exact reference model is in `model/`.
+`doc/interface.rst`, the integration notes are in `doc/integration.rst`, the
+plan's review findings with their tests are in `doc/design_review.rst`, and
+releases 1.0 to 1.2 are described in `doc/releases.rst`. The bit-exact
+reference model is in `model/`.
 
-Release 1.2 (commit 7084cf6, run R10) is the signed-off release, and stays so
-until release 2.0 is signed off. Release 2.0, which recovers a third of the
-cell area and shrinks the die by 18%, has its RTL frozen and has been
-through two full passes (section Release 2.0). The rows below name the commit
-and run that each figure comes from.
+Release 2.0 is the signed-off release. It is commit df52e55, and run R14,
+one uninterrupted `make signoff` with the Makefile's defaults (12 threads,
+8 sign-off jobs) on a clean checkout of that commit with an empty build
+folder and HOME, gave `SIGNOFF PASS fde: 29 passed`, with every one of the
+project's own checks and self-tests passing. `signoff run signoff/fde.toml
+--release` on the same build then passed with nothing open
+(`runs/r14_release.rst`). Later commits change only documents and run
+records. Every figure below comes from R14 unless its row names another run.
 
-## Release 2.0
+## Targets of release 2.0
 
-Release 2.0 keeps the function, formats, ports, clocks, modes, memories and
-sign-off names of release 1.2. Its RTL is frozen at commit 4fb0337, and run
-R11, `make signoff` on a clean checkout of that commit with an empty build
-folder and HOME, took it to GDS and sign-off on the new outline
-(`runs/r11_first_pass.rst`). It is not signed off: sign-off failed its
-`record` check only, because `runs/signoff.csv` still holds release 1.1's
-figures.
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| `clk` setup, routed, SS 0.63 V 100 C, 5% OCV | 1.0 ns, and at least release 1.0's +19.8 ps | +49.4 ps slack | R14, `signoff` |
+| `cfg_clk` setup, routed, SS | 2.0 ns | +536.9 ps slack | R14, `signoff` |
+| Hold, routed, FF, modes `func` and `shift` | at least +2 ps | +6.1 ps | R14, `signoff` |
+| Hold at the port registers, FF | at least +5 ps | +8.8 ps from input ports, +42.2 ps to output ports | R14, `flow/time.sh` |
+| Hold between `clk` and `cfg_clk`, FF, with 38 ps of uncertainty | at least +5 ps each way | +21.3 ps from `cfg_clk` to `clk`, +16.3 ps from `clk` to `cfg_clk` | R14, `make interclock-report` |
+| Mean insertion delays of `clk` and `cfg_clk` | within 10 ps at SS | 278.4 and 271.4 ps (7.0 apart); TT 4.8, FF 5.6 apart | R14, `make clock-report` |
+| `clk` skew, register and memory clock pins | at most 60 ps at SS | 50.3 ps at SS, 39.5 at TT, 35.2 at FF | R14, `make clock-report` |
+| Port registers from the mean `clk` arrival | within 30 ps at every corner | 24.9 ps at SS, 21.1 at TT, 20.1 at FF | R14, `make clock-report` |
+| Clock-pin slew | at most 60 ps at TT | 37.5 ps at TT, 50.7 ps at SS | R14, `make clock-report` |
+| Hold buffers and delay cells | at most 1,500 | 1,073 (109.5 um²), none added by the ECO stage | R14, `make size-layout` |
+| Spare cells | about 1% of the cell area, a spare of each kind within 25 um | 660 cells in 44 islands, 55.8 um² (0.98%), 24.1 um at most | R14, floorplan |
+| Utilization, every placed cell but fill with the macros | 46% within a point | 45.23% | R14, `signoff` |
+| Die area | 26,950 to 27,230 um² (goal) | 27,090 um², 183.762 x 147.420 um | R14, `signoff` |
+| Power, TT, sustained workload | at most release 1.1's 72.97 mW | 68.80 mW, 53.54 of it in the SRAMs | R14, `signoff` |
+| Static IR drop | at most 3% per rail | 1.60% at worst | R14, `signoff` |
+| SLVT share | at most 25% | 0% | R14, `make slvt` |
+| Throughput | at most 600 cycles a block | 512 | R14, bench run `test=workload` |
+| Latency | at most 700 cycles | 640 | R14, bench run `test=workload` |
+| DRC, LVS, routing | clean | 0 DRC and 0 router violations, LVS passed | R14, `signoff` |
+| Scan chains | at most 400 flops, `cfg_clk` apart | 24 chains, 238 at most, chain 23 holds the 83 `cfg_clk` flops | R14, `make scan-sim` |
+| Coverage | 90% of lines and branches | 99.76% of lines, 99.72% of branches | R14, `signoff` |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | R14, `signoff` |
 
-What changed from release 1.2:
+Every figure rests on the SRAMs' typical-only views (derated by 10% for
+timing), so every slack, power and IR figure is an estimate.
+
+## Release 2.0 against release 1.1
+
+| Figure | Release 1.1, run R9 | Release 2.0, run R14 |
+|---|---|---|
+| Synthesized cells, area (`make synth`) | 61,777, 7,374.5 um² | 38,634, 4,803.7 um² |
+| Complex multipliers, four, flat netlist (`make size-report`) | 27,686 cells, 3,187.0 um² | 12,977 cells, 1,560.0 um² (run R11) |
+| Weight unit, flat netlist | 14,211 cells, 1,656.3 um² | 5,534 cells, 685.1 um² (run R11) |
+| Rows, core | 594, 200.286 x 160.380 um | 538, 181.602 x 145.260 um (1.250:1) |
+| Die | 32,906 um² | 27,090 um² |
+| Routed cells, cell area | 66,416, 8,553.4 um² | 42,175, 5,677.3 um² (and 3,812 taps) |
+| Utilization | 46.17% | 45.23% |
+| `clk` setup at SS | +28.3 ps | +49.4 ps |
+| Hold at FF, both modes | +4.6 ps | +6.1 ps |
+| Hold between the clocks at FF, `cfg_clk` to `clk` / `clk` to `cfg_clk` | +14.5 / +35.3 ps with 8 ps of uncertainty | +21.3 / +16.3 ps with 38 ps |
+| Mean insertion delays at SS, `clk` / `cfg_clk` | 289.6 / 286.7 ps | 278.4 / 271.4 ps |
+| `clk` skew at SS | 43.1 ps | 50.3 ps |
+| Hold buffers and delay cells | 1,130 | 1,073 |
+| Spare cells | 990 in 66 islands (0.98%) | 660 in 44 islands (0.98%) |
+| Wire length | 393,889 um | 301,981 um |
+| Power at TT on the workload | 72.97 mW | 68.80 mW |
+| Static IR drop | 1.43% | 1.60% |
+| LLRs sent | -32 to 31 (release 1.2: -31 to 31) | -31 to 31 |
+| Block cycles, latency | 512, 640 | 512, 640 |
+| `make signoff` | 94 minutes, one ECO round | 64 minutes, no ECO round |
+
+Release 1.1's figures come from run R9 at commit 3a2f6a6
+(`doc/releases.rst`). Release 2.0 keeps the function, formats, ports,
+clocks, modes, memories and sign-off names of release 1.2. What changed:
 
 - The LLR saturation of release 1.2 is in the RTL of record: a lane of -32
-  leaves as -31 at the D inputs of `llr_tdata`, so release 2.0 sends -31 to
-  31, as release 1.2 does (`doc/interface.rst`, section LLR output).
+  leaves as -31 at the D inputs of `llr_tdata` (`doc/interface.rst`, section
+  LLR output).
 - The four complex multipliers recode the factor radix-4 Booth, six rows a
   real product, compressed to a registered sum and carry in the first stage
-  (`doc/spec.rst`, section Butterfly). The three-product form was tried and
-  gave larger multipliers and -66.6 ps of placed slack
-  (`runs/s1_area_recovery.rst`). `make cmul-test` checks both forms against
-  the plain product over every pair of factor parts and the full sample
-  range. It found that releases 1.0 to 1.2 saturate a product of the weight
-  -2048 - 2048j and the sample -32768 - 32768j to -32768 instead of +32767,
-  which the Booth multiplier does not.
+  (`doc/spec.rst`, section Butterfly; `runs/s1_area_recovery.rst`).
+  `make cmul-test` checks both the four- and three-product forms against the
+  plain product. It found that releases 1.0 to 1.2 saturate a product of the
+  weight -2048 - 2048j and the sample -32768 - 32768j to -32768 instead of
+  +32767, which the Booth multiplier does not.
 - Synthesis maps full adders to FAx1.
 - The weight unit runs every product of a bin on one Booth multiplier,
-  divides two bits a cycle in one reciprocal stage and sums the threshold
-  per bin (`doc/spec.rst`, section Weights). A set now takes effect after
-  2,079 to 2,080 cycles (bench run `test=headers`).
+  divides two bits a cycle in one reciprocal stage and sums the threshold per
+  bin (`doc/spec.rst`, section Weights). A set now takes effect after 2,079
+  to 2,080 cycles, 11 fewer than in release 1.1 (bench run `test=headers`).
 - The write network's selects are registered per lane from the stage-7
-  token, 24 flops that synthesis keeps and counts. The engine's
-  read-to-write latency stays 10, even, because the multiplier keeps three
-  stages, and an assertion requires every engine bank write to fall on a
+  token, 24 flops that synthesis keeps. The engine's read-to-write latency
+  stays 10, and an assertion requires every engine bank write to fall on a
   phase-0 cycle (`make phase-selftest` shows it firing at a latency of 11).
 - The functional constraints add 30 ps of setup and hold uncertainty between
   `clk` and `cfg_clk` in both directions, so the chip may skew the two clock
   ports by 30 ps either way (`doc/integration.rst`, section Clocks).
 - The outline is 538 rows of 3,363 sites, derived from the recovered netlist
-  at 46% and 1.25:1 (`flow/floorplan.tcl`, `runs/s1_area_recovery.rst`).
+  at 46% and 1.25:1, with eight by six spare islands (`flow/floorplan.tcl`,
+  `runs/r12_spares.rst`).
+- The clock stage delays `cfg_clk` to 17 ps under `clk`'s mean latency, one
+  buffer at a time judged by the mean of all 83 `cfg_clk` registers, and the
+  route and ECO stages repair hold between the clocks to +5 ps
+  (`runs/r13_clock_balance.rst`).
 
-![Floorplan of run R11: macros named, cells coloured by unit, spare cells in black, pins by interface](runs/r11_floorplan.png)
+## Worst paths and a faster speed grade
 
-The picture is drawn by `make picture` from run R11's final layout. The
-routed layout is in `runs/r11_final.png`.
+The worst setup path at SS (+49.4 ps) runs from `u_engine.factor[6]_reg`
+through the Booth decode of the factor into the first multiplier's partial
+product rows and four levels of FAx1 to `u_engine.g_cmul[0].u_cmul.im_sum[12]_reg`.
+The decode's XOR2 drives 14 loads, and an AND2x2 drives 17, one of them a
+BUFx2 that drives 17 row multiplexers more. The decode takes 275 ps of the
+869 ps from the launch clock pin to the D pin, and the row multiplexer and
+compression 522 ps. The launch clock passes the factor register's clock
+gate and arrives 293.3 ps after the edge, 35.7 ps after the capture clock.
 
-| Figure | Release 1.1, run R9 | Release 2.0, run R11 |
-|---|---|---|
-| Synthesized cells, area (`make synth`) | 61,777, 7,374.5 um² | 38,634, 4,803.7 um² |
-| Complex multipliers, four, flat netlist (`make size-report`) | 27,686 cells, 3,187.0 um² | 12,977 cells, 1,560.0 um² |
-| Weight unit, flat netlist | 14,211 cells, 1,656.3 um² | 5,534 cells, 685.1 um² |
-| Rows, core | 594, 200.286 x 160.380 um | 538, 181.602 x 145.260 um (1.250:1) |
-| Die | 32,906 um² | 27,090 um² (183.762 x 147.420 um) |
-| Utilization, every placed cell but fill, with the macros | 46.17% | 45.37% |
-| Routed cells, cell area | 66,416, 8,553.4 um² | 42,602, 5,713.9 um² (and 3,812 taps) |
-| `clk` setup at SS | +28.3 ps | +33.4 ps |
-| Hold at FF, both modes | +4.6 ps | +4.2 ps |
-| `cfg_clk` to `clk` / `clk` to `cfg_clk` hold at FF (`make interclock-report`) | +14.5 / +35.3 ps with 8 ps of uncertainty | +15.6 / +8.9 ps with 38 ps |
-| Power at TT on the workload | 72.97 mW | 68.69 mW |
-| Block cycles, latency (bench run `test=workload`) | 512, 640 | 512, 640 |
-| DRC, LVS, routing | clean | clean |
-| Sign-off | `SIGNOFF PASS fde: 29 passed` | `SIGNOFF FAIL fde: 28 passed; failed: record` |
+The worst hold path at FF (+6.1 ps, in both modes) runs from
+`eng_wr_data[103]_reg` through an inverter and an AO21 to
+`u_bank1.u_macro/wdata_in[39]`, against the SRAM view's 50 ps hold time.
 
-Every figure comes from sign-off unless the row names another command, and
-rests on the SRAMs' typical-only views, so it is an estimate. Every own check
-and self-test passed in R11.
+A faster speed grade would start at the multipliers' first stage, as run R11's
+worst path did too (an OA21x2 driving 21 row multiplexers through a BUFx3,
+with its launch clock 52 ps after its capture clock). Registering the Booth
+digits' selects in the factor register, one copy per group of rows, takes the
+decode and its fanout off the path. Clocking the factor register's gate
+earlier, or taking it off the gated branch, recovers the launch clock's late
+arrival. Below that, the row compression's four FAx1 levels and the XOR2
+and inverters between them set the stage's floor. None of this was tried,
+because 1.0 GHz is met with +49.4 ps.
 
-Run R12 repeated the pass at commit e8317da, whose only change to the flow
-places eight by six spare islands (660 cells, 0.98% of the cell area, every
-row point within 24.1 um of a spare of each kind) where R11 kept release
-1.1's nine by eight (975 cells, 1.44%). It gave +44.3 ps of setup at SS,
-+5.8 ps of hold at FF and 45.2% utilization after one ECO round, which
-added three hold buffers on `clk` to `cfg_clk` paths (`runs/r12_spares.rst`).
+## Closed and open
 
-Closed in release 2.0 so far: the area recovery in the multipliers and the
-weight unit, the RTL freeze, the LLR saturation in the RTL, the registered
-write selects, the inter-clock allowance, the outline at 46% on a legal row
-count, spare islands at 1%, and a first full pass that met timing, DRC and
-LVS with no ECO round.
+Closed in release 2.0: the area recovery in the multipliers and the weight
+unit, the RTL freeze, the LLR saturation in the RTL, the registered write
+selects, the inter-clock allowance, the outline at 46% on a legal row count
+with its locked die-area window, spare islands at 1%, the balance of the two
+clock trees within 10 ps at every corner, hold between the clocks at +5 ps
+with no ECO round, the recorded figures (`runs/signoff.csv`, from run R13)
+and the release run.
 
-Open:
+Open, or resting on estimates:
 
-- `record` fails until release 2.0's figures are recorded from a full run,
-  and stands in `signoff/pending` with R11's figures until then, so sign-off
-  reports it as open. Release 2.0's die-area goal is still to be locked from
-  this outline.
-  Release 2.0 is then to be signed off by one uninterrupted `make signoff`
-  from an empty build folder at the commit that holds those figures.
-- The two clock trees' mean insertions were 27.8 ps apart at SS in R11 and
-  8.7 ps in R12, against the plan's 30 ps (release 1.1: 2.9 ps). The spread
-  has not been traced.
+- All timing, power and IR figures rest on the SRAMs' typical-only views and
+  are estimates.
+- The GDS holds the SRAMs as empty cells, because the kit has no SRAM layout.
+  DRC and LVS judge the standard cells and the routing around them.
+- The block has not been timed flat inside the receiver.
 - Two mutants survive and cannot be caught by any bench: one marks a slot as
   filling in a state that nothing reads, the other enables extra reads of
   the channel memory whose data is never used (`tests/cases/README.md`,
   section Slot backpressure).
-- All timing and power rest on the SRAMs' typical-only views and are
-  estimates.
+- The spare islands hold no flip-flops, so a fix that needs a register needs
+  a base-layer change.
+- Utilization is 45.23%, inside the window of 46% within a point but near its
+  lower edge, because the outline was fixed before the final cell area was
+  known and the next legal row count (530) gives a die outside the locked
+  window.
+
+## Rebuilding a release
+
+Each release is rebuilt by `make signoff` at its own commit, in a clean
+checkout with `build/` linked to an empty folder. The command rebuilds the
+layout to GDS and the hand-off, then runs `signoff` and the project's own
+checks. Placement follows the thread count, so a release repeats exactly
+only at the count it was built with, and `signoff`'s `record` check compares
+a run with `runs/signoff.csv` of the same checkout.
+
+| Release | Commit | Command at that commit | What it rebuilds |
+|---|---|---|---|
+| 2.0 | df52e55 | `make signoff` (12 threads and 8 sign-off jobs by default) | Release 2.0's layout, hand-off and sign-off (run R14, 64 minutes) |
+
+Releases 1.0 to 1.2 are rebuilt and signed off against the limits of their
+own commits (`doc/releases.rst`, section Rebuilding releases 1.0 to 1.2).
 
 ## Hand-off
 
@@ -174,7 +239,7 @@ run (`make phase-selftest`). It prints `ci: N passed, N failed` at the end.
 | `cts`, `route`, `eco`, `finish`, `gds`, `flow-final` | Flow stages from the clock tree to GDS |
 | `views`, `handoff` | Hand-off views, and the hand-off with its manifest collected in `build/handoff/` |
 | `handoff-check`, `handoff-check-selftest` | Reads the hand-off back as the integrator does, one corner to a session, and holds the Liberty arcs to the block's own timing. The self-test damages copies of the views and requires the check to fail on each |
-| `check-floorplan`, `slvt`, `scan-sim`, `xcheck`, `clock-report` | The project's own checks, each with a `-selftest` that fails on a planted fault |
+| `check-floorplan`, `slvt`, `scan-sim`, `xcheck`, `clock-report` | The project's own checks, each with a `-selftest` that fails on a planted fault. `clock-report` holds `clk` to 60 ps of skew, the port registers to 30 ps from the mean, clock-pin slew to 60 ps and the two trees' mean insertions to within 10 ps, at SS, TT and FF |
 | `early` | `signoff run --early` on the placed database |
 | `size-report` | Synthesized cells, flops and area by unit, from the flat netlist and from a synthesis that keeps the units apart, in `build/size/synth/` |
 | `size-weight` | The weight unit's cells, flops and area by sub-unit, each kept apart, in `build/size/weight/`. `SIZE_WEIGHT_REV` takes `rtl/` from a commit instead, into `build/size/weight-REV/` |
@@ -183,21 +248,21 @@ run (`make phase-selftest`). It prints `ci: N passed, N failed` at the end.
 | `hold-classes` | The route stage's hold estimate against the extracted figure, by endpoint class, and the hold buffers on the shift paths |
 | `picture` | Floorplan picture of `PICTURE_DB` with cells coloured by unit, macros named and pins by interface, written to `PICTURE` |
 | `cmul-test`, `cmul-test-selftest` | The complex multiplier against the plain product over every pair of factor parts, in both forms; the self-test recodes the digit -2 as 0 in a copy and requires the test to fail |
-| `interclock-report` | Slack between `clk` and `cfg_clk` at SS and FF with the inter-clock uncertainty, on `INTERCLOCK_DB` (the final database by default) |
+| `interclock-report` | Slack between `clk` and `cfg_clk` at SS and FF with the inter-clock uncertainty, on `INTERCLOCK_DB` (the final database by default). It fails on a setup miss at SS or a hold under `INTERCLOCK_HOLD_MIN` (+5 ps) at FF |
 | `phase-selftest` | Delays the engine's bank writes by a cycle in a copy of the RTL and requires every bench run to stop at the phase assertion |
 | `signoff` | Everything from a clean checkout to GDS, then `signoff` and the project's own checks |
 
 The flow's stages are Tcl scripts in `flow/`: synthesis with Yosys, then
 floorplan (macros, pins and the scan swap), power grid, placement with scan
 stitching by position, clock trees (the `clk` tree balanced node by node, the
-memories hung on it, `cfg_clk` balanced to `clk`, and the scan chains
-restitched by clock leaf),
-global and detailed routing with fill and antenna repair, an ECO stage and
+memories hung on it, `cfg_clk` delayed to 17 ps under `clk`'s estimated
+mean, and the scan chains restitched by clock leaf), global and detailed
+routing with fill and antenna repair, an ECO stage and
 the finish. The ECO stage (`flow/eco.sh`) works in rounds. Each round
 extracts the routed database (`flow/extract.tcl`) and times it as sign-off
 does, one corner and mode to an OpenSTA session (`flow/time.sh`, SS and FF in
 modes `func` and `shift`). Where setup is under 0 ps, hold under +2 ps, or
-hold at a port register under +5 ps, the round repairs the design in a
+hold at a port register or between `clk` and `cfg_clk` under +5 ps, the round repairs the design in a
 session of the corner concerned (`flow/eco.tcl`), legalises only the cells
 that repair added or resized, routes the whole design again from its global
 routes, and hands the result to the next round. The stage passes the first
