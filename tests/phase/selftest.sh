@@ -46,14 +46,15 @@ status=$?
 echo "selftest: signoff ran in $(( $(date +%s) - start )) s with exit $status"
 tail -3 "$out/signoff.log"
 
-# Require lock and design to pass, and every failed bench run to stop at the phase assertion
+# Require design to pass, and every failed bench run to stop at the phase assertion
+# Lock is n/a in a checkout without the locked files beside it, so only a lock failure stops the test.
 python3 - "$out/signoff/report.json" "$assertion" <<'PY' || fail "the bench did not fail at $assertion (see $out/signoff.log)"
 import json, sys
 path, assertion = sys.argv[1:]
 checks = json.load(open(path))["checks"]
-for name in ("lock", "design"):
+for name, allowed in (("lock", ("pass", "n/a")), ("design", ("pass",))):
     print(f"selftest: {name} {checks[name]['status']}")
-    if checks[name]["status"] != "pass":
+    if checks[name]["status"] not in allowed:
         sys.exit(1)
 bench = checks["bench"]
 failed = [item for item in bench["items"] if item["status"] == "fail" and item["name"].startswith("run/")]
