@@ -1,14 +1,14 @@
 # Grassland-FDE functional mode
 
 # Core clock
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period 833 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Configuration clock
 # cfg_clk is clk divided by 2 outside with rising edges aligned, so both clocks
 # are timed together, with no clock groups.
-create_clock -name cfg_clk -period 2000 [get_ports cfg_clk]
+create_clock -name cfg_clk -period 1666 [get_ports cfg_clk]
 set_clock_uncertainty -setup 60 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 

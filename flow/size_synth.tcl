@@ -7,7 +7,7 @@ if {[info exists ::env(SIZE_TOP)]} {
   set top $::env(SIZE_TOP)
 }
 set platform $::env(FLOW_HOME)/platforms/asap7
-set period_ps 1000
+set period_ps 833
 file mkdir $build
 
 # Unpack the slow LVT libraries for ABC

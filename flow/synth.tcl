@@ -3,7 +3,7 @@ yosys -import
 
 set build $::env(FLOW_BUILD)
 set platform $::env(FLOW_HOME)/platforms/asap7
-set period_ps 1000
+set period_ps 833
 
 # Unpack the slow LVT libraries for ABC
 file mkdir $build/lib

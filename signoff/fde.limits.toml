@@ -13,24 +13,26 @@ ir_drop_pct = 3.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# Macro power at full rate, for static IR drop
+# Macro power for static IR drop: the specification's figures at full rate
+# and 1.0 GHz, scaled by 1.2 for the 1.2 GHz grade, whose workload runs a
+# block every 641 cycles
 [power.macro_mw]
-fakeregfile_128x64 = 2.0
-fakeram7_64x256 = 3.5
-fakeram7_256x32 = 1.5
+fakeregfile_128x64 = 2.4
+fakeram7_64x256 = 4.2
+fakeram7_256x32 = 1.8
 
-# Core clock, functional
+# Core clock, functional, 1.2 GHz grade
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 1.0
+period_ns = 0.833
 uncertainty_ns = [0.008, 0.030]
 
 # Configuration clock, divided by 2 from clk outside, functional
 [[timing.clock]]
 name = ["cfg_clk"]
 modes = ["func"]
-period_ns = 2.0
+period_ns = 1.666
 uncertainty_ns = [0.008, 0.060]
 
 # Scan shift at 100 MHz
@@ -118,7 +120,8 @@ max = 600
 figure = "bench_latency_cycles"
 max = 700
 
-# Outline of release 2.0, fixed at its RTL freeze: 538 rows of 3,363 sites,
+# Outline of release 2.0, fixed at its RTL freeze and kept by the 1.2 GHz
+# grade: 538 rows of 3,363 sites,
 # a core of 181.602 x 145.260 um (1.25:1) at 45.4% utilization of the routed
 # layout, a die of 183.762 x 147.420 um = 27,090 um2. The window admits this
 # row count only: the legal counts next to it, 530 and 546 rows, give dies of
