@@ -25,14 +25,9 @@ read_db $database
 set block [ord::get_db_block]
 
 # Read the corner's cells and the macros' typical view
-foreach lib [list \
-    AO_LVT_${corner}_nldm_211120.lib.gz \
-    INVBUF_LVT_${corner}_nldm_220122.lib.gz \
-    OA_LVT_${corner}_nldm_211120.lib.gz \
-    SIMPLE_LVT_${corner}_nldm_211120.lib.gz \
-    SEQ_LVT_${corner}_nldm_220123.lib \
-    INVBUF_RVT_${corner}_nldm_220122.lib.gz] {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_$lib
+source [file dirname [info script]]/cells.tcl
+foreach lib [cell_liberty_files $platform $corner] {
+  read_liberty $lib
 }
 foreach macro {fakeregfile_128x64 fakeram7_256x32 fakeram7_64x256} {
   read_liberty $platform/lib/NLDM/$macro.lib

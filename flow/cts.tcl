@@ -430,7 +430,7 @@ foreach scene {slow fast} {
 
 # Repair setup and hold at both corners
 flow_banner "cts: repair_timing"
-repair_timing -setup -repair_tns 100 -verbose
+flow_repair_setup -repair_tns 100 -verbose
 flow_repair_hold 5
 detailed_placement
 check_placement -verbose

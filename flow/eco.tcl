@@ -69,7 +69,7 @@ global_route -start_incremental
 if {$repair eq "hold"} {
   flow_repair_hold [expr {$hold_target + 3.0}]
 } else {
-  repair_timing -setup -setup_margin [expr {$setup_target + 3.0}] -repair_tns 100 -verbose
+  flow_repair_setup -setup_margin [expr {$setup_target + 3.0}] -repair_tns 100 -verbose
 }
 
 # Free the cells that repair added or resized, and legalise them

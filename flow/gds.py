@@ -20,6 +20,7 @@ options.lefdef_config.lef_files = [
     for name in (
         "asap7_tech_1x_201209.lef",
         "asap7sc7p5t_28_L_1x_220121a.lef",
+        "asap7sc7p5t_28_SL_1x_220121a.lef",
         "fakeregfile_128x64.lef",
         "fakeram7_256x32.lef",
         "fakeram7_64x256.lef",
@@ -37,9 +38,10 @@ top_index = layout.cell(top).cell_index()
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
-cells_gds = os.path.join(platform, "gds", "asap7sc7p5t_28_L_220121a.gds")
-print(f"gds: reading {cells_gds}", flush=True)
-layout.read(cells_gds)
+for name in ("asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_SL_220121a.gds"):
+    cells_gds = os.path.join(platform, "gds", name)
+    print(f"gds: reading {cells_gds}", flush=True)
+    layout.read(cells_gds)
 
 # Copy the top and what it uses
 final = db.Layout()

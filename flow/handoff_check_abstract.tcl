@@ -7,11 +7,14 @@ file mkdir $logs
 # Read the kit's technology, cells and macros
 puts "handoff_check: phase kit TT"
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+source [file dirname [info script]]/cells.tcl
+foreach lef [cell_lef_files $platform] {
+  read_lef $lef
+}
 foreach macro {fakeregfile_128x64 fakeram7_256x32 fakeram7_64x256} {
   read_lef $platform/lef/$macro.lef
 }
-foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2*.lib*]] {
+foreach lib [cell_liberty_files $platform TT] {
   read_liberty $lib
 }
 foreach macro {fakeregfile_128x64 fakeram7_256x32 fakeram7_64x256} {

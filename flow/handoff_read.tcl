@@ -10,15 +10,17 @@ file mkdir $logs
 # came from. The RVT buffers are read for the input driver that the SDC names.
 puts "handoff_check: phase kit $corner"
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+source [file dirname [info script]]/cells.tcl
+foreach lef [cell_lef_files $platform] {
+  read_lef $lef
+}
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 foreach macro {fakeregfile_128x64 fakeram7_256x32 fakeram7_64x256} {
   read_lef $platform/lef/$macro.lef
 }
-foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_LVT_${corner}_nldm_2*.lib*]] {
+foreach lib [cell_liberty_files $platform $corner] {
   read_liberty $lib
 }
-read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
 foreach macro {fakeregfile_128x64 fakeram7_256x32 fakeram7_64x256} {
   read_liberty $platform/lib/NLDM/$macro.lib
 }

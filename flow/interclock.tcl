@@ -11,13 +11,10 @@ read_db $::env(TIME_DB)
 # Read the cells as flow/time.tcl does, with its clock gate copy
 set sequential $::env(FLOW_BUILD)/lib/timing/asap7sc7p5t_SEQ_LVT_${tag}_nldm_220123.lib
 if {![file exists $sequential]} { error "interclock: $sequential missing, run flow/time.tcl first" }
-foreach group {AO_LVT OA_LVT SIMPLE_LVT} {
-  read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${tag}_nldm_211120.lib*]
+source [file dirname [info script]]/cells.tcl
+foreach lib [cell_liberty_files $platform $tag] {
+  read_liberty [expr {[string match *_SEQ_LVT_* $lib] ? $sequential : $lib}]
 }
-foreach group {INVBUF_LVT INVBUF_RVT} {
-  read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${tag}_nldm_220122.lib*]
-}
-read_liberty $sequential
 foreach macro {fakeregfile_128x64 fakeram7_256x32 fakeram7_64x256} {
   read_liberty $platform/lib/NLDM/$macro.lib
 }

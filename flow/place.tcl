@@ -21,7 +21,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # Keep repair to LVT, away from the flop without a scan twin and the weak cells
-set_dont_use {*_ASAP7_75t_R DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
+cell_dont_use
 
 # Place globally, timing driven
 flow_banner "place: global placement"
@@ -65,7 +65,7 @@ optimize_mirroring
 # Repair setup at the slow corner
 flow_banner "place: repair_timing"
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+flow_repair_setup -repair_tns 100
 detailed_placement
 check_placement -verbose
 

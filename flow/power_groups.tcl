@@ -25,14 +25,10 @@ puts "power: reading $database"
 read_db $database
 
 # Read the typical corner
-# The RVT buffers are read for the input drivers only.
-foreach group {AO_LVT OA_LVT SIMPLE_LVT} {
-  read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_TT_nldm_211120.lib*]
+source [file dirname [info script]]/cells.tcl
+foreach lib [cell_liberty_files $platform TT] {
+  read_liberty $lib
 }
-foreach group {INVBUF_LVT INVBUF_RVT} {
-  read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_TT_nldm_220122.lib*]
-}
-read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib
 
 # Read the macros with combinational output arcs
 # OpenSTA drops the annotated activity behind a clocked output arc, so the

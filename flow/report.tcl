@@ -18,6 +18,41 @@ foreach clock {clk cfg_clk} {
     $clock $worst $total $failing]
 }
 
+# Sum the failing clk endpoints by unit
+# The unit is the endpoint's top-level instance. The multipliers and the
+# demapper's LLR write data are split out of their units, and output ports
+# form a group of their own.
+set units [dict create]
+foreach end [find_timing_paths -path_group clk -path_delay max -scenes slow \
+    -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+  set pin [get_property $end endpoint]
+  set name [get_full_name $pin]
+  if {[get_property $pin is_port]} {
+    set unit outputs
+  } elseif {[string match u_engine.g_cmul* $name]} {
+    set unit u_engine.g_cmul
+  } elseif {[string match u_demap*llr_wr_data* $name]} {
+    set unit u_demap.llr_wr_data
+  } else {
+    regexp {^[^./]+} $name unit
+  }
+  set slack [get_property $end slack]
+  if {![dict exists $units $unit]} {
+    dict set units $unit [list 0 0.0 $slack $name]
+  }
+  lassign [dict get $units $unit] count total unit_worst worst_name
+  if {$slack < $unit_worst} {
+    set unit_worst $slack
+    set worst_name $name
+  }
+  dict set units $unit [list [incr count] [expr {$total + $slack}] $unit_worst $worst_name]
+}
+foreach unit [lsort [dict keys $units]] {
+  lassign [dict get $units $unit] count total unit_worst worst_name
+  puts $summary [format "setup clk by unit %-22s failing %5d worst %7.1f ps total %9.1f ps at %s" \
+    $unit $count $unit_worst $total $worst_name]
+}
+
 # Find the worst hold slack at the fast corner
 set worst [get_property [lindex [find_timing_paths -path_delay min -scenes fast -sort_by_slack] 0] slack]
 set failing [llength [find_timing_paths -path_delay min -scenes fast \

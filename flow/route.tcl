@@ -109,7 +109,7 @@ legalize_and_reroute
 # Repair setup and hold on global routes
 flow_banner "route: repair_timing"
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -verbose
+flow_repair_setup -repair_tns 100 -verbose
 flow_repair_hold 10
 legalize_and_reroute
 check_placement -verbose

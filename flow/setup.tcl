@@ -11,8 +11,11 @@ suppress_message STA 1140
 suppress_message ORD 2056
 
 # Read technology, cells and macros
+source [file dirname [info script]]/cells.tcl
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+foreach lef [cell_lef_files $platform] {
+  read_lef $lef
+}
 foreach macro $macros {
   read_lef $platform/lef/$macro.lef
 }
@@ -24,14 +27,8 @@ set flow_corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS)
 define_corners {*}$flow_corners
 foreach {corner tag} {slow SS fast FF} {
   if {$corner ni $flow_corners} continue
-  foreach lib [list \
-      AO_LVT_${tag}_nldm_211120.lib.gz \
-      INVBUF_LVT_${tag}_nldm_220122.lib.gz \
-      OA_LVT_${tag}_nldm_211120.lib.gz \
-      SIMPLE_LVT_${tag}_nldm_211120.lib.gz \
-      SEQ_LVT_${tag}_nldm_220123.lib \
-      INVBUF_RVT_${tag}_nldm_220122.lib.gz] {
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_$lib
+  foreach lib [cell_liberty_files $platform $tag] {
+    read_liberty -corner $corner $lib
   }
   foreach macro $macros {
     read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
@@ -47,14 +44,22 @@ proc flow_banner {text} {
 # Clock wires are estimated on M5, where the tree is routed, rather than with
 # the platform's average clock resistance, which is almost three times higher.
 # M8 and M9 get the extraction rules' resistance, which the platform leaves out.
-# Repair keeps to LVT, away from the flop without a scan twin and the weak cells.
+# Repair keeps to LVT, away from the flop without a scan twin and the weak
+# cells, unless a step frees the SLVT logic.
 proc flow_wires {} {
   uplevel #0 source $::platform/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
   set_wire_rc -clock -layer M5
   set_routing_layers -signal M2-M7 -clock M4-M7
-  set_dont_use {*_ASAP7_75t_R DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
+  cell_dont_use
+}
+
+# Repair setup, with SLVT logic free for the swap by slack
+proc flow_repair_setup {args} {
+  cell_allow_slvt
+  repair_timing -setup {*}$args
+  cell_dont_use
 }
 
 # Repair hold with the delay cells
@@ -62,10 +67,45 @@ proc flow_wires {} {
 # for 1.0 to 1.4 times its area, so hold repair alone may use them. Every
 # other repair keeps to the buffers.
 proc flow_repair_hold {margin} {
+  flow_isolate_hold $margin
   set delay_cells [get_lib_cells {*/HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $margin -verbose
   set_dont_use $delay_cells
+}
+
+# Give each short path that shares its last net with a long one a delay cell of its own
+# Hold repair may otherwise delay a net ahead of the fanout, on the long path
+# too: in release 2.0 a 69 ps HB4 sat at a weight-unit register that also
+# launched a setup-critical product. A delay cell at the endpoint's own pin
+# delays the short path alone, and repair_timing then finishes on that net.
+proc flow_isolate_hold {margin {setup_guard 60.0}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inserted 0
+  foreach path [find_timing_paths -path_delay min -scenes fast -slack_max $margin \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    if {[get_property $end is_port]} continue
+    set net [get_nets -quiet -of_objects $end]
+    if {$net eq ""} continue
+    set others [lsearch -all -inline -not -exact [get_pins -of_objects $net -filter "direction==input"] $end]
+    set long 0
+    foreach load $others {
+      if {[get_property $load slack_max] < $setup_guard} {
+        set long 1
+        break
+      }
+    }
+    if {!$long} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $end]]
+    lassign [$inst getLocation] x y
+    incr inserted
+    insert_buffer -net $net -load_pins $end -buffer_cell HB2xp67_ASAP7_75t_L \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name hold_isolate_$inserted -net_name hold_isolate_net_$inserted
+  }
+  puts "hold: $inserted short paths given a delay cell at their endpoint, away from a long path"
 }
 
 # Reserve room on the lower layers for global routing

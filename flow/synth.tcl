@@ -5,11 +5,14 @@ set build $::env(FLOW_BUILD)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set period_ps 833
 
-# Unpack the slow LVT libraries for ABC
+# Unpack the slow LVT and SLVT libraries
 file mkdir $build/lib
 set cell_libs {}
+set slvt_libs {}
 foreach group {AO_LVT_SS_nldm_211120 INVBUF_LVT_SS_nldm_220122 OA_LVT_SS_nldm_211120
-               SIMPLE_LVT_SS_nldm_211120 SEQ_LVT_SS_nldm_220123} {
+               SIMPLE_LVT_SS_nldm_211120 SEQ_LVT_SS_nldm_220123
+               AO_SLVT_SS_nldm_211120 INVBUF_SLVT_SS_nldm_220122 OA_SLVT_SS_nldm_211120
+               SIMPLE_SLVT_SS_nldm_211120} {
   set packed [glob $platform/lib/NLDM/asap7sc7p5t_$group.lib*]
   set unpacked $build/lib/asap7sc7p5t_$group.lib
   if {[file extension $packed] eq ".gz"} {
@@ -17,7 +20,11 @@ foreach group {AO_LVT_SS_nldm_211120 INVBUF_LVT_SS_nldm_220122 OA_LVT_SS_nldm_21
   } else {
     file copy -force $packed $unpacked
   }
-  lappend cell_libs $unpacked
+  if {[string match *_SLVT_* $group]} {
+    lappend slvt_libs $unpacked
+  } else {
+    lappend cell_libs $unpacked
+  }
 }
 set seq_lib $build/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 
@@ -31,7 +38,10 @@ foreach pattern $dont_use {
 }
 
 # Read cells and macros as black boxes
-read_liberty -overwrite -setattr liberty_cell -lib {*}$cell_libs
+# Logic maps to LVT here. The SLVT cells are read as well, but only the flow
+# places them, by a swap on the paths that still fail after placement, where
+# the wires are known.
+read_liberty -overwrite -setattr liberty_cell -lib {*}$cell_libs {*}$slvt_libs
 foreach macro {fakeregfile_128x64 fakeram7_256x32 fakeram7_64x256} {
   read_liberty -overwrite -setattr liberty_cell -lib $platform/lib/NLDM/$macro.lib
 }

@@ -33,13 +33,10 @@ if {![file exists $sequential]} {
   file rename -force $sequential.[pid] $sequential
   puts "time: wrote $sequential without $conditions clock gate conditions"
 }
-foreach group {AO_LVT OA_LVT SIMPLE_LVT} {
-  read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${tag}_nldm_211120.lib*]
+source [file dirname [info script]]/cells.tcl
+foreach lib [cell_liberty_files $platform $tag] {
+  read_liberty [expr {[string match *_SEQ_LVT_* $lib] ? $sequential : $lib}]
 }
-foreach group {INVBUF_LVT INVBUF_RVT} {
-  read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${tag}_nldm_220122.lib*]
-}
-read_liberty $sequential
 foreach macro {fakeregfile_128x64 fakeram7_256x32 fakeram7_64x256} {
   read_liberty $platform/lib/NLDM/$macro.lib
 }

@@ -12,7 +12,8 @@ read_db $build/6_final.odb
 # Read the corner's cells and the macros
 # Each session loads one corner, so that its timing view holds that corner's
 # delays only. The macros have one typical view, which stands in every corner.
-foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_LVT_${corner}_nldm_2*.lib*] {
+source [file dirname [info script]]/cells.tcl
+foreach lib [cell_liberty_files $platform $corner] {
   read_liberty $lib
 }
 foreach macro {fakeregfile_128x64 fakeram7_256x32 fakeram7_64x256} {
