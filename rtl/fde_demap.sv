@@ -284,4 +284,20 @@ module fde_demap
     return level[LEVEL_BITS-1] ? 6'b100000 : 6'b011111;
   endfunction
 
+  // Check that every bank read falls on a side cycle
+  // The top level gives the banks to the engine on phase 0 and the LLR memories to
+  // the output on phase 1, and drops a demapper access there without any other error.
+  always_ff @(posedge clk) begin
+    if (!rst && bank_rd_en != '0) begin
+      assert (phase);
+    end
+  end
+
+  // Check that every LLR write falls on an engine cycle
+  always_ff @(posedge clk) begin
+    if (!rst && llr_wr_en) begin
+      assert (!phase);
+    end
+  end
+
 endmodule

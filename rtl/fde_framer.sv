@@ -204,4 +204,12 @@ module fde_framer (
     end
   end
 
+  // Check that every bank write falls on a side cycle
+  // The top level drops a framer write on an engine cycle without any other error.
+  always_ff @(posedge clk) begin
+    if (!rst && wr_en) begin
+      assert (phase);
+    end
+  end
+
 endmodule

@@ -413,4 +413,13 @@ module fde_weight #(
     end
   end
 
+  // Check that every weight write falls on a side cycle
+  // The top level gives the weight memory to the engine's reads on phase 0 and drops
+  // a weight write there without any other error.
+  always_ff @(posedge clk) begin
+    if (!rst && wgt_wr_en) begin
+      assert (phase);
+    end
+  end
+
 endmodule
