@@ -51,9 +51,14 @@ for ((round = 0; ; round++)); do
     echo "eco: wrote $build/5_eco.odb from $database"
     exit 0
   fi
+  # Pass the last round on when the rounds run out
+  # The layout then goes on to GDS and sign-off, whose timing check fails on
+  # the miss, so that a pass that misses a target is still recorded in full.
   if [ $round -ge "$rounds" ]; then
-    echo "eco: $verdict target still missed after $rounds rounds" | tee -a "$summary"
-    exit 1
+    echo "eco: $verdict target still missed after $rounds rounds, passing round $round on to sign-off" | tee -a "$summary"
+    cp "$database" "$build/5_eco.odb"
+    echo "eco: wrote $build/5_eco.odb from $database"
+    exit 0
   fi
 
   # Repair and route again
