@@ -83,12 +83,21 @@ proc flow_isolate_hold {margin {setup_guard 60.0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set inserted 0
+
+  # Name the endpoints first, because each insertion makes the found paths stale
+  set names {}
   foreach path [find_timing_paths -path_delay min -scenes fast -slack_max $margin \
       -group_path_count 100000 -endpoint_path_count 1] {
     set end [get_property $path endpoint]
-    if {[get_property $end is_port]} continue
+    if {![get_property $end is_port]} {
+      lappend names [get_full_name $end]
+    }
+  }
+
+  foreach name $names {
+    set end [get_pins $name]
     set net [get_nets -quiet -of_objects $end]
-    if {$net eq ""} continue
+    if {$net eq "" || [get_property $end slack_max] < $setup_guard} continue
     set others [lsearch -all -inline -not -exact [get_pins -of_objects $net -filter "direction==input"] $end]
     set long 0
     foreach load $others {
