@@ -7,10 +7,10 @@ module fde_cmul
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
+  input  logic [23:0] factor,
   input  logic        valid,
   input  logic        weighted,
   input  logic [33:0] y,
-  input  logic [23:0] factor,
   output logic [31:0] z
 );
 
@@ -47,6 +47,9 @@ module fde_cmul
     return shifted[SUM_WIDTH-1] ? 16'h8000 : 16'h7fff;
   endfunction
 
+  // Split the operands
+  // The factor comes a cycle ahead of y, because each product registers the
+  // Booth selects decoded from it.
   assign y_re = y[16:0];
   assign y_im = y[33:17];
   assign f_re = factor[11:0];
@@ -84,19 +87,19 @@ module fde_cmul
 
     // Form Booth rows, the real part as y_re f_re - y_im f_im
     fde_booth_rows #(.DIGITS(6), .WIDTH(17), .SUM_WIDTH(SUM_WIDTH)) u_rr (
-      .multiplicand(y_re), .multiplier(f_re), .negate(1'b0),
+      .clk(clk), .multiplier(f_re), .negate(1'b0), .multiplicand(y_re),
       .rows(rr_rows), .last_sign(rr_sign), .bias(rr_bias)
     );
     fde_booth_rows #(.DIGITS(6), .WIDTH(17), .SUM_WIDTH(SUM_WIDTH)) u_ii (
-      .multiplicand(y_im), .multiplier(f_im), .negate(1'b1),
+      .clk(clk), .multiplier(f_im), .negate(1'b1), .multiplicand(y_im),
       .rows(ii_rows), .last_sign(ii_sign), .bias(ii_bias)
     );
     fde_booth_rows #(.DIGITS(6), .WIDTH(17), .SUM_WIDTH(SUM_WIDTH)) u_ri (
-      .multiplicand(y_re), .multiplier(f_im), .negate(1'b0),
+      .clk(clk), .multiplier(f_im), .negate(1'b0), .multiplicand(y_re),
       .rows(ri_rows), .last_sign(ri_sign), .bias(ri_bias)
     );
     fde_booth_rows #(.DIGITS(6), .WIDTH(17), .SUM_WIDTH(SUM_WIDTH)) u_ir (
-      .multiplicand(y_im), .multiplier(f_re), .negate(1'b0),
+      .clk(clk), .multiplier(f_re), .negate(1'b0), .multiplicand(y_im),
       .rows(ir_rows), .last_sign(ir_sign), .bias(ir_bias)
     );
 
@@ -148,15 +151,15 @@ module fde_cmul
 
     // Form Booth rows of k1 = f_re (y_re + y_im), k2 = y_re (f_im - f_re), k3 = y_im (f_re + f_im)
     fde_booth_rows #(.DIGITS(6), .WIDTH(18), .SUM_WIDTH(SUM_WIDTH)) u_k1 (
-      .multiplicand(y_sum), .multiplier(f_re), .negate(1'b0),
+      .clk(clk), .multiplier(f_re), .negate(1'b0), .multiplicand(y_sum),
       .rows(k1_rows), .last_sign(k1_sign), .bias(k1_bias)
     );
     fde_booth_rows #(.DIGITS(7), .WIDTH(17), .SUM_WIDTH(SUM_WIDTH)) u_k2 (
-      .multiplicand(y_re), .multiplier({f_diff[12], f_diff}), .negate(1'b0),
+      .clk(clk), .multiplier({f_diff[12], f_diff}), .negate(1'b0), .multiplicand(y_re),
       .rows(k2_rows), .last_sign(k2_sign), .bias(k2_bias)
     );
     fde_booth_rows #(.DIGITS(7), .WIDTH(17), .SUM_WIDTH(SUM_WIDTH)) u_k3 (
-      .multiplicand(y_im), .multiplier({f_sum[12], f_sum}), .negate(1'b1),
+      .clk(clk), .multiplier({f_sum[12], f_sum}), .negate(1'b1), .multiplicand(y_im),
       .rows(k3_rows), .last_sign(k3_sign), .bias(k3_bias)
     );
 

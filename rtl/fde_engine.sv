@@ -319,31 +319,20 @@ module fde_engine
   end
 
   // Choose weights in pass 3 and twiddles elsewhere
-  logic             factor_clk;
-  logic [3:0][23:0] factor_next;
+  // Each multiplier registers the factor's Booth selects itself, on every
+  // cycle, so the factor goes to it a cycle ahead of the butterfly output.
   logic [3:0][23:0] factor;
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
       if (stage_token[4].pass_number == 3'd3) begin
-        factor_next[q] = block_zero ? 24'd0 : weight[4*stage_token[4].butterfly + q];
+        factor[q] = block_zero ? 24'd0 : weight[4*stage_token[4].butterfly + q];
       end else if (q == 0) begin
-        factor_next[q] = {12'd0, 12'd1024};
+        factor[q] = {12'd0, 12'd1024};
       end else begin
-        factor_next[q] = twiddle[q];
+        factor[q] = twiddle[q];
       end
     end
-  end
-
-  fde_clock_gate u_cg_factor (
-    .clk        (clk),
-    .enable     (stage_valid[4] || rst),
-    .test_enable(scan_en),
-    .gated_clk  (factor_clk)
-  );
-
-  always_ff @(posedge factor_clk) begin
-    factor <= factor_next;
   end
 
   // Run the butterfly and multipliers
@@ -370,10 +359,10 @@ module fde_engine
       .clk     (clk),
       .rst     (rst),
       .scan_en (scan_en),
+      .factor  (factor[q]),
       .valid   (stage_valid[5]),
       .weighted(weighted),
       .y       (butterfly_out[q]),
-      .factor  (factor[q]),
       .z       (product[q])
     );
   end

@@ -11,7 +11,8 @@ namespace {
 
 const int TWIDDLE_SHIFT = 10;
 const int WEIGHT_SHIFT = 4;
-const int LATENCY = 3;
+// The factor leads the sample by a cycle, and z follows the sample by three
+const int LATENCY = 4;
 const int MAX_LATENCY = 8;
 // The butterfly gives no sample part outside +-32768, so mismatches within it are counted apart
 const int BUTTERFLY_LIMIT = 32768;
@@ -76,11 +77,12 @@ bool in_butterfly_range(const Operands& x) {
          x.y_im <= BUTTERFLY_LIMIT;
 }
 
-void drive(const Operands& x, bool valid) {
+// Drive one case's factor with the previous case's sample
+void drive(const Operands& factor, const Operands& sample, bool valid) {
+  dut->factor = ((uint32_t(factor.f_im) & 0xfff) << 12) | (uint32_t(factor.f_re) & 0xfff);
   dut->valid = valid;
-  dut->weighted = x.weighted;
-  dut->y = (uint64_t(uint32_t(x.y_im) & 0x1ffff) << 17) | (uint32_t(x.y_re) & 0x1ffff);
-  dut->factor = ((uint32_t(x.f_im) & 0xfff) << 12) | (uint32_t(x.f_re) & 0xfff);
+  dut->weighted = sample.weighted;
+  dut->y = (uint64_t(uint32_t(sample.y_im) & 0x1ffff) << 17) | (uint32_t(sample.y_re) & 0x1ffff);
 }
 
 // Clock one cycle with inputs set while the clock is low
@@ -98,16 +100,17 @@ void show(const Operands& x, uint32_t expected, uint32_t got) {
          sign_extend(got, 16), sign_extend(got >> 16, 16));
 }
 
-// Drive a stream of cases and compare z against the case given latency cycles before
+// Drive a stream of cases and compare z against the case whose factor came latency cycles before
 class Stream {
  public:
-  explicit Stream(int latency) : latency_(latency), history_(latency + 1), count_(0) {}
+  explicit Stream(int latency) : latency_(latency), history_(latency + 1), count_(0), previous_{0, 0, 0, 0, false} {}
 
   void push(const Operands& x) {
     Case& slot = history_[count_ % history_.size()];
     slot.operands = x;
     slot.expected = product(x);
-    drive(x, true);
+    drive(x, previous_, true);
+    previous_ = x;
     cycle();
     count_++;
     if (count_ >= uint64_t(latency_)) {
@@ -132,6 +135,7 @@ class Stream {
   int latency_;
   std::vector<Case> history_;
   uint64_t count_;
+  Operands previous_;
 };
 
 Operands random_operands() {
@@ -147,7 +151,7 @@ Operands random_operands() {
 
 void reset() {
   Operands idle = {0, 0, 0, 0, false};
-  drive(idle, false);
+  drive(idle, idle, false);
   dut->rst = 1;
   dut->scan_en = 0;
   for (int k = 0; k < 4; k++) cycle();
@@ -160,12 +164,14 @@ void reset() {
 int measure_latency(int& matched, int cases) {
   std::vector<uint32_t> expected(cases);
   std::vector<uint32_t> got(cases + MAX_LATENCY);
+  Operands previous = {0, 0, 0, 0, false};
   for (int t = 0; t < cases + MAX_LATENCY; t++) {
     Operands x = random_operands();
     x.y_re = sign_extend(uint32_t(x.y_re), 13);
     x.y_im = sign_extend(uint32_t(x.y_im), 13);
     if (t < cases) expected[t] = product(x);
-    drive(x, true);
+    drive(x, previous, true);
+    previous = x;
     cycle();
     got[t] = dut->z;
   }
@@ -266,9 +272,10 @@ int main(int argc, char** argv) {
     printf("cmul: %s %llu mismatches have both sample parts within +-%d, the butterfly's output range\n", form,
            (unsigned long long)butterfly_mismatches, BUTTERFLY_LIMIT);
     printf("cmul: %s FAIL: %llu of %llu products wrong, latency %s\n", form, (unsigned long long)mismatches,
-           (unsigned long long)checked, latency_failed ? "not 3 cycles" : "3 cycles");
+           (unsigned long long)checked, latency_failed ? "not 4 cycles" : "4 cycles");
   } else {
-    printf("cmul: %s PASS: %llu products exact at latency 3\n", form, (unsigned long long)checked);
+    printf("cmul: %s PASS: %llu products exact at latency 4 from the factor, 3 from the sample\n", form,
+           (unsigned long long)checked);
   }
   dut->final();
   delete dut;

@@ -8,8 +8,8 @@ rows=rtl/fde_booth_rows.sv
 fault=no_minus_two
 
 # Recode the digit -2 (bits 100) as 0, a Booth recoding fault
-pattern='assign two = (group[2] & ~group[1] & ~group[0]) | (~group[2] & group[1] & group[0]);'
-replacement='assign two = ~group[2] & group[1] & group[0];'
+pattern='assign two_next[i] = (group[2] & ~group[1] & ~group[0]) | (~group[2] & group[1] & group[0]);'
+replacement='assign two_next[i] = ~group[2] & group[1] & group[0];'
 
 # Print the reason and fail
 fail() {
