@@ -83,8 +83,10 @@ module fde_twiddle_rom (
   logic        lookup_clk;
   logic [5:0]  angle;
   logic [1:0]  quadrant;
-  logic [10:0] cosine_value;
-  logic [10:0] sine_value;
+  logic [6:0]  cosine_index;
+  logic [6:0]  sine_index;
+  logic [6:0]  re_index;
+  logic [6:0]  im_index;
   logic [10:0] re_magnitude;
   logic [10:0] im_magnitude;
   logic        re_negative;
@@ -95,9 +97,14 @@ module fde_twiddle_rom (
   assign angle = exponent[5:0];
   assign quadrant = exponent[7:6];
 
-  // Look up both magnitudes
-  assign cosine_value = cosine({1'b0, angle});
-  assign sine_value = cosine(7'd64 - {1'b0, angle});
+  // Swap the table indexes by quadrant
+  // The swap stays ahead of the table on purpose. A table read straight from
+  // the exponent register lets synthesis move that register past the table,
+  // which puts the exponent arithmetic and the table in one cycle.
+  assign cosine_index = {1'b0, angle};
+  assign sine_index = 7'd64 - {1'b0, angle};
+  assign re_index = quadrant[0] ? sine_index : cosine_index;
+  assign im_index = quadrant[0] ? cosine_index : sine_index;
 
   fde_clock_gate u_cg_lookup (
     .clk        (clk),
@@ -106,10 +113,10 @@ module fde_twiddle_rom (
     .gated_clk  (lookup_clk)
   );
 
-  // Swap by quadrant and keep the signs
+  // Look up both magnitudes and keep the signs
   always_ff @(posedge lookup_clk) begin
-    re_magnitude <= quadrant[0] ? sine_value : cosine_value;
-    im_magnitude <= quadrant[0] ? cosine_value : sine_value;
+    re_magnitude <= cosine(re_index);
+    im_magnitude <= cosine(im_index);
     re_negative <= quadrant[0] ^ quadrant[1];
     im_negative <= !quadrant[1];
   end
