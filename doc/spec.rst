@@ -204,6 +204,14 @@ Pass  Varies      Exponent ``e``
 Each pass divides by 4, so the FFT output is the DFT divided by 256 and the
 inverse output is the true inverse DFT.
 
+The engine registers the exponents of outputs 1 to 3, and a table
+(``fde_twiddle_rom``) for each output registers the two magnitudes a cycle
+later. The table holds a quarter wave of cosines, and the sine is read from it
+at 64 less the angle within the quadrant. The quadrant swaps the two table
+indexes ahead of the table, not the two values after it. A table read straight
+from the exponent register lets synthesis move that register past the table,
+which puts the exponent arithmetic and the table in one cycle.
+
 Each output ``q`` has its own complex multiplier (``fde_cmul``), which computes
 step 3 in three clock stages. The 12-bit factor parts are recoded radix-4
 Booth, one digit of -2 to 2 from each overlapping triple of factor bits, so a
@@ -214,6 +222,21 @@ negative digit sends the inverted multiple, and the 1 that completes the two's
 complement is carried in the two free bits below the next row. The subtracted
 product of the real part (``yi*fi``) negates every digit instead of adding a
 row.
+
+The engine gives the multiplier its factor a cycle ahead of the butterfly
+output. Each of the four real products decodes its own digit selects from the
+factor (one, two and the sign of each digit, with the negation of ``yi*fi``
+in the sign) and registers them. The first stage therefore starts at
+registers that drive one product's rows, with no decode in between. The
+selects of ``yr*fr`` and ``yi*fr`` are equal, and so are the magnitudes of
+``yi*fi`` and ``yr*fi``, so synthesis would merge them unless they were
+kept. The four multipliers hold 288 select flops (four products of six
+digits with three selects each, in each multiplier), in place of the engine's
+96 factor flops. The selects have no clock gate and load on every cycle. The
+first stage's registers load only when the butterfly output is valid, which
+is the cycle after a valid factor, so the selects of any other cycle are
+never used. One and two are never both set, so a row takes the multiple
+through an AND-OR.
 
 The last row's negation bit depends on the factor alone, so it is folded into
 the constant together with the rounding constant ``2^(SHIFT-1)``. Each output
@@ -229,6 +252,10 @@ Synthesis maps these full adders to ``FAx1_ASAP7_75t_L`` cells.
      - Register
      - Bits
      - Contents
+   * - 0
+     - Digit selects of each product
+     - 4 x 18
+     - Booth selects of the factor, a cycle ahead of the butterfly output
    * - 1
      - Sum and carry of each part
      - 4 x 30
@@ -242,18 +269,20 @@ Synthesis maps these full adders to ``FAx1_ASAP7_75t_L`` cells.
      - 2 x 16
      - The result, held one cycle
 
-Two stages would be enough for the arithmetic. The third only holds the result
-because the engine's read-to-write latency must stay even (section Bank ports
-and slots). The 30-bit sum holds every product sum exactly, since its
-magnitude is at most 2 x 65,536 x 2,048 = 2^28.
+Stage 0 stands where the engine's factor register stood, so the multiplier
+still takes three cycles from the butterfly output. Two stages would be enough
+for the arithmetic. The third only holds the result because the engine's
+read-to-write latency must stay even (section Bank ports and slots). The 30-bit
+sum holds every product sum exactly, since its magnitude is at most 2 x 65,536
+x 2,048 = 2^28.
 
 The RTL also contains a three-product form, selected by ``CMUL_PRODUCTS = 3``
 in ``rtl/fde_pkg.sv``. It computes ``k1 = fr*(yr + yi)``, ``k2 = yr*(fi -
 fr)`` and ``k3 = yi*(fr + fi)``, and gives ``re = k1 - k3`` and ``im = k1 +
 k2``. A weight of -2048 - 2048j makes a factor sum of -4096, so the factor sum
 and difference take 13 bits and ``k2`` and ``k3`` take seven Booth rows. The
-sums are formed inside the first stage from the 24-bit factor, so the factor
-register keeps its width. Both forms add exact integers ahead of the one
+sums are formed from the factor ahead of the select registers, which hold 60
+flops a multiplier (20 digits). Both forms add exact integers ahead of the one
 rounding and are bit-exact with the model. The block uses ``CMUL_PRODUCTS =
 4``, which gave the smaller multiplier lines in the flat netlist's size report
 and the better placed slack (the run record of the area recovery).
@@ -272,17 +301,19 @@ reached the case.
 
 ``make cmul-test`` compares ``fde_cmul`` in both forms with the plain product
 at every pair of factor values and both shifts, each with a sample pair taken
-from the extremes or at random from the whole 17-bit range. Its corner set
-includes the case above. A run on release 2.0's RTL found all 33,559,044
-products of each form exact::
+from the extremes or at random from the whole 17-bit range. It drives each
+factor a cycle ahead of its samples, as the engine does, and expects the
+product four cycles after the factor. Its corner set includes the case above.
+A run on the RTL with the registered selects
+found all 33,559,045 products of each form exact::
 
-   cmul: PRODUCTS=4 PASS: 33559044 products exact at latency 3
-   cmul: PRODUCTS=3 PASS: 33559044 products exact at latency 3
+   cmul: PRODUCTS=4 PASS: 33559045 products exact at latency 4 from the factor, 3 from the sample
+   cmul: PRODUCTS=3 PASS: 33559045 products exact at latency 4 from the factor, 3 from the sample
 
 ``make cmul-test-selftest`` recodes the digit -2 as 0 in a copy of
-``fde_booth_rows`` and requires the test to fail on it. On release 2.0's RTL
-the copy gave 15,664,001 wrong products with ``CMUL_PRODUCTS = 4`` and
-15,150,823 with ``CMUL_PRODUCTS = 3``.
+``fde_booth_rows`` and requires the test to fail on it. On the same RTL the
+copy gave 15,664,001 wrong products with ``CMUL_PRODUCTS = 4`` and
+15,150,823 with ``CMUL_PRODUCTS = 3``, as on release 2.0's.
 
 Bank mapping
 ~~~~~~~~~~~~
