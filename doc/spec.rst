@@ -225,18 +225,17 @@ row.
 
 The engine gives the multiplier its factor a cycle ahead of the butterfly
 output. Each of the four real products decodes its own digit selects from the
-factor (one, two and the sign of each digit, with the negation of ``yi*fi``
-in the sign) and registers them. The first stage therefore starts at
-registers that drive one product's rows, with no decode in between. The
-selects of ``yr*fr`` and ``yi*fr`` are equal, and so are the magnitudes of
-``yi*fi`` and ``yr*fi``, so synthesis would merge them unless they were
-kept. The four multipliers hold 288 select flops (four products of six
-digits with three selects each, in each multiplier), in place of the engine's
-96 factor flops. The selects have no clock gate and load on every cycle. The
-first stage's registers load only when the butterfly output is valid, which
-is the cycle after a valid factor, so the selects of any other cycle are
-never used. One and two are never both set, so a row takes the multiple
-through an AND-OR.
+factor (one, two and the sign of each digit, with the negation of ``yi*fi`` in
+the sign) and registers them. The first stage therefore starts at registers
+that drive one product's rows, with no decode in between. The selects of
+``yr*fr`` and ``yi*fr`` are equal, and so are the magnitudes of ``yi*fi`` and
+``yr*fi``, so synthesis would merge them unless they were kept. The four
+multipliers hold 288 select flops (four products of six digits with three
+selects each, in each multiplier), in place of the engine's 96-bit factor
+register. The selects have no clock gate and load on every cycle. The first
+stage's registers load only when the butterfly output is valid, which is the
+cycle after a valid factor, so the selects of any other cycle are never used.
+One and two are never both set, so a row takes the multiple through an AND-OR.
 
 The last row's negation bit depends on the factor alone, so it is folded into
 the constant together with the rounding constant ``2^(SHIFT-1)``. Each output
