@@ -50,24 +50,50 @@ module fde
   output logic [23:0]   scan_out
 );
 
-  logic rst;
-  logic cfg_rst;
+  logic [5:0] core_resets;
+  logic [1:0] config_resets;
+  logic       rst;
+  logic       rst_west;
+  logic       rst_north;
+  logic       rst_east;
+  logic       rst_llr_gates;
+  logic       rst_passthru;
+  logic       cfg_rst;
+  logic       cfg_rst_axil;
 
   // Scan chains are stitched after placement
   assign scan_out = '0;
 
-  // Resets
-  fde_reset_sync u_rst_sync (
+  // Resets, one synchronizer second stage per load group
+  // Copy 0 resets the units. Each other copy serves a few nearby loads (the
+  // handshake gating at one pin side, the LLR output's clock gates, the
+  // pass-through), so that these paths do not wait at the end of the units'
+  // reset tree. Every copy is cleared from the port exactly as copy 0.
+  fde_reset_sync #(
+    .COPIES(6)
+  ) u_rst_sync (
     .clk     (clk),
     .rst_in_n(rst_n),
-    .rst_out (rst)
+    .rst_out (core_resets)
   );
 
-  fde_reset_sync u_cfg_rst_sync (
+  assign rst = core_resets[0];
+  assign rst_west = core_resets[1];
+  assign rst_north = core_resets[2];
+  assign rst_east = core_resets[3];
+  assign rst_llr_gates = core_resets[4];
+  assign rst_passthru = core_resets[5];
+
+  fde_reset_sync #(
+    .COPIES(2)
+  ) u_cfg_rst_sync (
     .clk     (cfg_clk),
     .rst_in_n(cfg_rst_n),
-    .rst_out (cfg_rst)
+    .rst_out (config_resets)
   );
+
+  assign cfg_rst = config_resets[0];
+  assign cfg_rst_axil = config_resets[1];
 
   // Handshakes, held inactive while their domain is in reset
   logic          smp_tready_unit;
@@ -80,15 +106,15 @@ module fde
   logic          axil_arready_unit;
   logic          axil_rvalid_unit;
 
-  assign smp_tready = smp_tready_unit && !rst;
-  assign chn_ready = chn_ready_unit && !rst;
-  assign llr_tvalid = llr_tvalid_unit && !rst;
-  assign pt_out_valid = pt_out_valid_unit && !rst;
-  assign axil_awready = axil_awready_unit && !cfg_rst;
-  assign axil_wready = axil_wready_unit && !cfg_rst;
-  assign axil_bvalid = axil_bvalid_unit && !cfg_rst;
-  assign axil_arready = axil_arready_unit && !cfg_rst;
-  assign axil_rvalid = axil_rvalid_unit && !cfg_rst;
+  assign smp_tready = smp_tready_unit && !rst_west;
+  assign chn_ready = chn_ready_unit && !rst_north;
+  assign llr_tvalid = llr_tvalid_unit && !rst_east;
+  assign pt_out_valid = pt_out_valid_unit && !rst_east;
+  assign axil_awready = axil_awready_unit && !cfg_rst_axil;
+  assign axil_wready = axil_wready_unit && !cfg_rst_axil;
+  assign axil_bvalid = axil_bvalid_unit && !cfg_rst_axil;
+  assign axil_arready = axil_arready_unit && !cfg_rst_axil;
+  assign axil_rvalid = axil_rvalid_unit && !cfg_rst_axil;
 
   // Control to units
   logic                phase;
@@ -339,6 +365,7 @@ module fde
   fde_llr_out u_llr_out (
     .clk        (clk),
     .rst        (rst),
+    .gate_rst   (rst_llr_gates),
     .scan_en    (scan_en),
     .phase      (phase),
     .blk_valid  (out_valid),
@@ -388,7 +415,7 @@ module fde
 
   fde_passthru u_passthru (
     .clk         (clk),
-    .rst         (rst),
+    .rst         (rst_passthru),
     .scan_en     (scan_en),
     .pt_in_data  (pt_in_data),
     .pt_in_valid (pt_in_valid),

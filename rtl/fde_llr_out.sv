@@ -2,6 +2,7 @@
 module fde_llr_out (
   input  logic              clk,
   input  logic              rst,
+  input  logic              gate_rst,
   input  logic              scan_en,
   input  logic              phase,
   input  logic              blk_valid,
@@ -93,7 +94,7 @@ module fde_llr_out (
   for (genvar e = 0; e < 2; e++) begin : g_buffer
     fde_clock_gate u_cg_buffer (
       .clk        (clk),
-      .enable     ((capture && fill_index == 1'(e)) || rst),
+      .enable     ((capture && fill_index == 1'(e)) || gate_rst),
       .test_enable(scan_en),
       .gated_clk  (buffer_clk[e])
     );
@@ -144,7 +145,7 @@ module fde_llr_out (
   // Park a beat sent while the output register is full
   fde_clock_gate u_cg_spare (
     .clk        (clk),
-    .enable     (send || rst),
+    .enable     (send || gate_rst),
     .test_enable(scan_en),
     .gated_clk  (spare_clk)
   );
@@ -172,7 +173,7 @@ module fde_llr_out (
 
   fde_clock_gate u_cg_beat (
     .clk        (clk),
-    .enable     ((advance && (spare_valid || send)) || rst),
+    .enable     ((advance && (spare_valid || send)) || gate_rst),
     .test_enable(scan_en),
     .gated_clk  (beat_clk)
   );
