@@ -9,25 +9,9 @@ module fde_passthru (
   output logic         pt_out_valid
 );
 
-  logic         stage_clk;
   logic         out_clk;
   logic [127:0] stage_data;
   logic         stage_valid;
-
-  // Gate each data stage by the valid at its input
-  fde_clock_gate u_cg_stage (
-    .clk        (clk),
-    .enable     (pt_in_valid || rst),
-    .test_enable(scan_en),
-    .gated_clk  (stage_clk)
-  );
-
-  fde_clock_gate u_cg_out (
-    .clk        (clk),
-    .enable     (stage_valid || rst),
-    .test_enable(scan_en),
-    .gated_clk  (out_clk)
-  );
 
   // Move the valid bits every cycle
   always_ff @(posedge clk) begin
@@ -40,10 +24,23 @@ module fde_passthru (
     end
   end
 
-  // Move the data only behind a valid
-  always_ff @(posedge stage_clk) begin
-    stage_data <= pt_in_data;
+  // Load the first data stage through a hold multiplexer
+  // This stage is not clock-gated, because a gate's enable would have to come
+  // straight from the pt_in_valid port to a gate whose clock arrives well ahead
+  // of the registers' clock, and the port budget leaves no room for that.
+  always_ff @(posedge clk) begin
+    if (pt_in_valid || rst) begin
+      stage_data <= pt_in_data;
+    end
   end
+
+  // Gate the second data stage by the registered valid
+  fde_clock_gate u_cg_out (
+    .clk        (clk),
+    .enable     (stage_valid || rst),
+    .test_enable(scan_en),
+    .gated_clk  (out_clk)
+  );
 
   always_ff @(posedge out_clk) begin
     pt_out_data <= stage_data;
