@@ -1451,11 +1451,72 @@ resets every control register synchronously, because ASAP7 scan flops have no
 asynchronous reset. The interface document gives the reset timing and each
 reset's minimum length.
 
+The synchronizer's second stage is copied once per load group. The units'
+reset reaches every control register of the domain through a large buffer
+tree, and the ready and valid gating at the ports and the clock-gate enables
+would otherwise wait at its far end. Every copy takes the same first stage and
+the same clear from the port, so all copies change at the same edge and each
+port sees the reset timing of a single synchronizer. The copies carry
+``(* keep *)``, which synthesis turns into a keep on the flop, so that they
+are not merged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Second stage
+     - Clock
+     - Loads
+   * - ``u_rst_sync.g_copy[0]``
+     - ``clk``
+     - Every unit's control registers and clock gates
+   * - ``u_rst_sync.g_copy[1]``
+     - ``clk``
+     - ``smp_tready`` gating (west pins)
+   * - ``u_rst_sync.g_copy[2]``
+     - ``clk``
+     - ``chn_ready`` gating (north pins)
+   * - ``u_rst_sync.g_copy[3]``
+     - ``clk``
+     - ``llr_tvalid`` and ``pt_out_valid`` gating (east pins)
+   * - ``u_rst_sync.g_copy[4]``
+     - ``clk``
+     - The LLR output's four clock-gate enables
+   * - ``u_rst_sync.g_copy[5]``
+     - ``clk``
+     - The pass-through's valid registers, first-stage load enable and
+       second-stage clock gate
+   * - ``u_cfg_rst_sync.g_copy[0]``
+     - ``cfg_clk``
+     - ``fde_regs``
+   * - ``u_cfg_rst_sync.g_copy[1]``
+     - ``cfg_clk``
+     - AXI4-Lite ready and valid gating
+
+The reset is not pipelined, and the gating stays after the output registers.
+A register stage in the reset would move entry and release by a cycle, which
+the four-cycle minimum reset has no edge for. Reset at the input of the output
+registers instead would leave ``chn_ready`` high in the first cycle of reset,
+so a channel beat would be taken and lost.
+
+Note that a reset source that is not timed to the clock can leave the first
+stage unresolved a whole cycle later, at H2, and the copies may then release
+one cycle apart. That is the event in which a single synchronizer would
+release a cycle late. Because every port's own logic keeps its ready or valid
+low for at least a cycle after H2, and the registers behind the clock gates
+were already cleared at the earlier edges, such a split changes nothing at the
+ports.
+
 Register groups that load together are clock-gated through ``fde_clock_gate``
-(87 ``ICGx1_ASAP7_75t_L`` cells after synthesis). Each gate's enable is ORed
-with its domain's reset, so gated registers see clock edges during reset, and
-its test enable is ``scan_en``. The reset synchronizers and the phase bit are
-not gated.
+(71 ``ICGx1_ASAP7_75t_L`` cells after ``make synth``). Each gate's enable is
+ORed with its domain's reset, so gated registers see clock edges during reset,
+and its test enable is ``scan_en``. The reset synchronizers, the phase bit and
+the pass-through's first stage are not gated. The pass-through's first stage
+loads through a hold multiplexer on ``pt_in_valid`` or the reset instead,
+because ``pt_in_valid`` arrives 450 ps into the cycle and a gate's enable must
+settle before the gate's clock, which arrives well ahead of the registers'.
+Its 128 registers are clocked every cycle. Both data stages keep the load rule
+that the interface document gives, so ``pt_out_data`` is the same at the port.
 
 Port budgets count from the mean clock arrival at the registers. What is left
 inside the block, before setup time and uncertainty, is:
