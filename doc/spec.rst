@@ -507,7 +507,12 @@ that ready time is the lead that a header must give.
 no block in the engine can be reading. The switch to a new set is decided one
 cycle before a block starts, from a registered comparison of the head block's
 number with the pending target, and control holds a start for one cycle after
-any change to either. The rules for targets, replacement and late sets, and
+any change to either. The head slot (``eng_slot``) and its block number are
+themselves registers, loaded a cycle ahead from the next start pointer with a
+fill that completes in the same cycle passed through. They therefore equal the
+lookup from the start pointer in every cycle, and ``next_block``, which the
+weight link compares with each header's target, comes straight from a
+register. The rules for targets, replacement and late sets, and
 the status bits they set, are given in the interface document.
 
 Demapper

@@ -67,6 +67,8 @@ module fde_ctrl
   logic [2:0]        start_pointer;
   logic [2:0]        demap_pointer;
   logic [2:0]        output_pointer;
+  logic [2:0]        start_next;
+  logic [1:0]        head_slot_next;
   logic              ready_waiting;
   logic              demap_waiting;
 
@@ -74,6 +76,7 @@ module fde_ctrl
   logic [3:0][15:0]  slot_threshold;
   logic [3:0]        slot_mod16;
   logic [15:0]       head_number;
+  logic [15:0]       head_number_next;
   logic [15:0]       head_distance;
 
   logic              cur_valid;
@@ -132,14 +135,33 @@ module fde_ctrl
   end
 
   // Pick the oldest slot for each unit from the fill order
-  assign ready_waiting = start_pointer != fill_pointer;
   assign demap_waiting = demap_pointer != start_pointer;
-  assign eng_slot = order[start_pointer[1:0]];
   assign dm_slot = order[demap_pointer[1:0]];
   assign out_slot = order[output_pointer[1:0]];
   assign out_valid = output_pointer != demap_pointer;
-  assign head_number = slot_number[eng_slot];
   assign next_block = ready_waiting ? head_number : block_count;
+
+  // Look up the head slot and its block number a cycle ahead
+  // The lookup takes the next start pointer and bypasses a fill that completes
+  // in this cycle, so the registers always equal a lookup from start_pointer.
+  // That lookup, read in the same cycle, left too little time for the weight
+  // link's target compare on next_block.
+  assign start_next = rst ? 3'd0 : start_pointer + 3'(eng_start);
+  assign head_slot_next = (fill_done && fill_pointer[1:0] == start_next[1:0]) ? fill_slot : order[start_next[1:0]];
+  assign head_number_next = (fill_done && fill_slot == head_slot_next) ? block_count : slot_number[head_slot_next];
+
+  always_ff @(posedge clk) begin
+    eng_slot <= head_slot_next;
+    head_number <= head_number_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_waiting <= 1'b0;
+    end else begin
+      ready_waiting <= start_next != fill_pointer + 3'(fill_done);
+    end
+  end
 
   // Start the engine on a settled plan only
   assign eng_start = eng_idle && ready_waiting && !start_hold && !wgt_grant;
