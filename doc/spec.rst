@@ -555,6 +555,21 @@ Release 1.2 added the change above to release 1.1 as a metal-only ECO, and
 release 2.0 has it in the RTL of record. No other value, beat or cycle
 differs between these releases.
 
+The demapper works on a group's eight symbols four at a time, in eight level
+lanes over two cycles, and the LLRs of each four symbols enter the LLR word
+register a cycle later. The lanes read a stage register that takes the lower
+four symbols from the bank read and, a cycle later, the upper four from their
+own register, so the level arithmetic starts from a register with no half
+select in front. The block's modulation
+(``block_mod16``) would otherwise reach every lane and every word multiplexer.
+Each level lane and each quarter of the LLR word register has its own copy,
+loaded exactly as the original, which keeps only the control loads. The 12
+copies and the original carry ``(* keep *)``, so synthesis keeps them apart.
+Each lane saturates both sign values before the inner-point test picks one,
+which leaves the test and the modulation on the last multiplexers ahead of the
+word register. The demapper has no added stage, so its LLR memory writes stay
+on phase 0.
+
 An LLR word holds 32 lanes of 8 bits, lane ``j`` in bits ``8*j + 7`` to
 ``8*j``. For 16-QAM word ``w`` holds symbols ``8*w`` to ``8*w + 7``, and symbol
 ``8*w + r`` has its I sign, I magnitude, Q sign and Q magnitude LLRs in lanes

@@ -28,7 +28,7 @@ module fde_demap
   localparam logic [17:0] ROUND_HALF = 18'(1) << (LLR_SHIFT - 1);
 
   logic                         busy;
-  logic                         block_mod16;
+  (* keep *) logic              block_mod16;
   logic [17:0]                  threshold_plus;
   logic [17:0]                  threshold_minus;
   logic [5:0]                   pass7_count;
@@ -49,7 +49,9 @@ module fde_demap
   logic                         group_odd;
 
   logic                         symbol_clk;
-  logic [7:0][31:0]             symbols;
+  logic                         stage_clk;
+  logic [7:0][31:0]             read_symbols;
+  logic [3:0][31:0]             upper_symbols;
   logic [3:0][31:0]             stage_symbols;
 
   logic                         level_clk;
@@ -152,7 +154,14 @@ module fde_demap
     end
   end
 
-  // Capture the eight symbols in natural order
+  // Put the eight read symbols in natural order
+  always_comb begin
+    for (int r = 0; r < 8; r++) begin
+      read_symbols[r] = bank_rd_data[2'(read_base + word_offset(r))][32 * (r % 2) +: 32];
+    end
+  end
+
+  // Capture the group's upper four symbols
   fde_clock_gate u_cg_symbol (
     .clk        (clk),
     .enable     (data_ready || rst),
@@ -161,14 +170,29 @@ module fde_demap
   );
 
   always_ff @(posedge symbol_clk) begin
-    for (int r = 0; r < 8; r++) begin
-      symbols[r] <= bank_rd_data[2'(read_base + word_offset(r))][32 * (r % 2) +: 32];
+    for (int r = 0; r < 4; r++) begin
+      upper_symbols[r] <= read_symbols[r + 4];
+    end
+  end
+
+  // Capture the lower four symbols, then shift the upper four down
+  // The half select sits ahead of this register, where the read data has time
+  // to spare, so the level arithmetic starts straight from a register. Groups
+  // are read two cycles apart at least, so data_ready and first_half never meet.
+  fde_clock_gate u_cg_stage (
+    .clk        (clk),
+    .enable     (data_ready || first_half || rst),
+    .test_enable(scan_en),
+    .gated_clk  (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    for (int r = 0; r < 4; r++) begin
+      stage_symbols[r] <= data_ready ? read_symbols[r] : upper_symbols[r];
     end
   end
 
   // Work on four symbols a cycle
-  assign stage_symbols = second_half ? symbols[7:4] : symbols[3:0];
-
   fde_clock_gate u_cg_level (
     .clk        (clk),
     .enable     (first_half || second_half || rst),
@@ -177,6 +201,7 @@ module fde_demap
   );
 
   for (genvar k = 0; k < 8; k++) begin : g_level
+    (* keep *) logic       lane_mod16;
     logic [15:0]           value;
     logic                  negative;
     logic [17:0]           value_wide;
@@ -184,7 +209,18 @@ module fde_demap
     logic [17:0]           margin_sum;
     logic [17:0]           outer_sum;
     logic                  inner;
-    logic [LEVEL_BITS-1:0] sign_level;
+    logic [5:0]            value_llr;
+    logic [5:0]            outer_llr;
+
+    // Copy the modulation select for this lane
+    // Each lane and each quarter of the word register has its own copy, because
+    // one register drove every sign select and word multiplexer. The original
+    // keeps the control loads. Synthesis would merge the copies unless kept.
+    always_ff @(posedge clk) begin
+      if (start && !busy) begin
+        lane_mod16 <= mod16;
+      end
+    end
 
     // Form T - |v| and 2v -+ T, each with the rounding half already added
     assign value = stage_symbols[k / 2][16 * (k % 2) +: 16];
@@ -201,10 +237,11 @@ module fde_demap
       outer_level[k] <= outer_sum[17:LLR_SHIFT];
     end
 
-    // Pick the sign value and saturate both LLRs
+    // Saturate both sign values, then pick one by the inner-point test
     assign inner = !margin_level[k][LEVEL_BITS] && |margin_level[k][LEVEL_BITS-1:0];
-    assign sign_level = (!block_mod16 || inner) ? {value_level[k][LEVEL_BITS-2], value_level[k]} : outer_level[k];
-    assign sign_llr[k] = saturate(sign_level);
+    assign value_llr = saturate({value_level[k][LEVEL_BITS-2], value_level[k]});
+    assign outer_llr = saturate(outer_level[k]);
+    assign sign_llr[k] = (!lane_mod16 || inner) ? value_llr : outer_llr;
     assign magnitude_llr[k] = saturate(margin_level[k][LEVEL_BITS:1]);
   end
 
@@ -218,7 +255,17 @@ module fde_demap
 
   // Load a half word for 16-QAM and a quarter word for QPSK
   for (genvar q = 0; q < 4; q++) begin : g_quarter
-    assign lane_load[q] = (second_half || finish_group) && (block_mod16 ? finish_group == 1'(q / 2) : {group_odd, finish_group} == 2'(q));
+    (* keep *) logic quarter_mod16;
+    logic [7:0][5:0] quarter_lanes;
+
+    // Copy the modulation select for this quarter's 48 multiplexers
+    always_ff @(posedge clk) begin
+      if (start && !busy) begin
+        quarter_mod16 <= mod16;
+      end
+    end
+
+    assign lane_load[q] = (second_half || finish_group) && (quarter_mod16 ? finish_group == 1'(q / 2) : {group_odd, finish_group} == 2'(q));
 
     fde_clock_gate u_cg_lane (
       .clk        (clk),
@@ -227,11 +274,9 @@ module fde_demap
       .gated_clk  (lane_clk[q])
     );
 
-    logic [7:0][5:0] quarter_lanes;
-
     always_ff @(posedge lane_clk[q]) begin
       for (int m = 0; m < 8; m++) begin
-        quarter_lanes[m] <= block_mod16 ? qam_lanes[8 * (q % 2) + m] : sign_llr[m];
+        quarter_lanes[m] <= quarter_mod16 ? qam_lanes[8 * (q % 2) + m] : sign_llr[m];
       end
     end
 
