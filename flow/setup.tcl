@@ -129,10 +129,16 @@ proc flow_route_adjustments {} {
 
 # Fill the rows
 # The decaps carry M1 shapes, so the router must see them rather than meet them
-# afterwards.
+# afterwards. A gap takes the implant of its neighbours, so the SLVT fill
+# cells are offered as well as the LVT ones.
 proc flow_fill {} {
-  filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+  set masters {}
+  foreach flavour {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend masters ${cell}_ASAP7_75t_$flavour
+    }
+  }
+  filler_placement $masters
   check_placement -verbose
   global_connect
 }
