@@ -131,8 +131,23 @@ puts [format "synth: %d cells, %d flops, %d buffers, %.1f um2 of cells by Libert
 write_verilog -noattr -noexpr -nohex -nodec $build/1_synth.v
 puts "synth: wrote $build/1_synth.v"
 
-# Count the write network's select copies
+# Count the kept register copies
 set netlist [open $build/1_synth.v]
-set copies [llength [regexp -all -inline {u_engine\.g_write_bank\[\d\]\.g_write_half\[\d\]\.(?:source|load)\S*_reg } [read $netlist]]]
+set text [read $netlist]
 close $netlist
-puts "synth: $copies registered write-select bits (8 lanes, 2 source bits and a load bit each)"
+foreach {pattern expected what} {
+  {u_engine\.g_write_bank\[\d\]\.g_write_half\[\d\]\.(?:source|load)\S*_reg } 24
+    "write-select bits (8 lanes, 2 source bits and a load bit each)"
+  {u_cmul\.g_four\.(?:u_(?:rr|ii|ri|ir)\.(?:one|two|sign)\S*|(?:rr|ii|ri|ir)_sign)_reg } 288
+    "Booth digit selects (4 multipliers, 4 products, 6 digits, 3 selects each)"
+  {u_(?:cfg_)?rst_sync\.g_copy\[\d\]\.stage2_reg } 8
+    "reset synchronizer second-stage copies"
+  {u_demap\.(?:g_level\[\d\]\.lane|g_quarter\[\d\]\.quarter)_mod16_reg } 12
+    "demapper block_mod16 copies (8 level lanes, 4 word quarters)"
+} {
+  set count [llength [regexp -all -inline $pattern $text]]
+  puts "synth: $count of $expected $what"
+  if {$count != $expected} {
+    error "synth: expected $expected $what, found $count"
+  }
+}
