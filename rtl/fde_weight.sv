@@ -72,6 +72,7 @@ module fde_weight #(
   logic [15:0]  channel_i;
   logic [15:0]  channel_q;
   logic         multiply;
+  logic         prepare;
   logic [31:0]  product;
   logic [32:0]  denominator;
   logic         normal_load;
@@ -233,16 +234,19 @@ module fde_weight #(
   // Schedule the seven products of a bin on one multiplier
   // Slots 2 and 3 of the first frame take the squares, slots 4 to 7 of the
   // third frame the gain, the bias and the weights, and slot 0 after them the
-  // scaled bias.
+  // scaled bias. The multiplier registers its operands in the cycle before
+  // each product starts.
   assign multiply = (frame[0] && slot[2:1] == 2'd1) || (frame[2] && (slot[2] || slot == '0));
+  assign prepare = (frame[0] && (slot == 3'd1 || slot == 3'd2)) || (frame[2] && slot >= 3'd3);
 
   fde_weight_mul_pair u_mul (
     .clk       (clk),
     .rst       (rst),
     .scan_en   (scan_en),
     .in_valid  (multiply),
+    .prepare   (prepare),
     .next_slot (next_slot),
-    .bin_i     (bin_i),
+    .read_i    (chan_rd[15:0]),
     .bin_q     (bin_q),
     .scale     (scale),
     .reciprocal(reciprocal),

@@ -5,27 +5,21 @@ module fde_weight_mul (
   input  logic        scan_en,
   input  logic        in_valid,
   input  logic [16:0] a,
-  input  logic [16:0] b,
+  input  logic [8:0]  one,
+  input  logic [7:0]  two,
+  input  logic [7:0]  negative,
   input  logic [15:0] addend,
   input  logic        accumulate,
   output logic [31:0] product
 );
 
   localparam int ROWS = 9;
-  localparam int TERMS = ROWS + 2;
-  localparam int ADDERS = TERMS - 2;
-
-  // Each row enters with its sign bit inverted, which adds 2^17 at the row's
-  // place. The constant is -(2^17 + 2^19 + ... + 2^33) modulo 2^32 and takes
-  // those additions back, so no row needs sign extension.
-  localparam logic [31:0] SIGN_FIX = 32'h5556_0000;
+  localparam int ADDERS = ROWS - 2;
 
   logic        part_valid;
   logic        part_clk;
   logic        product_clk;
-  logic [17:0] b_wide;
-  logic [31:0] negate;
-  logic [31:0] terms [TERMS + 2 * ADDERS];
+  logic [31:0] terms [ROWS + 2 * ADDERS];
   logic [31:0] sum_reg;
   logic [31:0] carry_reg;
   logic [15:0] addend_reg;
@@ -54,36 +48,38 @@ module fde_weight_mul (
     .gated_clk  (product_clk)
   );
 
-  // Recode b in radix 4, one row of -2a to 2a per digit
-  assign b_wide = {b[16], b};
-
-  for (genvar j = 0; j < ROWS; j++) begin : g_row
-    logic        low;
-    logic        one;
-    logic        two;
-    logic        negative;
+  // Form one row of -2a to 2a per Booth digit
+  // Rows 0 to 7 enter with their sign bit inverted. Row 0 carries {~s, s, s}
+  // and rows 1 to 6 a one above the inverted sign, which together take back the
+  // 2^17 that each inverted sign adds, so no row needs sign extension. A row's
+  // negation bit goes into the two free bits below the next row. The top digit
+  // is 0 or 1, so row 8 is a or zero and has no sign to correct.
+  for (genvar j = 0; j < ROWS - 1; j++) begin : g_row
     logic [17:0] magnitude;
     logic [17:0] row;
+    logic [31:0] placed;
 
-    assign low = (j == 0) ? 1'b0 : b_wide[2*j-1];
-    assign one = b_wide[2*j] ^ low;
-    assign two = (b_wide[2*j+1] && !b_wide[2*j] && !low) || (!b_wide[2*j+1] && b_wide[2*j] && low);
-    assign negative = b_wide[2*j+1];
-    assign magnitude = two ? {a, 1'b0} : one ? {a[16], a} : '0;
-    assign row = magnitude ^ {18{negative}};
+    assign magnitude = two[j] ? {a, 1'b0} : one[j] ? {a[16], a} : '0;
+    assign row = magnitude ^ {18{negative[j]}};
 
-    assign terms[j] = 32'({!row[17], row[16:0]}) << 2 * j;
-    assign negate[2*j] = negative;
-    if (j < ROWS - 1) begin : g_gap
-      assign negate[2*j+1] = 1'b0;
+    if (j == 0) begin : g_first
+      assign placed = {12'd0, !row[17], row[17], row};
+    end else if (j < 7) begin : g_middle
+      assign placed = 32'({1'b1, !row[17], row[16:0]}) << 2 * j;
+    end else begin : g_last
+      assign placed = 32'({!row[17], row[16:0]}) << 2 * j;
+    end
+
+    if (j == 0) begin : g_alone
+      assign terms[j] = placed;
+    end else begin : g_carry_in
+      assign terms[j] = placed | (32'(negative[j-1]) << 2 * (j - 1));
     end
   end
 
-  assign negate[31:2*ROWS-1] = '0;
-  assign terms[ROWS] = negate;
-  assign terms[ROWS + 1] = SIGN_FIX;
+  assign terms[ROWS - 1] = {a[15:0] & {16{one[ROWS - 1]}}, 16'd0} | (32'(negative[ROWS - 2]) << 2 * (ROWS - 2));
 
-  // Reduce the rows to a sum and a carry vector
+  // Reduce the rows to a sum and a carry vector in four levels
   for (genvar k = 0; k < ADDERS; k++) begin : g_adder
     logic [31:0] x;
     logic [31:0] y;
@@ -92,13 +88,13 @@ module fde_weight_mul (
     assign x = terms[3*k];
     assign y = terms[3*k+1];
     assign z = terms[3*k+2];
-    assign terms[TERMS + 2*k] = x ^ y ^ z;
-    assign terms[TERMS + 2*k + 1] = ((x & y) | (x & z) | (y & z)) << 1;
+    assign terms[ROWS + 2*k] = x ^ y ^ z;
+    assign terms[ROWS + 2*k + 1] = ((x & y) | (x & z) | (y & z)) << 1;
   end
 
   always_ff @(posedge part_clk) begin
-    sum_reg <= terms[TERMS + 2 * ADDERS - 2];
-    carry_reg <= terms[TERMS + 2 * ADDERS - 1];
+    sum_reg <= terms[ROWS + 2 * ADDERS - 2];
+    carry_reg <= terms[ROWS + 2 * ADDERS - 1];
     addend_reg <= addend;
     accumulate_reg <= accumulate;
   end
