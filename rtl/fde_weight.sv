@@ -280,7 +280,16 @@ module fde_weight #(
   );
 
   // Divide from slot 4 of the second frame to slot 3 of the third
-  assign recip_load = frame[1] && slot == 3'd4;
+  // The load selects the first remainder ahead of both subtract steps, so it is
+  // decoded a cycle early into its own flop.
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      recip_load <= 1'b0;
+    end else begin
+      recip_load <= frame[1] && slot == 3'd3;
+    end
+  end
+
   assign recip_enable = (frame[1] && (slot[2] || slot == '0)) || (frame[2] && !slot[2] && slot != '0);
 
   fde_recip u_recip (
