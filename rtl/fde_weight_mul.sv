@@ -4,7 +4,7 @@ module fde_weight_mul (
   input  logic        rst,
   input  logic        scan_en,
   input  logic        in_valid,
-  input  logic [16:0] a,
+  input  logic [1:0][16:0] a,
   input  logic [8:0]  one,
   input  logic [7:0]  two,
   input  logic [7:0]  negative,
@@ -53,13 +53,16 @@ module fde_weight_mul (
   // and rows 1 to 6 a one above the inverted sign, which together take back the
   // 2^17 that each inverted sign adds, so no row needs sign extension. A row's
   // negation bit goes into the two free bits below the next row. The top digit
-  // is 0 or 1, so row 8 is a or zero and has no sign to correct.
+  // is 0 or 1, so row 8 is a or zero and has no sign to correct. Rows 0 to 3
+  // take the first copy of a and rows 4 to 8 the second.
   for (genvar j = 0; j < ROWS - 1; j++) begin : g_row
+    logic [16:0] multiplicand;
     logic [17:0] magnitude;
     logic [17:0] row;
     logic [31:0] placed;
 
-    assign magnitude = two[j] ? {a, 1'b0} : one[j] ? {a[16], a} : '0;
+    assign multiplicand = a[j / 4];
+    assign magnitude = two[j] ? {multiplicand, 1'b0} : one[j] ? {multiplicand[16], multiplicand} : '0;
     assign row = magnitude ^ {18{negative[j]}};
 
     if (j == 0) begin : g_first
@@ -77,7 +80,7 @@ module fde_weight_mul (
     end
   end
 
-  assign terms[ROWS - 1] = {a[15:0] & {16{one[ROWS - 1]}}, 16'd0} | (32'(negative[ROWS - 2]) << 2 * (ROWS - 2));
+  assign terms[ROWS - 1] = {a[1][15:0] & {16{one[ROWS - 1]}}, 16'd0} | (32'(negative[ROWS - 2]) << 2 * (ROWS - 2));
 
   // Reduce the rows to a sum and a carry vector in four levels
   for (genvar k = 0; k < ADDERS; k++) begin : g_adder

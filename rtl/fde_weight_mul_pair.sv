@@ -17,7 +17,6 @@ module fde_weight_mul_pair (
 );
 
   logic [7:0]  slot;
-  logic        take_hold;
   logic [15:0] gain;
   logic        hold_clk;
   logic [16:0] next_hold;
@@ -30,20 +29,18 @@ module fde_weight_mul_pair (
   logic [8:0]  one;
   logic [7:0]  two;
   logic [7:0]  negative;
-  logic [16:0] a;
+  logic [16:0] reciprocal_wide;
+  logic [16:0] gain_wide;
+  logic [1:0][16:0] a;
   logic [15:0] addend;
   logic        accumulate;
 
   // Decode the slot a cycle ahead
-  // The operand multiplexer sits in front of the Booth rows on the unit's
-  // slowest path, so its selects come straight from flops.
   always_ff @(posedge clk) begin
     if (rst) begin
       slot <= 8'd1;
-      take_hold <= 1'b1;
     end else begin
       slot <= 8'd1 << next_slot;
-      take_hold <= next_slot != 3'd4 && next_slot != 3'd6;
     end
   end
 
@@ -105,10 +102,40 @@ module fde_weight_mul_pair (
     negative <= next_negative;
   end
 
-  // Select the multiplicand and the addend
-  assign a = ({17{slot[4]}} & {1'b0, reciprocal})
-           | ({17{slot[6]}} & {1'b0, gain})
-           | ({17{take_hold}} & hold);
+  // Select the multiplicand, once for rows 0 to 3 and once for rows 4 to 8
+  // The multiplexer lies in front of the rows on the unit's slowest path. Each
+  // half of each copy has its own select flops, kept through synthesis, so no
+  // select drives more than nine bits and no operand bit more than nine row bits.
+  assign reciprocal_wide = {1'b0, reciprocal};
+  assign gain_wide = {1'b0, gain};
+
+  for (genvar r = 0; r < 2; r++) begin : g_rows
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      localparam int LOW = 9 * h;
+      localparam int WIDTH = 9 - h;
+
+      (* keep *) logic take_reciprocal;
+      (* keep *) logic take_gain;
+      (* keep *) logic take_hold;
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          take_reciprocal <= 1'b0;
+          take_gain <= 1'b0;
+          take_hold <= 1'b1;
+        end else begin
+          take_reciprocal <= next_slot == 3'd4;
+          take_gain <= next_slot == 3'd6;
+          take_hold <= next_slot != 3'd4 && next_slot != 3'd6;
+        end
+      end
+
+      assign a[r][LOW +: WIDTH] = ({WIDTH{take_reciprocal}} & reciprocal_wide[LOW +: WIDTH])
+                                | ({WIDTH{take_gain}} & gain_wide[LOW +: WIDTH])
+                                | ({WIDTH{take_hold}} & hold[LOW +: WIDTH]);
+    end
+  end
+
   assign addend = ({16{slot[4]}} & 16'd2048) | ({16{slot[7]}} & hold[15:0]);
   assign accumulate = slot[3];
 
