@@ -3,7 +3,7 @@ module fde_recip (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
-  input  logic        load,
+  input  logic        last,
   input  logic        enable,
   input  logic [15:0] divisor,
   output logic [15:0] quotient
@@ -17,8 +17,9 @@ module fde_recip (
   // Take two quotient bits a cycle. The dividend 2^31 - 1 enters as its top
   // 15 bits and each step shifts in a one. The divisor is normalised, so its
   // top bit is always set and only bits 14:0 take part. The divisor must stay
-  // on the input for the eight cycles from the load.
-  assign remainder[0] = load ? 16'h7fff : remainder_reg;
+  // on the input for the eight steps of a division, and last must be set in
+  // the eighth.
+  assign remainder[0] = remainder_reg;
 
   for (genvar j = 0; j < 2; j++) begin : g_step
     logic [17:0] trial;
@@ -36,8 +37,14 @@ module fde_recip (
   );
 
   // Shift the two bits in, so that eight cycles replace every quotient bit
+  // Reset and the last step leave the dividend in the remainder for the next
+  // division, so that no multiplexer sits in front of the first step.
   always_ff @(posedge step_clk) begin
-    remainder_reg <= remainder[2];
+    if (rst || last) begin
+      remainder_reg <= 16'h7fff;
+    end else begin
+      remainder_reg <= remainder[2];
+    end
     quotient <= {quotient[13:0], bits};
   end
 

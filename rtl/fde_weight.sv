@@ -80,7 +80,7 @@ module fde_weight #(
   logic [5:0]   zeros;
   logic [15:0]  divisor;
   logic [15:0]  power_top;
-  logic         recip_load;
+  logic         recip_last;
   logic         recip_enable;
   logic [15:0]  reciprocal;
   logic         keep_clk;
@@ -280,13 +280,13 @@ module fde_weight #(
   );
 
   // Divide from slot 4 of the second frame to slot 3 of the third
-  // The load selects the first remainder ahead of both subtract steps, so it is
-  // decoded a cycle early into its own flop.
+  // The last step is decoded a cycle early into its own flop, because it
+  // selects the remainder behind both subtract steps.
   always_ff @(posedge clk) begin
     if (rst || start) begin
-      recip_load <= 1'b0;
+      recip_last <= 1'b0;
     end else begin
-      recip_load <= frame[1] && slot == 3'd3;
+      recip_last <= frame[2] && slot == 3'd2;
     end
   end
 
@@ -296,7 +296,7 @@ module fde_weight #(
     .clk     (clk),
     .rst     (rst),
     .scan_en (scan_en),
-    .load    (recip_load),
+    .last    (recip_last),
     .enable  (recip_enable),
     .divisor (divisor),
     .quotient(reciprocal)
