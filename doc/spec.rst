@@ -478,6 +478,64 @@ two squares. A product is out two cycles after it starts.
 weight shift in one more, because each of them is still needed after the next
 bin has taken the register before it.
 
+Both operands of a product are prepared in the cycle before it starts. The
+multiplier operand is selected, recoded into its nine Booth digits and
+registered, so the digits drive the rows straight from flops. Every multiplier
+operand lies in -2^15 to 2^16 - 1, so the top digit is 0 or 1 and needs no
+sign correction, and the nine rows reduce to a sum and a carry vector in four
+levels of full adders. The multiplicand comes from a register loaded a cycle
+early, except in the slots in which the reciprocal and the gain are taken as
+they come out. In slot 1 both registers take ``I`` from the read data of
+``u_chan``, because ``I`` is registered only in that cycle. The multiplicand is
+selected twice, for rows 0 to 3 and for rows 4 to 8, and each half of each
+copy has its own select flops, so no select or operand bit drives more than
+nine loads.
+
+.. list-table:: Operands of the shared multiplier
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - Frame of the bin
+     - Slot
+     - Multiplicand
+     - Multiplier (recoded)
+     - Added
+   * - 1st
+     - 2
+     - ``I``
+     - ``I``
+     - 0
+   * - 1st
+     - 3
+     - ``Q``
+     - ``Q``
+     - previous product
+   * - 3rd
+     - 4
+     - ``r``
+     - ``s``
+     - 2048
+   * - 3rd
+     - 5
+     - ``r``
+     - ``m_p``
+     - 0
+   * - 3rd
+     - 6
+     - ``g``
+     - ``I``
+     - 0
+   * - 3rd
+     - 7
+     - ``g``
+     - ``~Q``
+     - ``g``
+   * - 4th
+     - 0
+     - ``u``
+     - ``s``
+     - 0
+
 Channel bins and the noise variance are given in transform data units, for
 symbols whose I and Q levels are 1 (QPSK) or 1 and 3 (16-QAM) in magnitude.
 ``H`` of bin ``k`` is 16 times the channel's frequency response at bin ``k``
