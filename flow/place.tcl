@@ -62,8 +62,12 @@ flow_banner "place: detailed placement"
 detailed_placement
 optimize_mirroring
 
-# Repair setup at the slow corner
+# Repair setup at the slow corner, with scan_en held at 0 again
+# Free, scan_en would be timed into every SE pin at the functional period, a
+# path that only exists in shift mode at 10 ns, and repair spent itself on
+# the buffer tree behind it in some placements (-1,010 ps at the start).
 flow_banner "place: repair_timing"
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 flow_repair_setup -repair_tns 100
 detailed_placement
@@ -75,8 +79,7 @@ global_connect
 write_db $build/4_place.odb
 flow_banner "place: wrote $build/4_place.odb"
 
-# Report functional timing with scan_en held at 0, as the constraints have it
-set_case_analysis 0 [get_ports scan_en]
+# Report functional timing as the constraints have it
 estimate_parasitics -placement
 set stage 4_place
 source [file dirname [info script]]/report.tcl

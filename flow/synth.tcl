@@ -144,6 +144,8 @@ foreach {pattern expected what} {
     "reset synchronizer second-stage copies"
   {u_demap\.(?:g_level\[\d\]\.lane|g_quarter\[\d\]\.quarter)_mod16_reg } 12
     "demapper block_mod16 copies (8 level lanes, 4 word quarters)"
+  {u_weight\.u_mul\.g_rows\[\d\]\.g_half\[\d\]\.take_(?:reciprocal|gain|hold)_reg } 12
+    "weight multiplicand select copies (2 row groups, 2 halves, 3 selects each)"
 } {
   set count [llength [regexp -all -inline $pattern $text]]
   puts "synth: $count of $expected $what"
