@@ -174,13 +174,16 @@ layers. It also covers the whole block on the kit's LVTN and LVTP implant
 layers. M9 is open, and over the block it may carry only the chip's supply
 straps, which must land on the block's supply pins.
 
-The block's own M8 and M9 straps are 1.6 um wide at a pitch of 21.6 um, the
-chip grid's own. The supply pins are the M9 straps. They run from y 1.071 to
+The block's own M8 and M9 straps are 1.6 um wide. M9 keeps the chip grid's
+pitch of 21.6 um, and M8 runs at 10.8 um, on the chip grid's centres and midway
+between them. The supply pins are the M9 straps. They run from y 1.071 to
 146.349 um. Your M9 straps must lie exactly on them, and your M8 straps end at
 the block's edge, because the block's M8 straps take their place inside. The
-offsets below are strap centres from the block's origin.
+offsets below are strap centres from the block's origin. The M9 pins are
+unchanged from run R14's abstract. The M8 centres were read from run R14's
+database with its grid rebuilt by the current grid script.
 
-.. list-table:: Supply straps, run R14 (``fde.lef``, ``6_final.def``)
+.. list-table:: Supply straps (``fde.lef``, ``6_final.def``)
    :header-rows: 1
    :widths: 12 14 14 30 30
 
@@ -202,13 +205,13 @@ offsets below are strap centres from the block's origin.
    * - M8
      - horizontal
      - VSS
-     - y = 5.080 + 21.6 n
-     - 7 (n = 0 to 6)
+     - y = 5.080 + 10.8 n
+     - 14 (n = 0 to 13)
    * - M8
      - horizontal
      - VDD
-     - y = 8.280 + 21.6 n
-     - 7 (n = 0 to 6)
+     - y = 8.280 + 10.8 n
+     - 13 (n = 0 to 12)
 
 Place the block so that its origin falls on your grid's pattern, or offset
 your grid so that these centres land on your straps. Note that the abstract
@@ -495,32 +498,39 @@ Resets, gives the cycle-by-cycle behaviour.
 Power
 -----
 
-The block's supply pins are VDD and VSS on M9. Sign-off analysed the static IR
+The block's supply pins are VDD and VSS on M9. Sign-off analyses the static IR
 drop of each rail with its M9 pins as ideal sources (nine for each rail), at
 the power of the sustained workload (bench run ``test=workload``) at TT,
-0.70 V.
-The specification allows 3% per rail for the block and the chip's grid
-together, so your grid may drop the rest between your bumps and the block's
-pins.
+0.70 V. The specification allows 3% per rail for the block and the chip's grid
+together. The block's own drop is held to 1.6% per rail, so your grid may drop
+1.4% (9.8 mV) between your bumps and the block's pins at the current below.
+The power target of the 1.2 GHz grade is 84.0 mW, so size your grid for
+120 mA per rail.
 
-.. list-table:: Static IR drop and the chip's share, run R14 (sign-off)
+.. list-table:: Current and static IR drop per rail at 1.2 GHz, run R14's
+   routed database with this grid, sign-off's power and IR checks
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 12 22 22 22 22
 
    * - Rail
+     - Current
      - Block, pins to cells
-     - Limit, both levels
+     - Block's share
      - Left for the chip's grid
    * - VDD
-     - 1.566% (11.0 mV)
-     - 3% (21.0 mV)
-     - 1.434% (10.0 mV)
+     - 118 mA (82.4 mW)
+     - 1.29% (9.0 mV)
+     - 1.6% (11.2 mV)
+     - 1.4% (9.8 mV)
    * - VSS
-     - 1.598% (11.2 mV)
-     - 3% (21.0 mV)
-     - 1.402% (9.8 mV)
+     - 118 mA (82.4 mW)
+     - 1.33% (9.3 mV)
+     - 1.6% (11.2 mV)
+     - 1.4% (9.8 mV)
 
 Both rails drop most at ``u_bank0.u_macro``, one of the transform memories.
+The figures rest on release 2.0's netlist, with the memory powers of the
+1.2 GHz grade, so they will move with the grade's own layout.
 
 .. list-table:: Power at TT on the sustained workload, run R14 (sign-off)
    :header-rows: 1

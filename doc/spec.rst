@@ -1377,8 +1377,8 @@ M7 carry wires across them. The power grid is:
    * - M5
      - 0.12
      - 5.4
-     - Core straps, and 2.7 um straps over each macro that reach every one
-       of its M4 supply stripes
+     - Core straps, and straps 1.35 um apart over each macro that reach every
+       one of its M4 supply stripes
    * - M6
      - 0.288
      - 5.4
@@ -1387,13 +1387,62 @@ M7 carry wires across them. The power grid is:
      - 0.544
      - 10.8
      - Straps
-   * - M8, M9
+   * - M8
+     - 1.6
+     - 10.8
+     - Straps on the chip grid's centres and midway between them
+   * - M9
      - 1.6
      - 21.6
-     - The chip's grid at its own pitch, with the supply pins on M9
+     - The chip's grid at its own pitch, and the supply pins
 
-The static IR drop limit is 3% per rail, with the macros at 2.0 mW per
-128x64, 3.5 mW per 64x256 and 1.5 mW for the 256x32, 20 mW in all.
+The static IR drop limit is 3% per rail for the block and the chip's grid
+together. At 1.2 GHz the macros are taken at 2.4 mW per 128x64, 4.2 mW per
+64x256 and 1.8 mW for the 256x32 on top of their Liberty power, and the
+block's own drop must stay at most 1.6% per rail, so the chip keeps 1.4%.
+
+The transform memories set the drop. Each draws about 9.1 mW (13 mA) on
+8.4 x 33.6 um, more than thirty times the density of the logic around it. Their current
+climbs from the M4 supply stripes through two-cut M5 to M6 vias, along M6 and
+M7 to the nearest M8 strap, and along M8 to an M9 pin. With release 2.0's grid
+(M8 at 21.6 um and the macro straps 2.7 um apart) the drop at 1.2 GHz is
+1.88% on VDD and 1.91% on VSS, at ``u_bank0.u_macro``. Halving the M8 pitch
+halves the current of each M8 strap and the length of each M7 run, and
+halving the macro strap pitch doubles the M5 to M6 vias over each macro. M8
+carries no signals, and the extra M5 straps lie over the macros only, where
+M5 is used little.
+
+.. list-table:: Static IR drop at 1.2 GHz, run R14's routed database with
+   each grid in place of its own, sign-off's power and IR checks (82.4 mW)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Grid
+     - VDD
+     - VSS
+   * - Release 2.0
+     - 1.88%
+     - 1.91%
+   * - M8 at 10.8 um
+     - 1.47%
+     - 1.55%
+   * - M8 at 10.8 um, macro straps at 1.35 um (this grid)
+     - 1.29%
+     - 1.33%
+   * - M7 at 5.4 um and M8 at 10.8 um
+     - 1.09%
+     - 1.13%
+   * - M7 at 5.4 um, M8 at 10.8 um, macro straps at 1.35 um
+     - 0.92%
+     - 0.93%
+
+The grid keeps at least 0.27% per rail below 1.6% for the cells that the
+1.2 GHz grade adds. M7 straps at 5.4 um would gain about 0.4% more, but they
+would double the supply's share of M7's track length to 26%. The supply takes 14.3% of M5's track length in the
+core (10.3% with release 2.0's grid), 15.6% of M6's and 13.0% of M7's. Global
+routing of run R14's clock-tree database with this grid has no overflow and
+loses 3.2% of the M5 capacity. The SRAM power rests on abstract views, so
+these figures are estimates.
 
 The placed database of run R6 (flow stage ``4_place``) gives the figures
 below. Timing rests on the SRAMs' typical-only views, derated by 10%, so every
