@@ -353,3 +353,103 @@ imaginary part, and -32768 + 32768j did the same in the real part. The model
 was right, and no bench vector reaches the case. The Booth multiplier keeps
 the whole 30-bit sum, and ``make cmul-test`` covers the case in both forms
 (specification, section Butterfly).
+
+Release 3.0 review
+------------------
+
+Release 3.0 is a 1.2 GHz speed grade of release 2.0 on the same outline, with
+the same function, ports, memories and cycle counts. Its plan registers the
+multipliers' Booth selects, splits or copies the other failing selects,
+copies the reset synchronizer's second stage, takes the pass-through's first
+stage off its clock gate and adds SLVT on the paths that remain. The plan got
+the same review, aimed at cases in which the change gives a wrong result at a
+port or a memory, misses a budget or cannot sign off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 28 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - G1
+     - serious
+     - The plan moved reset to the input of the output registers and let the
+       reset fanout be pipelined. ``chn_ready``, ``llr_tvalid`` and
+       ``pt_out_valid`` are gated by the domain reset after their registers.
+       With reset at the register's input, ``chn_ready`` stays high for the
+       first cycle of reset, so a channel beat is taken by a link in reset
+       and lost, and ``llr_tvalid`` offers a beat. A pipelined reset moves
+       entry and release by a cycle, and the four-cycle minimum reset has no
+       spare edge.
+     - Reset keeps its timing at every port. The synchronizer's second stage
+       is copied per load group (eight copies, kept and counted by
+       synthesis), each cleared exactly as the original, and the gating
+       after the output registers reads its local copy. There is no reset
+       pipeline.
+     - The bench's reset runs (``reset_core``, ``reset_cfg``, ``reset_min``
+       with two seeds) bit-exact with the interface's first-transfer table
+       unchanged, ``make xcheck``, and the placed timing of the three
+       outputs at 0.833 ns (run records in ``runs/``).
+   * - G2
+     - serious
+     - Every memory port is shared by phase, and the top level drops an
+       access on the wrong one. The demapper writes the LLR memories on
+       phase 0, so one stage added in its write-data path puts every write on
+       phase 1, where it is dropped while ``words_written`` still advances,
+       and the output sends stale words. Only the engine had a phase
+       assertion.
+     - No stage is added in any memory path. The select copies come before
+       any stage, and the demapper's half select moves across an existing
+       stage register. The framer's bank writes, the demapper's bank reads
+       and LLR writes, and the weight unit's weight writes each have a phase
+       assertion.
+     - ``make phase-selftest``: one more register at each unit's memory port
+       in a copy of the RTL, and every failing bench run stops at that
+       unit's assertion (five copies, in CI). The bench's block and latency
+       figures stay 512 and 640 cycles.
+   * - G3
+     - medium
+     - The plan held power at TT to 1.2 times release 2.0's 68.80 mW,
+       82.6 mW. Leakage (1.10 mW, 1.03 mW of it in the SRAMs) does not
+       scale, so the scaled design alone is 82.3 mW, and the select flops,
+       the ungated pass-through stage and SLVT leakage do not fit in the
+       0.3 mW left.
+     - The target is at most 84.0 mW: 1.2 times the dynamic power, the
+       leakage as it is, and 1.7 mW for the grade's own additions.
+     - Sign-off's power at TT in the first full pass, split by
+       ``make power-groups``.
+   * - G4
+     - medium
+     - The integration notes split the 3% per rail between the block
+       (1.57% and 1.60% in release 2.0) and the chip's grid. At 1.2 times the
+       current the block's own drop reaches about 1.9% and the chip's about
+       1.7%, 3.6% together, while the locked 3% still passes the block alone.
+     - The block's grid is strengthened until its own drop stays at most
+       1.6% per rail, and the integration notes give the current per rail at
+       1.2 GHz and the share left for the chip.
+     - Sign-off's IR drop per rail with the scaled memory powers, in the
+       first full pass.
+   * - G5
+     - low
+     - The plan's triage took slack at 1.0 GHz less 167 ps, which holds for
+       ``clk`` captures but not for ``cfg_clk`` paths (less 334 ps), and
+       claimed no ``cfg_clk`` endpoint within 400 ps. Its table also counted
+       693 of 697 endpoints.
+     - The table was rebuilt from release 2.0's layout timed at 0.833 and
+       1.666 ns: 697 endpoints, -33.2 ns, worst -117.6 ps, and the worst
+       ``cfg_clk`` endpoint at +239.4 ps.
+     - The placed timing at 0.833 ns by unit, before and after the RTL
+       changes, which every stage report now gives (``flow/report.tcl``).
+   * - G6
+     - low
+     - The plan let the pass-through's first stage sit behind a gate whose
+       enable has the whole cycle. That enable would come from a registered
+       valid, so the data would need a third register, against the fixed
+       two cycles.
+     - The first stage has no clock gate. It loads through a hold
+       multiplexer on ``pt_in_valid``, so the delay stays two cycles.
+     - The bench's pass-through check of the two-cycle delay in every run,
+       and the stage's input path in placed timing.

@@ -4,8 +4,8 @@ Grassland-FDE integration notes
 ``fde`` is the frequency-domain MMSE equalizer and soft demapper of the UWB
 ranging receiver, hardened as one flat ASAP7 block with eight SRAM macros. It
 takes radio samples on its west edge and sends LLRs in the range -31 to 31 to
-the LDPC decoder from its east edge, runs on a 1.0 GHz core clock and a
-500 MHz configuration clock, and passes the second antenna's sample bus
+the LDPC decoder from its east edge, runs on a 1.2 GHz core clock and a
+600 MHz configuration clock (release 2.0 runs at 1.0 GHz and 500 MHz), and passes the second antenna's sample bus
 through from west to east. The ports and registers are specified in the
 Grassland-FDE interface document, and the arithmetic in the Grassland-FDE
 specification.
@@ -221,7 +221,8 @@ the abstract.
 Clocks
 ------
 
-``clk`` is the 1.0 GHz core clock. ``cfg_clk`` is ``clk`` divided by 2
+``clk`` is the 1.2 GHz core clock (0.833 ns), and 1.0 GHz in release
+2.0. ``cfg_clk`` is ``clk`` divided by 2
 outside the block, with its rising edges aligned to ``clk``'s. The two clocks
 are timed together as one synchronous pair, and paths between them carry no
 synchronizer. In shift both ports run at 100 MHz, again with rising edges

@@ -21,7 +21,7 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Core clock, 1.0 GHz
+     - Core clock, 1.2 GHz (release 2.0: 1.0 GHz)
    * - ``cfg_clk``
      - in
      - Configuration clock, ``clk`` divided by 2 outside the block, rising

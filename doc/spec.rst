@@ -3,7 +3,7 @@ Grassland-FDE specification
 
 Grassland-FDE is the frequency-domain MMSE equalizer and soft demapper of a UWB
 ranging receiver. It is hardened as one flat ASAP7 block, ``fde``, clocked at
-1.0 GHz. The radio delivers a 256-sample block behind a 64-sample cyclic prefix
+1.2 GHz in release 3.0 and at 1.0 GHz in release 2.0. The radio delivers a 256-sample block behind a 64-sample cyclic prefix
 every 641 cycles. The block drops the prefix, takes a 256-point FFT, weights
 each bin by ``s * conj(H) / (|H|^2 + sigma^2)``, takes the inverse FFT and
 demaps the 256 equalized symbols to 6-bit max-log LLRs for Gray QPSK or Gray
@@ -1545,12 +1545,12 @@ Clocks, resets and scan
      - Uncertainty setup / hold (ps)
    * - ``clk``
      - Port, north
-     - 1.0
+     - 0.833
      - 10
      - 30 / 8
    * - ``cfg_clk``
      - Port, north, ``clk`` divided by 2 outside, rising edges aligned
-     - 2.0
+     - 1.666
      - 10
      - 60 / 8
 
@@ -1659,46 +1659,46 @@ inside the block, before setup time and uncertainty, is:
      - Inside (ps)
    * - ``smp_*``
      - ``clk``
-     - 1,000
+     - 833
      - 400
-     - 600
+     - 433
    * - ``chn_*``
      - ``clk``
-     - 1,000
+     - 833
      - 350
-     - 650
+     - 483
    * - ``llr_*``
      - ``clk``
-     - 1,000
+     - 833
      - 500
-     - 500
+     - 333
    * - ``pt_*``
      - ``clk``
-     - 1,000
+     - 833
      - 450
-     - 550
+     - 383
    * - ``axil_*``
      - ``cfg_clk``
-     - 2,000
+     - 1,666
      - 1,100
-     - 900
+     - 566
    * - ``rst_n``, ``scan_en``, chains 0 to 22
      - ``clk``
-     - 1,000
+     - 833
      - 500
-     - 500
+     - 333
    * - ``cfg_rst_n``, chain 23
      - ``cfg_clk``
-     - 2,000
+     - 1,666
      - 500
-     - 1,500
+     - 1,166
    * - Every port in shift
      - both
      - 10,000
      - 4,000
      - 6,000
 
-Among the data ports the tightest is ``llr_tready``, which has 500 ps to
+Among the data ports the tightest is ``llr_tready``, which has 333 ps to
 reach the LLR output's move logic and the enable of its data clock gate.
 
 The SDC modes are ``func`` and ``shift``. In ``shift`` both clocks run at

@@ -266,8 +266,9 @@ hold at a port register or between `clk` and `cfg_clk` under +5 ps, the round re
 session of the corner concerned (`flow/eco.tcl`), legalises only the cells
 that repair added or resized, routes the whole design again from its global
 routes, and hands the result to the next round. The stage passes the first
-database that meets every target, and fails with the figures printed after
-three rounds without. The finish stage times the final database the same way
+database that meets every target. After three rounds without, it passes the
+last round on with the misses printed, and sign-off's timing check then fails
+on them. The finish stage times the final database the same way
 (`build/fde/reports/6_final.time.*`). On R5's database these figures equal
 sign-off's to the report's last digit (`runs/t1_flow_timing.rst`).
 
