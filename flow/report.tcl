@@ -18,13 +18,14 @@ foreach clock {clk cfg_clk} {
     $clock $worst $total $failing]
 }
 
-# Sum the failing clk endpoints by unit
-# The unit is the endpoint's top-level instance. The multipliers and the
-# demapper's LLR write data are split out of their units, and output ports
-# form a group of their own.
+# Sum the clk endpoints by unit
+# The unit is the endpoint's top-level instance, and registers of the top
+# level form a group of their own. The multipliers and the demapper's LLR
+# write data are split out of their units, and output ports form a group too.
+# Endpoints with 150 ps of slack or more are left out.
 set units [dict create]
 foreach end [find_timing_paths -path_group clk -path_delay max -scenes slow \
-    -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+    -group_path_count 1000000 -endpoint_path_count 1 -slack_max 150] {
   set pin [get_property $end endpoint]
   set name [get_full_name $pin]
   if {[get_property $pin is_port]} {
@@ -33,24 +34,28 @@ foreach end [find_timing_paths -path_group clk -path_delay max -scenes slow \
     set unit u_engine.g_cmul
   } elseif {[string match u_demap*llr_wr_data* $name]} {
     set unit u_demap.llr_wr_data
-  } else {
-    regexp {^[^./]+} $name unit
+  } elseif {![regexp {^(u_[^./]+)[./]} $name -> unit]} {
+    set unit top
   }
   set slack [get_property $end slack]
+  set start [get_full_name [get_property $end startpoint]]
   if {![dict exists $units $unit]} {
-    dict set units $unit [list 0 0.0 $slack $name]
+    dict set units $unit [list 0 0.0 $slack $start $name]
   }
-  lassign [dict get $units $unit] count total unit_worst worst_name
+  lassign [dict get $units $unit] failing total unit_worst worst_start worst_end
   if {$slack < $unit_worst} {
-    set unit_worst $slack
-    set worst_name $name
+    lassign [list $slack $start $name] unit_worst worst_start worst_end
   }
-  dict set units $unit [list [incr count] [expr {$total + $slack}] $unit_worst $worst_name]
+  if {$slack < 0} {
+    incr failing
+    set total [expr {$total + $slack}]
+  }
+  dict set units $unit [list $failing $total $unit_worst $worst_start $worst_end]
 }
 foreach unit [lsort [dict keys $units]] {
-  lassign [dict get $units $unit] count total unit_worst worst_name
-  puts $summary [format "setup clk by unit %-22s failing %5d worst %7.1f ps total %9.1f ps at %s" \
-    $unit $count $unit_worst $total $worst_name]
+  lassign [dict get $units $unit] failing total unit_worst worst_start worst_end
+  puts $summary [format "setup clk by unit %-20s failing %5d total %9.1f ps worst %7.1f ps %s -> %s" \
+    $unit $failing $total $unit_worst $worst_start $worst_end]
 }
 
 # Find the worst hold slack at the fast corner
