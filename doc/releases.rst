@@ -3,11 +3,11 @@ Grassland-FDE releases 1.0 to 1.2
 
 Grassland-FDE (``fde``) is the frequency-domain MMSE equalizer and soft
 demapper of a UWB ranging receiver, hardened as one flat ASAP7 block at
-1.0 GHz with eight SRAM macros. Release 2.0 supersedes releases 1.0 to 1.2
-once it is signed off, and until then release 1.2 (commit 7084cf6, run R10)
-is the signed-off release. Each of these releases is rebuilt and signed off
-at its own commit against the limits that commit holds, as section Rebuilding
-releases 1.0 to 1.2 describes.
+1.0 GHz with eight SRAM macros. Release 2.0 (commit df52e55, run R14)
+supersedes releases 1.0 to 1.2 and is the signed-off release, and the README
+describes it. Each release is rebuilt and signed off at its own commit
+against the limits that commit holds, as section Rebuilding releases 1.0 to
+2.0 describes.
 
 Releases 1.0 to 1.2 were built on the RTL frozen at commit 4696683. It was
 changed for release 2.0 for a reason from a report: the size table
@@ -536,7 +536,7 @@ count is unknown. With every other net held as special wiring the router
 needed about two minutes and 3 GB and changed only the 96 nets. Use the
 same procedure for any later metal-only change.
 
-Rebuilding releases 1.0 to 1.2
+Rebuilding releases 1.0 to 2.0
 ------------------------------
 
 Each release is rebuilt by ``make signoff`` at its own commit, in a clean
@@ -544,11 +544,14 @@ checkout with ``build/`` linked to an empty folder. The command rebuilds the
 layout to GDS and the hand-off, then runs ``signoff`` and the project's own
 checks. A release's sign-off is repeated only against the limits it was
 signed with, which its commit holds in ``signoff/fde.limits.toml``, so leave
-that file as the commit has it. The locked limits have since changed for
-release 2.0, so ``signoff``'s ``lock`` check, which compares the checkout
-with the current lock, fails at an earlier commit, and that failure says only
-that the limits moved. Copying today's limits into an old checkout would
-judge it against release 2.0's goals instead.
+that file as the commit has it. The locked limits have since changed, for
+release 2.0 and again for release 3.0's 1.2 GHz periods and scaled memory
+powers, so ``signoff``'s ``lock`` check, which compares the checkout with the
+current lock, fails at an earlier commit, and that failure says only that the
+limits moved. Copying today's limits into an old checkout would judge it
+against the 1.2 GHz grade's clocks instead. In a checkout with no locked
+files beside it, ``lock`` is not applicable and every other check still
+judges the commit's own limits.
 
 .. list-table:: Rebuilding each release
    :header-rows: 1
@@ -558,6 +561,11 @@ judge it against release 2.0's goals instead.
      - Commit
      - Command at that commit
      - What it rebuilds
+   * - 2.0
+     - df52e55
+     - ``make signoff`` (12 threads and 8 sign-off jobs by default)
+     - Release 2.0's layout, hand-off and sign-off at 1.0 GHz (run R14, 64
+       minutes)
    * - 1.2
      - 7084cf6
      - ``make signoff`` (12 threads by default)

@@ -383,6 +383,16 @@ requires every bench run on the copy to stop at this assertion. Run on release
 2.0's RTL, it reported ``bench fail, 12 runs failed, 12 at
 fde_engine.sv:505``.
 
+The other memory users drop their accesses the same way, so each has an
+assertion of its own: the framer's bank writes and the demapper's bank reads
+fall on side cycles, the demapper's LLR writes on engine cycles, and the
+weight unit's weight writes on side cycles. A stage added in any of these
+paths would move every access to the other phase. ``make phase-selftest``
+also plants one more register at each of these ports in a copy of the RTL
+(``tests/phase/add_delay.tcl``), and every failing bench run of the copy
+must stop at that port's assertion. On release 3.0's frozen RTL all five
+copies did so, each with 12 of 12 runs failing at its assertion.
+
 The write network places the butterfly outputs in eight write lanes, one for
 each half of each bank word. Each lane has its own registered select, a 2-bit
 source and a load bit, which is decoded from the stage-7 token a cycle before

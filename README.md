@@ -179,10 +179,17 @@ a run with `runs/signoff.csv` of the same checkout.
 
 | Release | Commit | Command at that commit | What it rebuilds |
 |---|---|---|---|
-| 2.0 | df52e55 | `make signoff` (12 threads and 8 sign-off jobs by default) | Release 2.0's layout, hand-off and sign-off (run R14, 64 minutes) |
+| 2.0 | df52e55 | `make signoff` (12 threads and 8 sign-off jobs by default) | Release 2.0's layout, hand-off and sign-off at 1.0 GHz (run R14, 64 minutes) |
 
-Releases 1.0 to 1.2 are rebuilt and signed off against the limits of their
-own commits (`doc/releases.rst`, section Rebuilding releases 1.0 to 1.2).
+Release 2.0 is signed off against the limits that df52e55 holds in
+`signoff/fde.limits.toml`, at 1.0 and 2.0 ns, so leave that file as the
+commit has it. The locked limits now hold release 3.0's 0.833 and 1.666 ns
+and the memory powers scaled by 1.2, so at df52e55 `signoff`'s `lock` check,
+which compares the checkout with the current lock, fails, and that failure
+says only that the limits moved. In a checkout with no locked files beside
+it, `lock` is not applicable and every other check judges release 2.0's own
+limits. Releases 1.0 to 1.2 are rebuilt and signed off the same way
+(`doc/releases.rst`, section Rebuilding releases 1.0 to 2.0).
 
 ## Hand-off
 
@@ -225,8 +232,9 @@ supplies (`make ci-flow-checks`), the floorplan and scan check and its
 self-test, the SLVT share and its self-test, the scan shift simulation on the
 placed netlist, `signoff run --early` on the placed database, the complex
 multiplier's unit test and its self-test (`make cmul-test`,
-`make cmul-test-selftest`), and the engine phase assertion's planted-fault
-run (`make phase-selftest`). It prints `ci: N passed, N failed` at the end.
+`make cmul-test-selftest`), and the planted-fault runs of the phase
+assertions on the engine's, the framer's, the demapper's and the weight
+unit's memory accesses (`make phase-selftest`). It prints `ci: N passed, N failed` at the end.
 
 ## Make targets
 
@@ -249,7 +257,7 @@ run (`make phase-selftest`). It prints `ci: N passed, N failed` at the end.
 | `picture` | Floorplan picture of `PICTURE_DB` with cells coloured by unit, macros named and pins by interface, written to `PICTURE` |
 | `cmul-test`, `cmul-test-selftest` | The complex multiplier against the plain product over every pair of factor parts, in both forms; the self-test recodes the digit -2 as 0 in a copy and requires the test to fail |
 | `interclock-report` | Slack between `clk` and `cfg_clk` at SS and FF with the inter-clock uncertainty, on `INTERCLOCK_DB` (the final database by default). It fails on a setup miss at SS or a hold under `INTERCLOCK_HOLD_MIN` (+5 ps) at FF |
-| `phase-selftest` | Delays the engine's bank writes by a cycle in a copy of the RTL and requires every bench run to stop at the phase assertion |
+| `phase-selftest` | Five copies of the RTL, each with one more register at a memory port (the engine's bank writes, the framer's bank writes, the demapper's bank reads and LLR writes, the weight unit's weight writes). Every failing bench run of each copy must stop at that port's phase assertion. `phase-selftest-UNIT` runs one |
 | `signoff` | Everything from a clean checkout to GDS, then `signoff` and the project's own checks |
 
 The flow's stages are Tcl scripts in `flow/`: synthesis with Yosys, then
