@@ -103,7 +103,11 @@ if {$corner eq "slow" && $mode eq "func"} {
     set fanout ""
     set span ""
     if {[get_property $pin direction] eq "output" || [get_property $pin is_port]} {
-      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      if {[get_property $pin is_port]} {
+        set net [[[ord::get_db_block] findBTerm [get_full_name $pin]] getNet]
+      } else {
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      }
       set xs {}
       set ys {}
       foreach iterm [$net getITerms] {
