@@ -11,6 +11,7 @@ source [file dirname [info script]]/cells.tcl
 foreach lef [cell_lef_files $platform] {
   read_lef $lef
 }
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 foreach macro {fakeregfile_128x64 fakeram7_256x32 fakeram7_64x256} {
   read_lef $platform/lef/$macro.lef
 }

@@ -280,6 +280,15 @@ proc scan_restitch_by_clock {chain_in chain_out {max_length 360}} {
       incr total $n
     }
 
+    # Find the clock's mean arrival over its flops
+    set arrival_of {}
+    set sum 0.0
+    foreach group $groups {
+      foreach flop [lindex $group 0] { dict set arrival_of [lindex $flop 0] [lindex $group 4] }
+      set sum [expr {$sum + [lindex $group 4] * [lindex $group 3]}]
+    }
+    set mean_arrival [expr {$sum / $total}]
+
     # Cut the leaves into columns of about equal count, west to east
     set groups [lsort -real -index 1 $groups]
     set count [llength $indices]
@@ -306,11 +315,34 @@ proc scan_restitch_by_clock {chain_in chain_out {max_length 360}} {
       set length [llength $order]
       if {$length == 0 || $length > $max_length} { error "scan: chain $index has $length flops" }
 
-      # End on a flop that drives no port and is no synchronizer's first stage
-      set end [expr {$length - 1}]
-      while {$end >= 0 && [lindex $order $end] in $no_end} { incr end -1 }
+      # Put the flops clocked nearest the mean at both ends
+      # scan_in and scan_out are ports, so a chain's first and last flops are
+      # port registers and must stay near the mean arrival, while the order
+      # above starts at the latest leaf and ends at the earliest. The last flop
+      # must drive no port and be no synchronizer's first stage.
+      set end -1
+      set best 1e9
+      for {set position 0} {$position < $length} {incr position} {
+        set inst [lindex $order $position]
+        set offset [expr {abs([dict get $arrival_of $inst] - $mean_arrival)}]
+        if {$offset < $best && $inst ni $no_end} {
+          set best $offset
+          set end $position
+        }
+      }
       if {$end < 0} { error "scan: chain $index has no flop that can drive scan_out" }
-      set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
+      set last [lindex $order $end]
+      set order [lreplace $order $end $end]
+      set head 0
+      set best 1e9
+      for {set position 0} {$position < [llength $order]} {incr position} {
+        set offset [expr {abs([dict get $arrival_of [lindex $order $position]] - $mean_arrival)}]
+        if {$offset < $best} {
+          set best $offset
+          set head $position
+        }
+      }
+      set order [concat [list [lindex $order $head]] [lreplace $order $head $head] [list $last]]
       dict set new_order $index $order
     }
     array unset column_groups
