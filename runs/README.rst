@@ -4,8 +4,10 @@ Runs
 Each row is one run of the flow that decided something. WNS and TNS are setup
 slack on ``clk`` at SS (0.63 V, 100 C) in mode ``func`` with 5% derates, 10% on
 the SRAMs and the specification's uncertainty. Hold is at FF. Before the clock
-tree, clocks are ideal, so hold figures there are indicative only. Every
-figure rests on the typical-only SRAM views and is an estimate.
+tree, clocks are ideal, so hold figures there are indicative only. Runs up
+to R14 time ``clk`` at 1.0 ns, and runs from R15 on at 0.833 ns, the 1.2 GHz
+grade of release 3.0. Every figure rests on the typical-only SRAM views and
+is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -290,3 +292,33 @@ figure rests on the typical-only SRAM views and is an estimate.
      - 0
      - 42,175
      - 5,677
+   * - `R15 <r15_grade_timing.rst>`_, release 2.0's RTL with ``clk`` at 0.833 ns
+     - 015144b
+     - clock tree
+     - -48.9
+     - -407
+     - +3.0
+     - not routed
+     - not routed
+     - 42,526
+     - 5,730
+   * - `R16 <r15_grade_timing.rst>`_, the same with SLVT in setup repair and isolated hold cells
+     - 015144b (flow at 9a3c22a)
+     - global route (filler placement stopped on SLVT)
+     - +0.1
+     - 0
+     - +7.4
+     - 0
+     - not routed
+     - 42,737
+     - 5,742
+   * - `R18 <r15_grade_timing.rst>`_, release 3.0's RTL
+     - 2c113e7
+     - clock tree
+     - -1.6
+     - -8
+     - +3.4
+     - not routed
+     - not routed
+     - 43,184
+     - 5,892

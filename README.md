@@ -5,7 +5,9 @@ ranging receiver. It takes 256-sample blocks behind a 64-sample cyclic prefix,
 transforms them with a 256-point FFT, weights every bin by
 `s * conj(H) / (|H|^2 + sigma^2)`, transforms back and demaps the equalized
 symbols to 6-bit max-log LLRs (-31 to 31) for Gray QPSK or 16-QAM. It is one
-flat ASAP7 block, `fde`, clocked at 1.0 GHz, with eight SRAM macros.
+flat ASAP7 block, `fde`, with eight SRAM macros, in two speed grades: release
+2.0 at 1.0 GHz, which is signed off, and release 3.0 at 1.2 GHz, which this
+branch holds and which is not signed off yet.
 
 ![Floorplan of run R14: macros named, cells coloured by unit, spare cells in black, pins by interface](runs/r14_floorplan.png)
 
@@ -23,8 +25,9 @@ one uninterrupted `make signoff` with the Makefile's defaults (12 threads,
 folder and HOME, gave `SIGNOFF PASS fde: 29 passed`, with every one of the
 project's own checks and self-tests passing. `signoff run signoff/fde.toml
 --release` on the same build then passed with nothing open
-(`runs/r14_release.rst`). Later commits change only documents and run
-records. Every figure below comes from R14 unless its row names another run.
+(`runs/r14_release.rst`). The commits after df52e55 hold release 3.0.
+Every figure in section Targets of release 2.0 comes from R14 unless its row
+names another run.
 
 ## Targets of release 2.0
 
@@ -285,7 +288,9 @@ date alone. `build/` may be a link to a cache folder.
 
 ## RTL freeze
 
-Release 2.0's RTL is frozen at commit 4fb0337, the commit of run R11, with
+Release 3.0's RTL is frozen at commit 40914c5. Later commits change the
+flow, the checks and the documents, not `rtl/`. Release 2.0's RTL is frozen
+at commit 4fb0337, the commit of run R11, with
 the outline of 538 rows and 3,363 sites and a routed cell area of 5,713.9
 um². A later RTL change needs a reason from a report, a review or a failing
 test.
