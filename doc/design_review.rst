@@ -391,8 +391,9 @@ port or a memory, misses a budget or cannot sign off.
        pipeline.
      - The bench's reset runs (``reset_core``, ``reset_cfg``, ``reset_min``
        with two seeds) bit-exact with the interface's first-transfer table
-       unchanged, ``make xcheck``, and the placed timing of the three
-       outputs at 0.833 ns (run records in ``runs/``).
+       unchanged, and ``make xcheck``, in run R20. The three outputs at
+       0.833 ns: +14.8 ps at worst for every output port after placement in
+       R18, and none failing at sign-off in R20.
    * - G2
      - serious
      - Every memory port is shared by phase, and the top level drops an
@@ -408,8 +409,9 @@ port or a memory, misses a budget or cannot sign off.
        assertion.
      - ``make phase-selftest``: one more register at each unit's memory port
        in a copy of the RTL, and every failing bench run stops at that
-       unit's assertion (five copies, in CI). The bench's block and latency
-       figures stay 512 and 640 cycles.
+       unit's assertion (five copies, in CI, 12 of 12 runs each on the
+       frozen RTL). The bench's block and latency figures stay 512 and 640
+       cycles (run R20).
    * - G3
      - medium
      - The plan held power at TT to 1.2 times release 2.0's 68.80 mW,
@@ -419,8 +421,9 @@ port or a memory, misses a budget or cannot sign off.
        0.3 mW left.
      - The target is at most 84.0 mW: 1.2 times the dynamic power, the
        leakage as it is, and 1.7 mW for the grade's own additions.
-     - Sign-off's power at TT in the first full pass, split by
-       ``make power-groups``.
+     - Sign-off's power at TT in the first full pass, run R20, split by
+       ``make power-groups``: 84.13 mW, 0.13 mW over the target, with the
+       grade's additions at 1.79 mW. Open.
    * - G4
      - medium
      - The integration notes split the 3% per rail between the block
@@ -430,8 +433,8 @@ port or a memory, misses a budget or cannot sign off.
      - The block's grid is strengthened until its own drop stays at most
        1.6% per rail, and the integration notes give the current per rail at
        1.2 GHz and the share left for the chip.
-     - Sign-off's IR drop per rail with the scaled memory powers, in the
-       first full pass.
+     - Sign-off's IR drop per rail with the scaled memory powers in run
+       R20: 1.29% on VDD and 1.33% on VSS.
    * - G5
      - low
      - The plan's triage took slack at 1.0 GHz less 167 ps, which holds for
@@ -441,8 +444,10 @@ port or a memory, misses a budget or cannot sign off.
      - The table was rebuilt from release 2.0's layout timed at 0.833 and
        1.666 ns: 697 endpoints, -33.2 ns, worst -117.6 ps, and the worst
        ``cfg_clk`` endpoint at +239.4 ps.
-     - The placed timing at 0.833 ns by unit, before and after the RTL
-       changes, which every stage report now gives (``flow/report.tcl``).
+     - Release 2.0's routed layout timed at 0.833 ns by unit, which gave
+       the same 697 endpoints, and the placed timing by unit before and
+       after the RTL changes (runs R15 to R18), which every stage report
+       now gives (``flow/report.tcl``).
    * - G6
      - low
      - The plan let the pass-through's first stage sit behind a gate whose
@@ -452,4 +457,5 @@ port or a memory, misses a budget or cannot sign off.
      - The first stage has no clock gate. It loads through a hold
        multiplexer on ``pt_in_valid``, so the delay stays two cycles.
      - The bench's pass-through check of the two-cycle delay in every run,
-       and the stage's input path in placed timing.
+       and the stage's input path, the worst setup path of run R20 at
+       +14.5 ps.

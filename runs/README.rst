@@ -322,3 +322,23 @@ is an estimate.
      - not routed
      - 43,184
      - 5,892
+   * - `R19 <r20_first_pass.rst>`_, ``make signoff``, clean checkout, resumed after the ECO stage's trace stopped
+     - 40914c5
+     - GDS and sign-off (failed ``record``, ``clock-report`` and ``handoff-check``)
+     - +10.3
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 43,628
+     - 5,942
+   * - `R20 <r20_first_pass.rst>`_, release 3.0's first full pass, ``make signoff``, clean checkout
+     - 40914c5 (flow at 219ce53)
+     - GDS and sign-off (failed ``record`` and ``clock-report``)
+     - +14.5
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 43,653
+     - 5,946

@@ -29,6 +29,67 @@ project's own checks and self-tests passing. `signoff run signoff/fde.toml
 Every figure in section Targets of release 2.0 comes from R14 unless its row
 names another run.
 
+## Release 3.0, the 1.2 GHz grade
+
+Release 3.0 runs the same block with `clk` at 0.833 ns and `cfg_clk` at
+1.666 ns at SS, on release 2.0's outline, with the same function, ports,
+memories, modes and cycle counts. Its RTL is frozen at commit 40914c5. Its
+first full pass, run R20, was one uninterrupted `make signoff` on a clean
+checkout of commit 219ce53 (the frozen RTL) with an empty build folder and
+HOME. It gave `SIGNOFF FAIL fde (not signed off): 28 passed; failed:
+record`, because `runs/signoff.csv` still holds release 2.0's figures, and
+the project's own checks passed except `make clock-report` at SS. Both are
+listed in `signoff/pending`. Release 3.0 is not signed off
+(`runs/r20_first_pass.rst`).
+
+| Target | Limit | R20 | Source |
+|---|---|---|---|
+| `clk` setup, routed, SS, 5% OCV | 0.833 ns, both modes | +14.5 ps | `signoff` |
+| `cfg_clk` setup, SS | 1.666 ns | +285.7 ps | `flow/time.sh` |
+| Hold, FF, both modes | at least +2 ps | +5.5 ps | `signoff` |
+| Hold at the port registers, FF | at least +5 ps | +8.8 ps from inputs, +49.0 ps to outputs | `flow/time.sh` |
+| Hold between the clocks, FF, 38 ps of uncertainty | at least +5 ps each way | +22.2 ps and +8.4 ps | `make interclock-report` |
+| `clk` skew | at most 60 ps at SS | 63.7 ps at SS (missed), 48.8 at TT, 40.2 at FF | `make clock-report` |
+| Port registers from the mean | within 30 ps at every corner | 33.0 ps at SS (missed), 26.9 at TT, 23.6 at FF | `make clock-report` |
+| Mean insertion delays of `clk` and `cfg_clk` | within 10 ps | 2.5 ps apart at SS | `make clock-report` |
+| Clock-pin slew | at most 60 ps at TT | 52.3 ps at SS | `make clock-report` |
+| Die, utilization | 26,950 to 27,230 um², 46% within a point | 27,090 um², 46.25% | `signoff` |
+| Power, TT, workload | at most 84.0 mW | 84.13 mW (missed) | `signoff`, `make power-groups` |
+| Static IR drop of the block | at most 1.6% per rail (3% locked) | 1.29% VDD, 1.33% VSS | `signoff` |
+| SLVT share | at most 25% | 0.2% | `make slvt` |
+| Hold buffers and delay cells | at most 1,500 | 1,017 | `make size-layout` |
+| Block, latency | at most 600 and 700 cycles | 512, 640 | `signoff` bench |
+| DRC, routing, LVS | clean | 0, 0, passed | `signoff` |
+| Scan chains | at most 400 flops | 24 chains, 252 flops at most | `make scan-sim` |
+
+What changed from release 2.0, with the placed slack of each path at 0.833 ns
+before and after in `runs/r15_grade_timing.rst`:
+
+- The multipliers register their Booth digit selects, one copy per real
+  product (288 flops), in place of the gated factor register.
+- The twiddle tables swap their indexes before the lookup, the weight
+  multiplier registers its digits and multiplicand a cycle ahead, the
+  demapper and control copy or move their high-fanout selects, and the
+  reset synchronizers' second stage is copied per load group.
+- The pass-through's first stage loads through a hold multiplexer instead of
+  a clock gate.
+- Placement and every setup repair may swap logic to SLVT, hold repair gives
+  a short path that shares its net with a long one a delay cell of its own,
+  and the scan chains begin and end on flops clocked near the mean.
+- The power grid runs M8 at 10.8 um and the M5 straps over the memories at
+  1.35 um, for the memories' power at 1.2 GHz.
+- The framer's, the demapper's and the weight unit's memory accesses have
+  phase assertions, each shown firing on a planted stage in CI.
+
+Open in release 3.0:
+
+- `make clock-report` at SS: the pass-through's 128 ungated first-stage
+  registers at the west edge arrive late, up to 309.6 ps against the mean of
+  276.6 ps, and the Booth select registers early, from 246.0 ps.
+- Power at TT is 0.13 mW over the 84.0 mW target. The select registers take
+  0.54 mW and the pass-through's first stage 0.27 mW.
+- `record` waits for release 3.0's figures in `runs/signoff.csv`.
+
 ## Targets of release 2.0
 
 | Target | Limit | Measured | Run |
@@ -118,7 +179,7 @@ clocks, modes, memories and sign-off names of release 1.2. What changed:
   route and ECO stages repair hold between the clocks to +5 ps
   (`runs/r13_clock_balance.rst`).
 
-## Worst paths and a faster speed grade
+## Worst paths of release 2.0 and a faster speed grade
 
 The worst setup path at SS (+49.4 ps) runs from `u_engine.factor[6]_reg`
 through the Booth decode of the factor into the first multiplier's partial
@@ -140,8 +201,10 @@ digits' selects in the factor register, one copy per group of rows, takes the
 decode and its fanout off the path. Clocking the factor register's gate
 earlier, or taking it off the gated branch, recovers the launch clock's late
 arrival. Below that, the row compression's four FAx1 levels and the XOR2
-and inverters between them set the stage's floor. None of this was tried,
-because 1.0 GHz is met with +49.4 ps.
+and inverters between them set the stage's floor. Release 2.0 does none of
+this, because 1.0 GHz is met with +49.4 ps. Release 3.0 registers the selects
+and drops the factor register's gate (section Release 3.0, the 1.2 GHz
+grade).
 
 ## Closed and open
 
