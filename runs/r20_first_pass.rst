@@ -180,6 +180,12 @@ sign-off's power per instance, the 288 Booth select registers, which load
 every cycle, take 0.54 mW, and the pass-through's 128 ungated first-stage
 registers 0.27 mW.
 
+Hold repair gave five short paths a delay cell of their own at the endpoint,
+two at the clock stage and three at the route stage, because their last net
+also fed a path with less than 60 ps of setup slack. No delay cell in R20's
+netlist is driven by a ``u_weight.bin_q`` register, where release 2.0 had a
+69 ps ``HB4xp67`` ahead of a setup-critical product.
+
 The worst setup path at SS (+14.5 ps) runs from the ``pt_in_valid`` port
 through a ``BUFx12f`` over 70 um to the hold multiplexers' select, which two
 ``BUFx10`` drive to 52 loads, into ``u_passthru.stage_data[43]_reg``. The worst
