@@ -19,19 +19,13 @@ clock-report:
 	if [ -n "$$failed" ]; then echo "clock-report: failed at$$failed"; echo FAIL; exit 1; fi; \
 	echo "clock-report: passed at $(CLOCK_CORNERS)"; echo PASS
 
-# Report weak clock leaves and require the report to fail
+# Plant a fault for each limit of the report and require that limit to fail
+# The faults go into the clock stage's database, whose parasitics the report
+# estimates from placement, so that the cells they add get wires like the rest.
+# A routed database would leave them unwired, and every report would extract it.
+CLOCK_SELFTEST_DB ?= $(dir $(CLOCK_DB))5_cts.odb
 clock-report-selftest:
-	@mkdir -p $(CLOCK_LOGS)/selftest
-	@CLOCK_DB=$(CLOCK_DB) FAULT_DB=$(CLOCK_LOGS)/selftest/weak_leaves.odb \
-	  $(CLOCK_OPENROAD) flow/tests/clock_faults.tcl > $(CLOCK_LOGS)/selftest/faults.log 2>&1 \
-	  || { cat $(CLOCK_LOGS)/selftest/faults.log; echo "selftest: could not make weak_leaves"; echo FAIL; exit 1; }
-	@grep "^faults:" $(CLOCK_LOGS)/selftest/faults.log
-	@echo "selftest: reporting weak_leaves at SS"
-	@if CLOCK_DB=$(CLOCK_LOGS)/selftest/weak_leaves.odb CLOCK_CORNER=SS CLOCK_LOGS=$(CLOCK_LOGS)/selftest \
-	    $(CLOCK_OPENROAD) flow/clock_report.tcl > $(CLOCK_LOGS)/selftest/report.log 2>&1; then \
-	  echo "selftest: weak_leaves passed the report"; echo FAIL; exit 1; fi
-	@grep "^FAIL " $(CLOCK_LOGS)/selftest/report.log
-	@echo "selftest: weak_leaves failed the report"; echo PASS
+	@flow/tests/clock_selftest.sh $(CLOCK_SELFTEST_DB) $(CLOCK_LOGS)/selftest
 
 # Slack between clk and cfg_clk with the inter-clock uncertainty, SS and FF in sessions of their own
 # It fails on a setup miss at SS or a hold slack under INTERCLOCK_HOLD_MIN ps at FF.
