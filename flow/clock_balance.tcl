@@ -79,6 +79,17 @@ proc mean_arrival {iterms} {
   return [expr {$total / [llength $iterms]}]
 }
 
+# List the arrivals of every register of a clock
+proc register_arrivals {port} {
+  set arrivals {}
+  foreach node [clock_nodes $port] {
+    if {![llength [lindex $node 1]]} {
+      foreach iterm [lindex $node 3] { lappend arrivals [pin_arrival $iterm] }
+    }
+  }
+  return $arrivals
+}
+
 # Find the centre of a set of pins in microns
 proc pins_centre {iterms} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]

@@ -162,6 +162,7 @@ set skews [dict create]
 set port_offsets [dict create]
 set slews [dict create]
 set means [dict create]
+set clocked [dict create]
 foreach clock {clk cfg_clk} {
   set period [get_property [get_clocks $clock] period]
   set tree [walk_tree $clock]
@@ -175,6 +176,7 @@ foreach clock {clk cfg_clk} {
   set others [dict get $tree other]
   set reached [dict create]
   foreach sink [concat $registers $memories] { dict set reached [get_full_name [lindex $sink 0]] 1 }
+  set clocked [dict merge $clocked $reached]
   set missed {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     if {![dict exists $reached [get_full_name $pin]]} { lappend missed [get_full_name $pin] }
@@ -284,6 +286,16 @@ foreach clock {clk cfg_clk} {
   puts [format "%-8s slew: %.1f ps at most at sink clock pins (%s), %.1f ps in the tree (%s)" $clock \
     $sink_slew $sink_pin $tree_slew $tree_pin]
 }
+
+# Find registers on neither tree
+# The timer lists a register under a clock only if that clock reaches it, so
+# a clock pin cut off from both trees is found here.
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  if {![dict exists $clocked [get_full_name $pin]]} { lappend unclocked [get_full_name $pin] }
+}
+report [expr {[llength $unclocked] == 0}] registers_clocked \
+  [string trim "[dict size $clocked] register and memory clock pins on the trees, [llength $unclocked] on neither [lrange $unclocked 0 4]"]
 
 # Hold the trees to the clock plan
 # The trees are built to the 60 ps clock-pin slew at the slow corner, where

@@ -32,7 +32,8 @@ clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
-  -repair_clock_nets
+  -repair_clock_nets \
+  -dont_use_dummy_load
 
 # Balance the register clock pins
 # The tree builder leaves clock gates and leaves at different depths, 20 ps a
@@ -46,26 +47,45 @@ source [file dirname [info script]]/clock_balance.tcl
 set_propagated_clock [all_clocks]
 set input_registers {}
 set output_registers {}
-foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -scenes slow \
+
+# Leave the scan ports out of the port registers
+# The chains are restitched after balancing and then begin and end on flops
+# near the mean, so the placed chain ends are no port registers. In R20 the
+# port step padded stage_data[85], the placed end of chain 21, as an early
+# output register, and it came out 33.0 ps late at SS once the chain had moved.
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match scan_* [get_full_name $port]]} { lappend data_inputs $port }
+}
+set data_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_* [get_full_name $port]]} { lappend data_outputs $port }
+}
+foreach path [find_timing_paths -from $data_inputs -path_delay max -scenes slow \
     -group_path_count 100000 -endpoint_path_count 1] {
   dict set input_registers [string map {\\ {}} [get_full_name [get_cells -of_objects [get_property $path endpoint]]]] 1
 }
-foreach path [find_timing_paths -to [all_outputs] -path_delay max -scenes slow \
+foreach path [find_timing_paths -to $data_outputs -path_delay max -scenes slow \
     -group_path_count 100000 -endpoint_path_count 100 -unique_paths_to_endpoint] {
   dict set output_registers [string map {\\ {}} [get_full_name [get_cells -of_objects [get_property $path startpoint]]]] 1
 }
 set balance_window 12.0
 set port_offset 10.0
+
+# Aim input port registers early and output port registers late
+# A register on both kinds of path, such as a reset synchronizer's second
+# stage, aims at the mean. R20 aimed those early and then padded them late.
+proc port_aim {name} {
+  set aim 0.0
+  if {[dict exists $::input_registers $name]} { set aim [expr {$aim - $::port_offset}] }
+  if {[dict exists $::output_registers $name]} { set aim [expr {$aim + $::port_offset}] }
+  return $aim
+}
 set pad_step 20.0
 set pads 0
 set moves 0
 estimate_parasitics -placement
-set arrivals {}
-foreach node [clock_nodes clk] {
-  if {![llength [lindex $node 1]]} {
-    foreach iterm [lindex $node 3] { lappend arrivals [pin_arrival $iterm] }
-  }
-}
+set arrivals [register_arrivals clk]
 set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 for {set round 1} {$round <= 5} {incr round} {
   estimate_parasitics -placement
@@ -77,9 +97,7 @@ for {set round 1} {$round <= 5} {incr round} {
     foreach iterm [lindex $node 3] {
       if {[dict exists $errors $iterm]} continue
       set name [string map {\\ {}} [[$iterm getInst] getName]]
-      set offset [expr {[dict exists $input_registers $name] ? -$port_offset :
-        ([dict exists $output_registers $name] ? $port_offset : 0.0)}]
-      dict set errors $iterm [expr {[pin_arrival $iterm] - $target - $offset}]
+      dict set errors $iterm [expr {[pin_arrival $iterm] - $target - [port_aim $name]}]
     }
   }
 
@@ -162,6 +180,61 @@ for {set round 1} {$round <= 5} {incr round} {
   if {[llength $early] == 0 && $moved == 0} break
 }
 
+# Take the target again from the balanced tree
+# Moving late nodes up takes the mean below the first target (318.6 ps in R20
+# against 302.1 ps after balancing), and pads aimed at the first target came
+# out late.
+estimate_parasitics -placement
+set arrivals [register_arrivals clk]
+set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "cts: balanced target %.1f ps" $target]
+
+# Pad early registers that hang on a branch
+# The tree builder leaves a few registers on nets that also drive buffers or
+# clock gates, above the leaves, where no node holds them alone. In R20 a Booth
+# select register on a level-4 net of eight leaf buffers arrived 30.6 ps ahead
+# of the mean at SS, with 108 ps of setup slack from it.
+set branch_pads {}
+foreach node [clock_nodes clk] {
+  set inst [[lindex $node 0] getInst]
+  set net [[$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "Y"}]] getNet]
+  if {$net eq "NULL"} continue
+  set registers {}
+  set branches 0
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+    if {[regexp {^(BUF|ICG)} [[[$load getInst] getMaster] getName]]} {
+      incr branches
+    } elseif {[[$load getMTerm] getSigType] eq "CLOCK"} {
+      lappend registers $load
+    }
+  }
+  if {!$branches} continue
+  set early {}
+  set errors {}
+  foreach iterm $registers {
+    set name [string map {\\ {}} [[$iterm getInst] getName]]
+    set error [expr {[pin_arrival $iterm] - $target - [port_aim $name]}]
+    if {$error < -$balance_window} {
+      lappend early $iterm
+      lappend errors $error
+    }
+  }
+  if {![llength $early]} continue
+  set mean [expr {[tcl::mathop::+ {*}$errors] / [llength $errors]}]
+  set high [tcl::mathfunc::max {*}$errors]
+  lappend branch_pads $early [expr {max(1, min(round(-$mean / $pad_step), int(($balance_window - $high) / $pad_step)))}]
+}
+set padded 0
+foreach {iterms count_pads} $branch_pads {
+  for {set index 0} {$index < $count_pads} {incr index} {
+    pad_pins $iterms BUFx4_ASAP7_75t_L clkbuf_balance_$pads
+    incr pads
+  }
+  incr padded [llength $iterms]
+}
+puts "cts: $padded early registers on branch nets padded"
+
 # Move port registers into their windows one by one
 # A port register that shares its leaf with others is left where the leaf
 # goes. An output register still early gets pad buffers of its own, and an
@@ -174,11 +247,11 @@ foreach node [clock_nodes clk] {
   if {[llength [lindex $node 1]]} continue
   foreach iterm [lindex $node 3] {
     set name [string map {\\ {}} [[$iterm getInst] getName]]
-    set error [expr {[pin_arrival $iterm] - $target}]
-    if {[dict exists $input_registers $name] && $error + $port_offset > $balance_window} {
-      lappend port_moves $iterm [expr {$error + $port_offset}]
-    } elseif {[dict exists $output_registers $name] && $error - $port_offset < -$balance_window} {
-      set count_pads [expr {max(1, round(($port_offset - $error) / $pad_step))}]
+    set error [expr {[pin_arrival $iterm] - $target - [port_aim $name]}]
+    if {[dict exists $input_registers $name] && $error > $balance_window} {
+      lappend port_moves $iterm $error
+    } elseif {[dict exists $output_registers $name] && $error < -$balance_window} {
+      set count_pads [expr {max(1, round(-$error / $pad_step))}]
       for {set index 0} {$index < $count_pads} {incr index} {
         pad_pins [list $iterm] BUFx4_ASAP7_75t_L clkbuf_balance_$pads
         incr pads
@@ -203,13 +276,7 @@ remove_idle_buffers $emptied
 puts "cts: $port_pads pad buffers on early output registers, $moved of [expr {[llength $port_moves] / 2}] late input registers moved"
 
 estimate_parasitics -placement
-set arrivals {}
-foreach node [clock_nodes clk] {
-  if {![llength [lindex $node 1]]} {
-    foreach iterm [lindex $node 3] { lappend arrivals [pin_arrival $iterm] }
-  }
-}
-set arrivals [lsort -real $arrivals]
+set arrivals [lsort -real [register_arrivals clk]]
 puts [format "cts: %d nodes moved up and %d pad buffers added, registers now %.1f to %.1f ps late" \
   $moves $pads [lindex $arrivals 0] [lindex $arrivals end]]
 

@@ -120,6 +120,13 @@ max = 600
 figure = "bench_latency_cycles"
 max = 700
 
+# Power at TT on the sustained workload, 1.2 GHz grade: release 2.0's dynamic
+# power scaled by 1.2, its leakage as it is, and 1.7 mW for the grade's own
+# registers and clock load (design review, finding G3)
+[[goal]]
+figure = "power_mw"
+max = 84.0
+
 # Outline of release 2.0, fixed at its RTL freeze and kept by the 1.2 GHz
 # grade: 538 rows of 3,363 sites,
 # a core of 181.602 x 145.260 um (1.25:1) at 45.4% utilization of the routed

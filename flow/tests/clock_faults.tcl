@@ -162,6 +162,13 @@ switch $fault {
     set leaf [lindex [leaves cfg_clk] 0 1]
     insert_chain [$leaf findITerm A] AND2x2_ASAP7_75t_L 1
   }
+  floating_register {
+    # Move one clk register onto a clock net of its own, driven by nothing
+    set iterm [lindex [dict get [clock_tree clk] registers] 0]
+    $iterm disconnect
+    $iterm connect [odb::dbNet_create $block floating_clock]
+    puts "faults: [[$iterm getInst] getName] clocked by the undriven net floating_clock"
+  }
   late_register {
     # Delay an inner clk register by five delay cells
     insert_chain [inner_register clk] HB1xp67_ASAP7_75t_L 5

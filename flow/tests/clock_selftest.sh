@@ -8,7 +8,7 @@ out=$2
 corner=SS
 parallel=4
 openroad="openroad -threads 1 -no_init -exit"
-faults="weak_leaves:pin_slew_clk weak_cfg_leaves:pin_slew_cfg_clk gate_at_register:tree_clk
+faults="weak_leaves:pin_slew_clk weak_cfg_leaves:pin_slew_cfg_clk gate_at_register:tree_clk floating_register:registers_clocked
   gate_at_cfg_leaf:tree_cfg_clk late_register:skew_clk late_cfg_register:skew_cfg_clk
   late_port_register:port_skew_clk late_cfg_port_register:port_skew_cfg_clk late_cfg_root:balance"
 
@@ -42,6 +42,7 @@ figure() {
   local line
   line=$(grep -E "^(PASS|FAIL) +$1 " "$2") || return 1
   case $1 in
+    registers_clocked) echo "$line" | sed -E 's/.*, ([0-9]+) on neither.*/\1/' ;;
     tree_*) echo "$line" | sed -E 's/.* ([0-9]+) missed .* ([0-9]+) pins of other cells.*/\1 \2/' | awk '{print $1 + $2}' ;;
     balance) echo "$line" | sed -E 's/.*differ by ([-0-9.]+) ps.*/\1/' ;;
     *) echo "$line" | awk '{print $3}' ;;
