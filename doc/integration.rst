@@ -4,33 +4,34 @@ Grassland-FDE integration notes
 ``fde`` is the frequency-domain MMSE equalizer and soft demapper of the UWB
 ranging receiver, hardened as one flat ASAP7 block with eight SRAM macros. It
 takes radio samples on its west edge and sends LLRs in the range -31 to 31 to
-the LDPC decoder from its east edge, runs on a 1.2 GHz core clock and a
-600 MHz configuration clock (release 2.0 runs at 1.0 GHz and 500 MHz), and passes the second antenna's sample bus
-through from west to east. The ports and registers are specified in the
+the LDPC decoder from its east edge, and it passes the second antenna's sample
+bus through from west to east. The ports and registers are specified in the
 Grassland-FDE interface document, and the arithmetic in the Grassland-FDE
 specification.
 
-These notes describe release 2.0, commit df52e55. Their measured figures
-come from run R14, its release run: ``make signoff`` on a clean checkout of
-that commit with an empty build folder and HOME, which gave ``SIGNOFF PASS``
-in modes ``func`` and ``shift`` at SS, TT and FF, with the project's own
-checks and self-tests passing. Each table names that run, and a figure of
-another release names its run. The runs are recorded in ``runs/``.
+The block comes in two speed grades with the same ports, function and cycle
+counts. Release 3.0 runs ``clk`` at 1.2 GHz (0.833 ns) and ``cfg_clk`` at
+600 MHz (1.666 ns). Release 2.0 runs them at 1.0 GHz and 500 MHz. These notes
+describe release 3.0, commit c964844. Its measured figures come from run R22,
+its release run: ``make signoff`` on a clean checkout of that commit with an
+empty build folder and HOME, which gave ``SIGNOFF PASS`` in modes ``func`` and
+``shift`` at SS, TT and FF, with the project's own checks and self-tests
+passing. Release 2.0 is commit df52e55, and its figures come from its release
+run R14. Each table names its run and source, and the runs are recorded in
+``runs/``. Section Choosing a grade compares the two grades.
 
-Releases 1.0 to 1.2 are described in ``doc/releases.rst``. Release 1.2 narrowed
-the LLR range to -31 to 31 by a change in the metal layers alone (section
-Release 1.2 there), and release 2.0 has the same range in its RTL. Section
-Differences from release 1.1 below lists what changes for you if you move from
-release 1.1.
+Releases 1.0 to 1.2 are described in ``doc/releases.rst``, and the README
+lists what changed from release 1.1 to release 2.0.
 
 Deliverables
 ------------
 
 ``make handoff`` builds the block from a clean checkout to GDS and collects the
 hand-off in ``build/handoff/``. ``make handoff-check`` then reads it back as
-you will (see Hand-off check below).
+you will (see Hand-off check below). Each grade's hand-off is built at its own
+commit, c964844 for release 3.0 and df52e55 for release 2.0.
 
-.. list-table:: Hand-off files
+.. list-table:: Hand-off files, run R22 (``make handoff``, ``MANIFEST.txt``)
    :header-rows: 1
    :widths: 24 40 18 18
 
@@ -82,8 +83,9 @@ you will (see Hand-off check below).
 
 The manifest names the commit that the hand-off was built from and says
 whether the working tree differed from it. The views are generated and never
-committed, so the manifest is how you tie a delivery to its sources. You can
-check a delivery with ``sha256sum`` against the manifest's last column.
+committed, so the manifest is how you tie a delivery to its sources and to its
+grade. You can check a delivery with ``sha256sum`` against the manifest's last
+column.
 
 The kit's extraction rules hold one RC corner, so ``fde.spef`` serves SS, TT
 and FF alike. It is extracted with the via resistances that sign-off sets,
@@ -91,16 +93,17 @@ and its content equals sign-off's own parasitics byte for byte, apart from the
 date line.
 
 The constraints use ``BUFx4_ASAP7_75t_R`` as the input driver, which is in the
-kit's RVT INVBUF library. Read that library with the LVT ones when you time
-the block on its own.
+kit's RVT INVBUF library. Read that library with the LVT and SLVT ones when you
+time the block on its own.
 
 Abstract
 --------
 
 The block is a rectangle with its origin at the lower left corner. The core
-starts 1.08 um in from every edge.
+starts 1.08 um in from every edge. Both grades share this outline and every
+pin position.
 
-.. list-table:: Outline, run R14 (``fde.lef``, ``6_final.def``)
+.. list-table:: Outline, run R22 (``fde.lef``, ``6_final.def``)
    :header-rows: 1
    :widths: 40 60
 
@@ -116,7 +119,7 @@ starts 1.08 um in from every edge.
 Pins are placed by interface. The span below is measured along the pin's
 edge, from the block's origin.
 
-.. list-table:: Signal pins of the abstract, run R14 (``make handoff-check``)
+.. list-table:: Signal pins of the abstract, run R22 (``make handoff-check``)
    :header-rows: 1
    :widths: 12 40 10 10 28
 
@@ -166,24 +169,29 @@ edge, from the block's origin.
      - M5
      - x 0.768 to 93.048
 
+On the north edge the clock pins start at x 80.256 um (``clk``) and
+80.352 um (``cfg_clk``), and the reset pins at 80.544 um (``rst_n``) and
+85.536 um (``cfg_rst_n``), each 0.024 um wide. The abstracts of runs R14 and R22 place all
+618 signal pins and both supply pins on the same shapes, so no pin moved
+between the grades.
+
 The pass-through pins sit at the same height on both edges, so the bus can run
 straight across the chip past the block. Inside the block signals are routed
 on M2 to M7, within the specification's M1 to M7. The abstract blocks M1 to M8
 over the whole block, so the chip may route nothing across it on those
-layers. It also covers the whole block on the kit's LVTN and LVTP implant
-layers. M9 is open, and over the block it may carry only the chip's supply
-straps, which must land on the block's supply pins.
+layers. It also covers the whole block on the kit's LVTN, LVTP, SLVTN and
+SLVTP implant layers, because release 3.0 uses a few SLVT cells. M9 is open,
+and over the block it may carry only the chip's supply straps, which must
+land on the block's supply pins.
 
 The block's own M8 and M9 straps are 1.6 um wide. M9 keeps the chip grid's
 pitch of 21.6 um, and M8 runs at 10.8 um, on the chip grid's centres and midway
 between them. The supply pins are the M9 straps. They run from y 1.071 to
 146.349 um. Your M9 straps must lie exactly on them, and your M8 straps end at
 the block's edge, because the block's M8 straps take their place inside. The
-offsets below are strap centres from the block's origin. The M9 pins are
-unchanged from run R14's abstract. The M8 centres were read from run R14's
-database with its grid rebuilt by the current grid script.
+offsets below are strap centres from the block's origin.
 
-.. list-table:: Supply straps (``fde.lef``, ``6_final.def``)
+.. list-table:: Supply straps, run R22 (``fde.lef``, ``6_final.def``)
    :header-rows: 1
    :widths: 12 14 14 30 30
 
@@ -221,20 +229,20 @@ the abstract.
 Clocks
 ------
 
-``clk`` is the 1.2 GHz core clock (0.833 ns), and 1.0 GHz in release
-2.0. ``cfg_clk`` is ``clk`` divided by 2
-outside the block, with its rising edges aligned to ``clk``'s. The two clocks
-are timed together as one synchronous pair, and paths between them carry no
-synchronizer. In shift both ports run at 100 MHz, again with rising edges
-aligned.
+``clk`` is the 1.2 GHz core clock (0.833 ns). ``cfg_clk`` is ``clk`` divided
+by 2 outside the block (1.666 ns), with its rising edges aligned to ``clk``'s.
+The two clocks are timed together as one synchronous pair, and paths between
+them carry no synchronizer. In shift both ports run at 100 MHz, again with
+rising edges aligned.
 
 Your clock tree must reach each clock port at the time that balances the
 block's insertion delay against your own registers. The block's port budgets
 count from the mean arrival at its registers, so balance to the mean. The
 figures are midway between early and late arrival with the block's 5% derates
-and are given for registers and SRAM clock pins together.
+and are given for registers and SRAM clock pins together. The last column
+covers the registers that face a port.
 
-.. list-table:: Insertion delay from the clock port, run R14 (``make clock-report``)
+.. list-table:: Insertion delay from the clock port, run R22 (``make clock-report``)
    :header-rows: 1
    :widths: 12 10 18 30 30
 
@@ -245,46 +253,46 @@ and are given for registers and SRAM clock pins together.
      - Port registers (ps)
    * - ``clk``
      - SS
-     - 278.4
-     - 253.0 to 303.3
-     - 253.7 to 303.3
+     - 274.0
+     - 246.0 to 296.1
+     - 254.0 to 290.4
    * - ``clk``
      - TT
-     - 204.4
-     - 186.1 to 225.7
-     - 186.2 to 225.5
+     - 201.5
+     - 181.2 to 218.5
+     - 188.4 to 216.1
    * - ``clk``
      - FF
-     - 163.0
-     - 148.1 to 183.3
-     - 148.1 to 183.1
+     - 160.8
+     - 144.6 to 175.1
+     - 151.7 to 175.1
    * - ``cfg_clk``
      - SS
-     - 271.4
-     - 268.6 to 273.1
-     - 268.9 to 273.1
+     - 272.1
+     - 270.2 to 275.5
+     - 270.2 to 275.5
    * - ``cfg_clk``
      - TT
-     - 199.6
-     - 197.0 to 200.9
-     - 197.3 to 200.9
+     - 200.7
+     - 199.2 to 203.2
+     - 199.2 to 203.2
    * - ``cfg_clk``
      - FF
-     - 157.4
-     - 154.8 to 158.8
-     - 155.1 to 158.8
+     - 158.9
+     - 157.6 to 161.0
+     - 157.6 to 161.0
 
+The earliest ``clk`` sinks are the SRAM clock pins (246.0 to 266.4 ps at SS).
 The block balances ``cfg_clk`` to ``clk`` inside, and their mean insertion
-delays differ by 7.0 ps at most, so the two ports should see their rising
-edges together. Release 2.0 allows you 30 ps of skew between the two clock
-ports, either way and including the divider's own. Its functional constraints
-time every path between the two clocks with 30 ps of setup and hold
-uncertainty on top of the configuration clock's own (90 ps for setup and
+delays differ by 1.9 ps at most, so the two ports should see their rising
+edges together. Release 3.0 allows you 30 ps of skew between the ``clk`` and
+``cfg_clk`` ports, either way and including the divider's own. Its functional
+constraints time every path between the two clocks with 30 ps of setup and
+hold uncertainty on top of the configuration clock's own (90 ps for setup and
 38 ps for hold), and the route and ECO stages repair against those figures.
-The table below gives release 2.0's slack between the clocks with that
-uncertainty.
+The table below gives the slack between the clocks with that uncertainty.
 
-.. list-table:: Slack between the clocks with 30 ps of added uncertainty, run R14 (``make interclock-report``)
+.. list-table:: Slack between the clocks with 30 ps of added uncertainty, run R22 (``make interclock-report``)
    :header-rows: 1
    :widths: 28 14 20 20 18
 
@@ -295,36 +303,37 @@ uncertainty.
      - Missed
    * - ``cfg_clk`` to ``clk``
      - 18
-     - +21.29
-     - +573.05
+     - +19.01
+     - +365.10
      - none
    * - ``clk`` to ``cfg_clk``
      - 32
-     - +16.34
-     - +536.95
+     - +7.99
+     - +285.75
      - none
 
-The tightest hold, from ``status[2]_reg`` to ``axil_rdata[2]_reg``, keeps
-16.3 ps beyond the 30 ps allowance. Release 1.1 was timed with only 8 ps of
-hold uncertainty between the clocks, and its tightest hold (+14.5 ps at FF
-from ``cfg_clk`` to ``clk`` in run R9) limits the skew between its clock ports
-to 14 ps at FF.
+The tightest hold, from ``last_started[14]_reg`` to ``axil_rdata[14]_reg``,
+keeps 8.0 ps beyond the 30 ps allowance at FF. The route and ECO stages keep
+at least +5 ps there for the difference between the block's own timing and a
+flat timing of your chip, so do not count on it for more port skew.
 
 The constraints drive each clock port through ``BUFx4_ASAP7_75t_R`` from an
-ideal edge. With the hand-off SDC that gives a slew of 47.99 ps at SS and
-27.77 ps at FF at the first pins of the ``clk`` tree, and 15.43 ps and 6.90 ps
-on ``cfg_clk`` (``make handoff-check``). Your clock should arrive no slower
-than that. The timing views were written with an ideal edge at the clock
-ports, so a slower edge shifts every arc by what it adds to the delay of the
-tree's first buffer.
+ideal edge. With the hand-off SDC that gives a slew of 50.22 ps at SS and
+29.25 ps at FF at the first pins of the ``clk`` tree, and 15.46 ps and 6.92 ps
+on ``cfg_clk`` (run R22, ``make handoff-check``). Your clock should arrive no
+slower than that. The timing views were written with an ideal edge at the
+clock ports, so a slower edge shifts every arc by what it adds to the delay of
+the tree's first buffer.
 
 Port timing
 -----------
 
 Every port is timed against a budget from the mean clock arrival at the
-block's registers. The part outside the block is yours.
+block's registers. The part outside the block is yours. Release 3.0 keeps
+release 2.0's outside budgets in picoseconds, so the shorter periods come out
+of the part inside the block.
 
-.. list-table:: Port budgets from the mean clock arrival
+.. list-table:: Port budgets from the mean clock arrival, release 3.0 (``constraints/fde_func.sdc``, ``constraints/fde_shift.sdc``, as run R22's hand-off SDC holds them)
    :header-rows: 1
    :widths: 34 14 16 18 18
 
@@ -335,60 +344,63 @@ block's registers. The part outside the block is yours.
      - Inside (ps)
    * - ``smp_*``
      - ``clk``
-     - 1,000
+     - 833
      - 400
-     - 600
+     - 433
    * - ``chn_*``
      - ``clk``
-     - 1,000
+     - 833
      - 350
-     - 650
+     - 483
    * - ``llr_*``
      - ``clk``
-     - 1,000
+     - 833
      - 500
-     - 500
+     - 333
    * - ``pt_*``
      - ``clk``
-     - 1,000
+     - 833
      - 450
-     - 550
+     - 383
    * - ``axil_*``
      - ``cfg_clk``
-     - 2,000
+     - 1,666
      - 1,100
-     - 900
+     - 566
    * - ``rst_n``, ``scan_en``, ``scan_in[22:0]``, ``scan_out[22:0]``
      - ``clk``
-     - 1,000
+     - 833
      - 500
-     - 500
+     - 333
    * - ``cfg_rst_n``, ``scan_in[23]``, ``scan_out[23]``
      - ``cfg_clk``
-     - 2,000
+     - 1,666
      - 500
-     - 1,500
+     - 1,166
    * - Every port in ``shift``
      - both
      - 10,000
      - 4,000
      - 6,000
 
+In release 2.0 the periods are 1,000 and 2,000 ps, so each functional budget
+inside the block is 167 ps (``clk``) or 334 ps (``cfg_clk``) larger there.
+
 The minimum delay of every port is 0 ps from the same reference. Your inputs
 may change at the mean clock arrival and no earlier. Inputs are driven by
 ``BUFx4_ASAP7_75t_R`` and outputs load 10 fF. The hand-off SDC files name the
 register nearest the mean arrival as each delay's ``-reference_pin``, so they
-read in any STA without the project's helpers. They name
-``u_demap.symbols[100]_reg/CLK`` for ``clk`` and ``axil_rdata[23]_reg/CLK``
-for ``cfg_clk`` in ``func``, and ``u_llr_out.fill_index_reg/CLK`` and
-``axil_rdata[23]_reg/CLK`` in ``shift``. The names change whenever the layout
-does.
+read in any STA without the project's Tcl procedures. In run R22 they name
+``u_weight.g_lane[4].lane_q[10]_reg/CLK`` for ``clk`` and
+``axil_rdata[11]_reg/CLK`` for ``cfg_clk`` in ``func``, and
+``eng_wgt_rd_addr[0]_reg/CLK`` and ``axil_rdata[11]_reg/CLK`` in ``shift``.
+The names change whenever the layout does.
 
 The table below gives the worst slack of each interface with the hand-off SDC,
 setup at SS and hold at FF. The hold figures are the margin that your clock
 skew to the block may use up at its port registers.
 
-.. list-table:: Port slack with the hand-off SDC, mode ``func``, run R14 (``make handoff-check``)
+.. list-table:: Port slack with the hand-off SDC, mode ``func``, run R22 (``make handoff-check``)
    :header-rows: 1
    :widths: 24 19 19 19 19
 
@@ -398,49 +410,51 @@ skew to the block may use up at its port registers.
      - Output setup, SS (ps)
      - Output hold, FF (ps)
    * - Samples
-     - +249.4
-     - +14.6
-     - +193.4
-     - +82.5
+     - +79.99
+     - +5.61
+     - +169.13
+     - +85.49
    * - Channel link
-     - +388.6
-     - +10.1
-     - +150.7
-     - +85.7
+     - +225.10
+     - +15.64
+     - +259.87
+     - +51.87
    * - LLRs
-     - +87.2
-     - +26.8
-     - +116.5
-     - +47.4
+     - +33.13
+     - +10.21
+     - +43.00
+     - +54.08
    * - Pass-through
-     - +53.0
-     - +9.5
-     - +104.4
-     - +48.9
+     - +8.45
+     - +16.28
+     - +127.26
+     - +49.95
    * - AXI4-Lite
-     - +633.0
-     - +20.8
-     - +573.4
-     - +53.4
+     - +285.59
+     - +24.35
+     - +300.01
+     - +51.08
    * - Resets
-     - +278.4
-     - +16.6
+     - +34.46
+     - +14.00
      -
      -
    * - Scan
-     - +198.0
-     - +18.4
-     - +195.4
-     - +41.5
+     - +48.04
+     - +18.17
+     - +35.33
+     - +70.85
 
-The tightest functional input is ``pt_in_valid``, whose 550 ps reach the
-clock gate of the pass-through stages, and next is ``llr_tready`` at the clock
-gate of the LLR output. The tightest hold is ``pt_in_data[57]``, and the
-channel link's ``chn_data[12]`` follows at +10.1 ps. The flow's own timing,
-which picks the reference register at each corner alone as sign-off does,
-read ``pt_in_data[57]`` at +8.8 ps, against +9.5 ps here, because the hand-off
-SDC names one register for SS and FF together. In ``shift`` every port has at
-least +5,501 ps of setup at SS and +14.45 ps of hold at FF.
+The tightest functional input is ``pt_in_valid``, which selects the hold
+multiplexers of the pass-through's first stage (section Pass-through). Next
+come ``llr_tready`` at the clock gate of the LLR output and ``rst_n`` at a
+copy of the reset synchronizer's second stage. Among the outputs
+``scan_out[1]`` and ``llr_tlast`` have the least margin. The tightest hold is
+``smp_tvalid`` at +5.61 ps, and ``llr_tready`` follows at +10.21 ps. The
+flow's own timing, which picks the reference register at each corner alone as
+sign-off does, read ``smp_tvalid`` at +5.33 ps, because the hand-off SDC names
+one register for SS and FF together. In ``shift`` every port has at least
++5,630.70 ps of setup at SS and +4.93 ps of hold at FF (``smp_tvalid`` again).
 
 The timing views hold the block's arcs at their corner as ``write_timing_model``
 writes them, with these conditions:
@@ -452,8 +466,9 @@ writes them, with these conditions:
   92.16 fF, and each output's table holds the arrival and slew at the pin
   itself. ``write_timing_model`` alone models an output by its last cell and
   leaves out the wire to the pin, which would have made its clock-to-output
-  up to 2.7 ps early at 1.44 fF and 14.2 ps at 92.16 fF at SS, and 1.3 ps and
-  13.5 ps at FF (``flow/views.tcl`` prints these as it writes each view).
+  up to 2.1 ps early at 1.44 fF and 16.1 ps at 92.16 fF at SS, and 1.1 ps and
+  15.6 ps at FF in run R22 (``flow/views.tcl`` prints these as it writes each
+  view).
 * The clock pins carry ``min_clock_tree_path`` and ``max_clock_tree_path``
   arcs, the nominal insertion delay to the earliest and latest sink.
 * The views are of mode ``func``, in which ``scan_en`` is held at 0, so
@@ -469,7 +484,7 @@ control register of the domain synchronously, because the kit's scan flops
 have no asynchronous reset. Your reset may therefore be asynchronous to the
 clock, as long as it stays low long enough.
 
-.. list-table:: Resets
+.. list-table:: Resets, release 3.0, checked in run R22 by the bench runs ``test=reset_core``, ``test=reset_cfg`` and ``test=reset_min`` on the RTL and both netlists (sign-off)
    :header-rows: 1
    :widths: 20 16 64
 
@@ -477,13 +492,13 @@ clock, as long as it stays low long enough.
      - Minimum low
      - What it resets alone
    * - ``rst_n``
-     - 4 ``clk`` cycles (4 ns)
+     - 4 ``clk`` cycles (3.33 ns)
      - Every block in flight, the sample framer, the channel link and both
        weight sets, the LLR output (``llr_tvalid`` falls, even mid-block) and
        the pass-through stages. ``CTRL`` keeps its value, and ``STATUS``,
        ``BLOCK``, ``WEIGHTS`` and ``STARTED`` read 0.
    * - ``cfg_rst_n``
-     - 4 ``cfg_clk`` cycles (8 ns)
+     - 4 ``cfg_clk`` cycles (6.66 ns)
      - The AXI4-Lite slave, which drops a transfer under way without a
        response, and ``CTRL``, which returns to 0x1 (16-QAM). Blocks in
        flight continue.
@@ -494,7 +509,81 @@ response, reset the AXI4-Lite master with it. While a domain is in reset its
 ready and valid outputs are held low. After the reset is released the first
 transfer is taken at the fourth edge (AXI4-Lite, channel link) or the fifth
 edge (samples) that samples the port high. The interface document, section
-Resets, gives the cycle-by-cycle behaviour.
+Resets, gives the cycle-by-cycle behaviour, which is the same in both grades.
+The minimum lengths are the same number of cycles as in release 2.0 (4 ns and
+8 ns there).
+
+In release 3.0 the synchronizer's second stage is copied once per load group,
+six copies on ``clk`` and two on ``cfg_clk``, so that no group, such as the
+ready and valid gating at one edge of the block, waits at the far end of one
+large reset buffer tree. Every copy takes the same first stage and the same
+clear from the port, so all copies change at the same edge and the ports see
+the reset timing of a single synchronizer, as in release 2.0. The copies are kept through synthesis, which
+counts them (``8 of 8 reset synchronizer second-stage copies`` in run R22's
+``make synth``). The Grassland-FDE specification, section Clocks, resets and
+scan, lists each copy with its loads. Because ``rst_n`` also clears every copy
+directly, its latest endpoint is a second stage, the copy that serves the
+pass-through, with +34.46 ps of setup at SS (table above).
+
+Pass-through
+------------
+
+``pt_in_data[127:0]`` and ``pt_in_valid`` pass through two registers on
+``clk`` to ``pt_out_data`` and ``pt_out_valid``, a fixed latency of two
+cycles. There is no ready. A stage loads when the valid bit at its input is
+high or the core is in reset, and holds otherwise, so ``pt_out_data`` keeps
+the last valid word. While the core is in reset ``pt_out_valid`` is low and
+``pt_out_data`` follows ``pt_in_data`` two cycles late. The pins of the two
+ends sit at the same height on the west and east edges, in the block's south
+band.
+
+In release 3.0 the first stage is clocked every cycle and keeps its word
+through a hold multiplexer per bit, selected by ``pt_in_valid`` or the core
+reset. Release 2.0 gated that stage's clock with ``pt_in_valid`` instead. The
+behaviour at the ports is the same, but ``pt_in_valid`` now drives the select
+of 128 multiplexers through a buffer tree, and that path sets the port's
+budget. It is the worst setup path of the whole block at SS in run R22, with
++9.57 ps in sign-off and +8.45 ps with the hand-off SDC.
+
+.. list-table:: Worst setup path at SS, ``pt_in_valid`` to ``u_passthru.stage_data[126]_reg/D``, run R22 (finish stage timing, ``6_final.time.func.slow.rpt``)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Step
+     - Delay (ps)
+     - Time (ps)
+   * - Clock at the reference register, late
+     - 292.7
+     - 292.7
+   * - Input delay
+     - 450.0
+     - 742.7
+   * - Port driver and pin
+     - 41.8
+     - 784.5
+   * - Wire buffer, inverter, and NAND2 with the reset copy
+       ``u_rst_sync.g_copy[5]``
+     - 96.5
+     - 881.0
+   * - Select buffer, 76 loads
+     - 38.9
+     - 919.9
+   * - Multiplexer (NOR2 and AO21) to the D pin
+     - 97.9
+     - 1,017.8
+   * - Next clock edge at the register, early
+     - 833.0 + 243.8
+     - 1,076.8
+   * - Required, after 30 ps uncertainty and 19.5 ps setup
+     -
+     - 1,027.3
+   * - Slack
+     -
+     - +9.6
+
+Your ``pt_in_valid`` must therefore arrive within its 450 ps budget with no
+allowance for lateness. The data bits reach their multiplexers with far more
+margin, and the second stage is still clock-gated by the registered valid.
 
 Power
 -----
@@ -502,14 +591,14 @@ Power
 The block's supply pins are VDD and VSS on M9. Sign-off analyses the static IR
 drop of each rail with its M9 pins as ideal sources (nine for each rail), at
 the power of the sustained workload (bench run ``test=workload``) at TT,
-0.70 V. The specification allows 3% per rail for the block and the chip's grid
-together. The block's own drop is held to 1.6% per rail, so your grid may drop
-1.4% (9.8 mV) between your bumps and the block's pins at the current below.
-The power target of the 1.2 GHz grade is 84.0 mW, so size your grid for
+0.70 V, with ``clk`` at 1.2 GHz. The specification allows 3% per rail for the
+block and the chip's grid together. The block's own drop is held to 1.6% per
+rail, so your grid may drop 1.4% (9.8 mV) between your bumps and the block's
+pins at the current below. The current is sign-off's power divided by
+0.70 V. The power goal of release 3.0 is 84.0 mW, so size your grid for
 120 mA per rail.
 
-.. list-table:: Current and static IR drop per rail at 1.2 GHz, run R14's
-   routed database with this grid, sign-off's power and IR checks
+.. list-table:: Current and static IR drop per rail at 1.2 GHz, run R22 (sign-off, checks ``power`` and ``ir``)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -519,39 +608,61 @@ The power target of the 1.2 GHz grade is 84.0 mW, so size your grid for
      - Block's share
      - Left for the chip's grid
    * - VDD
-     - 118 mA (82.4 mW)
-     - 1.29% (9.0 mV)
+     - 119 mA (83.6 mW)
+     - 1.29% (9.03 mV)
      - 1.6% (11.2 mV)
      - 1.4% (9.8 mV)
    * - VSS
-     - 118 mA (82.4 mW)
-     - 1.33% (9.3 mV)
+     - 119 mA (83.6 mW)
+     - 1.33% (9.32 mV)
      - 1.6% (11.2 mV)
      - 1.4% (9.8 mV)
 
 Both rails drop most at ``u_bank0.u_macro``, one of the transform memories.
-The figures rest on release 2.0's netlist, with the memory powers of the
-1.2 GHz grade, so they will move with the grade's own layout.
 
-.. list-table:: Power at TT on the sustained workload, run R14 (sign-off)
+.. list-table:: Power at TT on the sustained workload by group, run R22 (sign-off, ``make power-groups``)
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 20 20 20
 
-   * - Item
-     - Power
-   * - Total
-     - 68.8 mW, about 98 mA at 0.70 V
-   * - SRAMs, Liberty views and the specification's figures together
-     - 53.5 mW (7.6 mW each 128x64, 6.3 mW each 64x256, 4.3 mW the 256x32)
-   * - Leakage
-     - 1.1 mW
+   * - Group
+     - Cells
+     - Power (mW)
+     - Share
+   * - SRAMs
+     - 8
+     - 64.13
+     - 76.7%
+   * - Clock tree and clock gates
+     - 1,052
+     - 5.00
+     - 6.0%
+   * - Registers
+     - 5,637
+     - 5.63
+     - 6.7%
+   * - Combinational logic
+     - 34,800
+     - 8.75
+     - 10.5%
+   * - Hold buffers
+     - 902
+     - 0.09
+     - 0.1%
+   * - Spare cells
+     - 660
+     - 0.00
+     - 0.0%
+   * - Total, equal to sign-off's
+     - 43,059
+     - 83.61
+     - 100%
 
-The specification's own SRAM figures at full rate are 2.0 mW per 128x64, 3.5
-mW per 64x256 and 1.5 mW for the 256x32, 20 mW in all. Sign-off adds them to
-the 33.5 mW that the SRAMs' Liberty views give for the workload, so the power
-and the drop above count both and err high.
-Activity comes from a simulation without cell delays, so glitch power is left
-out.
+Leakage takes 1.08 mW of the total. The SRAMs' 64.13 mW are the 40.13 mW that
+their Liberty views give for the workload and the specification's own figures
+at full rate scaled to 1.2 GHz, 2.4 mW per 128x64, 4.2 mW per 64x256 and
+1.8 mW for the 256x32, 24.0 mW in all. Sign-off counts both, so the power and
+the drop above err high. Activity comes from a simulation without cell delays,
+so glitch power is left out.
 
 Scan
 ----
@@ -561,7 +672,7 @@ placement. In shift you hold ``scan_en`` at 1 and run both clocks at 100 MHz
 with their rising edges aligned. ``scan_en`` also opens every clock gate
 through its test enable. In functional operation you hold ``scan_en`` at 0.
 
-.. list-table:: Scan chains, run R14 (``fde_scan_chains.txt``)
+.. list-table:: Scan chains, run R22 (``fde_scan_chains.txt``, ``make scan-sim``)
    :header-rows: 1
    :widths: 24 16 20 40
 
@@ -571,23 +682,23 @@ through its test enable. In functional operation you hold ``scan_en`` at 0.
      - Note
    * - 0 to 22
      - ``clk``
-     - 217 to 238 each
+     - 233 to 252 each
      - Restitched by clock leaf of the tree
    * - 23
      - ``cfg_clk``
-     - 83
+     - 84
      - Every ``cfg_clk`` flop
 
 Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, and the 24 chains
-hold 5,392 flops. The longest chain (chain 9) loads in 238 cycles, 2.38 us at
+hold 5,637 flops. The longest chain (chain 17) loads in 252 cycles, 2.52 us at
 100 MHz. The kit's scan flop ``SDFHx1_ASAP7_75t_L`` has only an inverting
-output (QN), so a chain with an odd number of flops inverts. Chains 0, 1, 2,
-3, 6, 7, 10, 11, 12, 14, 16, 19, 22 and 23 deliver the complement of what was
-shifted in, and the others deliver it unchanged. ``fde_scan_chains.txt`` lists
-each chain on a line ``chain k scan_in[k] scan_out[k] clock flops inverted``,
-followed by the chain's flops from ``scan_in`` to ``scan_out``. Use it for
-pattern generation and chain tests. The list belongs to this netlist, because
-the chains are stitched again whenever the layout changes.
+output (QN), so a chain with an odd number of flops inverts. Chains 0, 2, 3,
+4, 10, 13, 14, 20 and 21 deliver the complement of what was shifted in, and
+the others deliver it unchanged. ``fde_scan_chains.txt`` lists each chain on a
+line ``chain k scan_in[k] scan_out[k] clock flops inverted``, followed by the
+chain's flops from ``scan_in`` to ``scan_out``. Use it for pattern generation
+and chain tests. The list belongs to this netlist, because the chains are
+stitched again whenever the layout changes.
 
 Spare cells
 -----------
@@ -600,8 +711,9 @@ the metal layers alone. Four grid points next to the macros (islands 4_5,
 ``INVx2``, two ``NAND2x1``, two ``NOR2x1``, one each of ``AND2x2``, ``OR2x2``
 and ``XOR2x2``, two ``AO22x1`` (a multiplexer with an inverter on its select)
 and a ``TIELOx1`` and ``TIEHIx1`` that tie the island's inputs. Every point of
-the standard-cell rows is within 24.1 um (Manhattan) of a spare of each kind.
-The specification's section Spare cells gives the reasons for the mix.
+the standard-cell rows is within 24.1 um (Manhattan) of a spare of each kind
+(run R22, floorplan stage). The specification's section Spare cells gives the
+reasons for the mix.
 
 The cells are named by island, column and row counted from the south-west
 corner, so a script finds them by query:
@@ -628,18 +740,6 @@ The cells, the fill and every unchanged wire stay where they are, so the base
 layers do not change. The islands hold no flip-flops, so a fix that needs a
 register needs a base-layer change.
 
-Pass-through
-------------
-
-``pt_in_data[127:0]`` and ``pt_in_valid`` pass through two registers on
-``clk`` to ``pt_out_data`` and ``pt_out_valid``, a fixed latency of two
-cycles. There is no ready. A stage loads when the valid bit at its input is
-high or the core is in reset, and holds otherwise, so ``pt_out_data`` keeps
-the last valid word. While the core is in reset ``pt_out_valid`` is low and
-``pt_out_data`` follows ``pt_in_data`` two cycles late. The pins of the two
-ends sit at the same height on the west and east edges, in the block's south
-band.
-
 Estimates and limits
 --------------------
 
@@ -656,10 +756,11 @@ These items are open:
 
 * The block has been timed alone, not flat inside the receiver. A chip's flat
   timing commonly reads hold at a block's ports a few ps worse than the
-  block's own, and the port registers keep at least +5 ps of hold at FF to
-  absorb that. The finish stage's timing at FF in mode ``func`` read +8.8 ps
-  from the inputs (``pt_in_data[57]``) and +42.2 ps to the outputs
-  (``scan_out[14]``).
+  block's own, and the flow holds the port registers to at least +5 ps of hold
+  at FF to absorb that. The finish stage's timing at FF in mode ``func`` read
+  +5.33 ps from the inputs (``smp_tvalid``) and +50.22 ps to the outputs
+  (``pt_out_data[32]``) in run R22. With the hand-off SDC ``smp_tvalid`` reads
+  +4.93 ps in ``shift``, 0.07 ps under that margin.
 * The timing views are of mode ``func`` only. Time scan shift with the
   netlist, ``fde.spef`` and ``fde_shift.sdc``.
 * The timing views assume an ideal slew at every input. With the SDC's driver
@@ -697,13 +798,14 @@ block's sample beats instead, ``fde.frame_block(beats)`` gives the transform
 data, ``fde.equalize(data, weight_set.weights)`` the equalized symbols and
 ``fde.llr_beats(fde.demap(symbols, weight_set.threshold, mod16))`` the LLR
 beats. Compare them with the block's ``llr_tdata`` beat for beat. The model
-sends an LLR of -32 as -31, as release 2.0 does, so every lane lies in the
-range -31 to 31. A block uses
-the weight set that is current when it starts, so send the set with a target
-at or before the block's number (register ``BLOCK``) and wait for
-``WEIGHTS.CURRENT_VALID``, or compare against zero weights
-(``weight_set=None``) before any set. ``model/check.py`` runs the project's own
-model checks and needs the whole repository.
+sends an LLR of -32 as -31, as releases 2.0 and 3.0 do, so every lane lies in
+the range -31 to 31. A block uses the weight set that is current when it
+starts, so send the set with a target at or before the block's number
+(register ``BLOCK``) and wait for ``WEIGHTS.CURRENT_VALID``, or compare
+against zero weights (``weight_set=None``) before any set. The model serves
+both grades, because they compute the same results in the same cycles.
+``model/check.py`` runs the project's own model checks and needs the whole
+repository.
 
 Hand-off check
 --------------
@@ -739,87 +841,151 @@ check to fail on each, in the named item and no other. It removes the pin
 one setup arc 2 ps longer in ``fde_SS.lib`` and adds an SDC line that names a
 port the block does not have.
 
-.. list-table:: Hand-off check, run R14
+.. list-table:: Hand-off check, run R22 (``make handoff-check``, ``make handoff-check-selftest``)
    :header-rows: 1
    :widths: 40 60
 
    * - Check
      - Result
    * - ``make handoff-check``
-     - PASS, 55 items and none failed, in 116 s on 12 threads. 2,252 arcs
+     - PASS, 55 items and none failed, in 122 s on 12 threads. 2,252 arcs
        compared at SS and at FF, the worst 0.001 ps from the block's timing
    * - ``make handoff-check-selftest``
      - PASS. Each of the four damaged copies failed its own item and no other
 
-Differences from release 1.1
-----------------------------
+Choosing a grade
+----------------
 
-Release 2.0 keeps the ports, registers, clocks, modes and port budgets of
-release 1.1. At the ports the LLR range differs, as the interface
-document's section LLR output states, and a weight set is ready 11 cycles
-sooner. The layout is new, on a smaller
-outline, so every physical figure of the hand-off changes. If you move from
-release 1.1, take the abstract, the timing views, the SDC files and the scan
-chain list of release 2.0 together, because the reference registers and
-chains belong to one layout.
+Both grades have the same ports, pins, outline, registers, function and cycle
+counts, so the RTL of your chip and its tests do not depend on the grade.
+Release 3.0 (commit c964844) runs ``clk`` at up to 1.2 GHz and release 2.0
+(commit df52e55) at up to 1.0 GHz, each with ``cfg_clk`` at half the rate.
+Each grade's hand-off comes from its own commit and its own layout, so take
+the abstract, the timing views, the SDC files, the netlist and the scan chain
+list of one grade together and never mix them.
 
-.. list-table:: Release 1.1 against release 2.0
+Release 3.0 draws more power and current, 83.6 mW and 119 mA per rail at TT
+on the workload against release 2.0's 68.8 mW and 98 mA, each at its own clock
+rate. A chip that runs ``clk`` at 1.0 GHz may use either grade. With release
+3.0 it gains setup margin from the longer period, but hold does not depend on
+the period, so release 3.0's own hold figures apply (at FF, +5.61 ps at the
+ports and +7.99 ps between the clocks, against release 2.0's +9.53 ps and
++16.34 ps). Its port budgets are those of its own SDC, with the same outside
+delays as release 2.0. Release 3.0's power at 1.0 GHz has not been measured.
+Release 2.0's own notes, with run R14's figures throughout, are this file at
+commit d31cc28.
+
+Release 2.0 against release 3.0
+-------------------------------
+
+The table lists the figures that change for you between the grades. The
+ports, pin positions, outline, register map, reset behaviour, LLR range and
+cycle counts do not change.
+
+.. list-table:: Release 2.0 against release 3.0, runs R14 and R22
    :header-rows: 1
-   :widths: 28 36 36
+   :widths: 24 26 26 24
 
    * - Item
-     - Release 1.1 (run R9)
      - Release 2.0 (run R14)
-   * - Die
-     - 202.446 x 162.540 um, 32,906 um²
-     - 183.762 x 147.420 um, 27,090 um²
-   * - Core
-     - 594 rows, 200.286 x 160.380 um
-     - 538 rows, 181.602 x 145.260 um
-   * - Pin spans, west and east edges (y, um)
-     - Pass-through 21.696 to 34.008, samples 67.008 to 73.368, LLRs 58.560
-       to 64.920
-     - Pass-through 18.624 to 30.936, samples 56.256 to 62.616, LLRs 43.584
-       to 49.944
-   * - Pin spans, north and south edges (x, um)
-     - AXI4-Lite 29.856 to 39.960, channel link 95.424 to 101.976, clocks and
-       resets 95.232 to 101.208, scan 0.768 to 102.360
-     - AXI4-Lite 24.864 to 34.968, channel link 80.448 to 87.000, clocks and
-       resets 80.256 to 85.560, scan 0.768 to 93.048
-   * - Supply straps (same centres and pitch)
-     - 10 VSS and 9 VDD on M9, to y 161.469 um, and 8 of each on M8
-     - 9 VSS and 9 VDD on M9, to y 146.349 um, and 7 of each on M8
-   * - Mean insertion delay at SS, ``clk`` and ``cfg_clk``
-     - 289.6 and 286.7 ps
-     - 278.4 and 271.4 ps
-   * - Skew allowed between the clock ports
-     - 14 ps at FF (8 ps of hold uncertainty between the clocks)
-     - 30 ps either way (38 ps of hold and 90 ps of setup uncertainty)
-   * - Tightest port hold at FF, hand-off SDC
-     - +12.4 ps (``chn_data[11]``)
-     - +9.5 ps (``pt_in_data[57]``)
-   * - Clock port slew at SS, ``clk`` and ``cfg_clk``
-     - 52.64 and 15.67 ps
+     - Release 3.0 (run R22)
+     - Source
+   * - Periods, ``clk`` and ``cfg_clk``
+     - 1.000 and 2.000 ns
+     - 0.833 and 1.666 ns
+     - ``constraints/``
+   * - Port budgets inside the block, ``func``
+     - 500 to 1,500 ps
+     - 333 to 1,166 ps, each 167 ps (``clk``) or 334 ps (``cfg_clk``) less
+     - ``constraints/``
+   * - Mean insertion delay, ``clk`` at SS, TT and FF
+     - 278.4, 204.4 and 163.0 ps
+     - 274.0, 201.5 and 160.8 ps
+     - ``make clock-report``
+   * - Mean insertion delay, ``cfg_clk`` at SS, TT and FF
+     - 271.4, 199.6 and 157.4 ps
+     - 272.1, 200.7 and 158.9 ps
+     - ``make clock-report``
+   * - ``clk`` port registers at SS
+     - 253.7 to 303.3 ps
+     - 254.0 to 290.4 ps
+     - ``make clock-report``
+   * - Hold between the clocks at FF, ``cfg_clk`` to ``clk`` and ``clk`` to
+       ``cfg_clk``, 38 ps of uncertainty
+     - +21.29 and +16.34 ps
+     - +19.01 and +7.99 ps
+     - ``make interclock-report``
+   * - Clock port slew at SS, ``clk`` and ``cfg_clk``, hand-off SDC
      - 47.99 and 15.43 ps
-   * - LLRs on ``llr_tdata``
-     - -32 to 31 (release 1.2: -31 to 31)
-     - -31 to 31
-   * - Weight set complete after its last bin beat, ``WEIGHT_CYCLES`` 8
-       (bench run ``test=headers``)
-     - 2,090 to 2,091 cycles
-     - 2,079 to 2,080 cycles
-   * - Power at TT on the workload
-     - 73.0 mW
-     - 68.8 mW
-   * - Static IR drop, VDD and VSS
-     - 1.434% and 1.413%
-     - 1.566% and 1.598%
-   * - Spare cells
-     - 990 in 66 islands on 9 x 8, every row point within 22 um
-     - 660 in 44 islands on 8 x 6, every row point within 24.1 um
+     - 50.22 and 15.46 ps
+     - ``make handoff-check``
+   * - Clock port slew at FF, ``clk`` and ``cfg_clk``, hand-off SDC
+     - 27.77 and 6.90 ps
+     - 29.25 and 6.92 ps
+     - ``make handoff-check``
+   * - Tightest input hold at FF, hand-off SDC, ``func``
+     - +9.53 ps (``pt_in_data[57]``)
+     - +5.61 ps (``smp_tvalid``)
+     - ``make handoff-check``
+   * - Tightest input setup at SS, hand-off SDC, ``func``
+     - +52.99 ps (``pt_in_valid`` at the first stage's clock gate)
+     - +8.45 ps (``pt_in_valid`` at the hold multiplexers)
+     - ``make handoff-check``
+   * - Worst setup and hold slack, sign-off
+     - +49.4 ps at SS and +6.1 ps at FF
+     - +9.6 ps at SS and +3.8 ps at FF
+     - sign-off
+   * - Power at TT on the workload, current per rail
+     - 68.80 mW, 98 mA
+     - 83.61 mW, 119 mA
+     - sign-off
+   * - Static IR drop of the block, VDD and VSS
+     - 1.57% and 1.60% at 1.0 GHz
+     - 1.29% and 1.33% at 1.2 GHz
+     - sign-off
+   * - M8 supply straps inside the block
+     - 7 VSS and 7 VDD, 21.6 um apart
+     - 14 VSS and 13 VDD, 10.8 um apart
+     - ``6_final.def``
+   * - Implant layers blocked in the abstract
+     - LVTN and LVTP
+     - LVTN, LVTP, SLVTN and SLVTP
+     - ``fde.lef``
+   * - Positions of the signal, clock and supply pins
+     - as listed under Abstract
+     - the same, shape for shape
+     - ``fde.lef``
+   * - Reset synchronizer second stages
+     - 2, one per domain
+     - 8, six on ``clk`` and two on ``cfg_clk``
+     - ``make synth``
+   * - Pass-through first stage
+     - clock-gated by ``pt_in_valid``
+     - clocked every cycle, hold multiplexer on ``pt_in_valid``
+     - RTL
    * - Scan chains
-     - 24. ``clk`` chains 270 to 293 flops, loaded in 293 cycles
-     - 24. ``clk`` chains 217 to 238 flops, loaded in 238 cycles
+     - ``clk`` chains 217 to 238 flops, ``cfg_clk`` chain 83, 5,392 flops,
+       loaded in 238 cycles
+     - ``clk`` chains 233 to 252 flops, ``cfg_clk`` chain 84, 5,637 flops,
+       loaded in 252 cycles
+     - ``fde_scan_chains.txt``
+   * - Synthesized cells
+     - 38,634
+     - 39,812
+     - sign-off
+   * - Placed cells without taps and fill, their area
+     - 42,175, 5,677.3 um²
+     - 43,051, 5,873.9 um²
+     - sign-off
+   * - Utilization
+     - 45.23%
+     - 45.98%
+     - sign-off
+   * - SLVT cells
+     - 0
+     - 67 (0.2%)
+     - ``make slvt``
    * - Sign-off
      - ``SIGNOFF PASS``, 29 checks
      - ``SIGNOFF PASS``, 29 checks
+     - sign-off
