@@ -20,8 +20,8 @@ passing. Release 2.0 is commit df52e55, and its figures come from its release
 run R14. Each table names its run and source, and the runs are recorded in
 ``runs/``. Section Choosing a grade compares the two grades.
 
-Releases 1.0 to 1.2 are described in ``doc/releases.rst``, and the README
-lists what changed from release 1.1 to release 2.0.
+Releases 1.0 to 2.0 are described in ``doc/releases.rst``, with what changed
+from release 1.1 to release 2.0.
 
 Deliverables
 ------------

@@ -342,3 +342,43 @@ is an estimate.
      - 0
      - 43,653
      - 5,946
+   * - `C3 <r21_release.rst>`_, the clock stage alone on R20's placement, scan ports out of the port registers, early branch registers padded
+     - 40914c5
+     - clock tree
+     - -2.0
+     - -17
+     - +3.4
+     - not routed
+     - not routed
+     - 43,116
+     - 5,885
+   * - `C4 <r21_release.rst>`_, C3 without the tree builder's dummy loads
+     - 40914c5
+     - clock tree
+     - +0.7
+     - 0
+     - +0.1
+     - not routed
+     - not routed
+     - 42,632
+     - 5,826
+   * - `R21 <r21_release.rst>`_, ``make signoff``, clean checkout, figures recorded
+     - 40914c5 (flow at 4dd185f)
+     - GDS and sign-off (``record`` open)
+     - +9.6
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 43,051
+     - 5,874
+   * - `R22 <r21_release.rst>`_, release 3.0's release run, ``make signoff``, clean checkout
+     - 40914c5 (flow at c964844)
+     - GDS and sign-off, ``SIGNOFF PASS``
+     - +9.6
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 43,051
+     - 5,874
