@@ -391,9 +391,9 @@ port or a memory, misses a budget or cannot sign off.
        pipeline.
      - The bench's reset runs (``reset_core``, ``reset_cfg``, ``reset_min``
        with two seeds) bit-exact with the interface's first-transfer table
-       unchanged, and ``make xcheck``, in run R20. The three outputs at
-       0.833 ns: +14.8 ps at worst for every output port after placement in
-       R18, and none failing at sign-off in R20.
+       unchanged, and ``make xcheck``, in the release run R22. The three
+       outputs at 0.833 ns: +14.8 ps at worst for every output port after
+       placement in R18, and none failing at sign-off in R22.
    * - G2
      - serious
      - Every memory port is shared by phase, and the top level drops an
@@ -411,7 +411,7 @@ port or a memory, misses a budget or cannot sign off.
        in a copy of the RTL, and every failing bench run stops at that
        unit's assertion (five copies, in CI, 12 of 12 runs each on the
        frozen RTL). The bench's block and latency figures stay 512 and 640
-       cycles (run R20).
+       cycles (release run R22).
    * - G3
      - medium
      - The plan held power at TT to 1.2 times release 2.0's 68.80 mW,
@@ -421,9 +421,11 @@ port or a memory, misses a budget or cannot sign off.
        0.3 mW left.
      - The target is at most 84.0 mW: 1.2 times the dynamic power, the
        leakage as it is, and 1.7 mW for the grade's own additions.
-     - Sign-off's power at TT in the first full pass, run R20, split by
-       ``make power-groups``: 84.13 mW, 0.13 mW over the target, with the
-       grade's additions at 1.79 mW. Open.
+     - Sign-off's power at TT, split by ``make power-groups``. The first
+       full pass, run R20, gave 84.13 mW, 0.13 mW over. The clock stage then
+       dropped the tree builder's dummy loads (clock tree 5.54 to 5.00 mW),
+       and the release run R22 gave 83.61 mW, under the goal, which the
+       locked limits now hold (``runs/r21_release.rst``).
    * - G4
      - medium
      - The integration notes split the 3% per rail between the block
@@ -433,8 +435,8 @@ port or a memory, misses a budget or cannot sign off.
      - The block's grid is strengthened until its own drop stays at most
        1.6% per rail, and the integration notes give the current per rail at
        1.2 GHz and the share left for the chip.
-     - Sign-off's IR drop per rail with the scaled memory powers in run
-       R20: 1.29% on VDD and 1.33% on VSS.
+     - Sign-off's IR drop per rail with the scaled memory powers in the
+       release run R22: 1.29% on VDD and 1.33% on VSS.
    * - G5
      - low
      - The plan's triage took slack at 1.0 GHz less 167 ps, which holds for
@@ -447,7 +449,8 @@ port or a memory, misses a budget or cannot sign off.
      - Release 2.0's routed layout timed at 0.833 ns by unit, which gave
        the same 697 endpoints, and the placed timing by unit before and
        after the RTL changes (runs R15 to R18), which every stage report
-       now gives (``flow/report.tcl``).
+       now gives (``flow/report.tcl``), and ``cfg_clk`` setup at +285.6 ps
+       in the release run R22.
    * - G6
      - low
      - The plan let the pass-through's first stage sit behind a gate whose
@@ -457,5 +460,5 @@ port or a memory, misses a budget or cannot sign off.
      - The first stage has no clock gate. It loads through a hold
        multiplexer on ``pt_in_valid``, so the delay stays two cycles.
      - The bench's pass-through check of the two-cycle delay in every run,
-       and the stage's input path, the worst setup path of run R20 at
-       +14.5 ps.
+       and the stage's input path, the worst setup path of the release run
+       R22 at +9.6 ps.

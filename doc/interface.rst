@@ -489,8 +489,9 @@ reset waits as follows:
    * - ``llr_tvalid``
      - Low until a block has been processed
 
-Each reset must be low for at least 4 cycles of its own clock, which is 4 ns
-for ``rst_n`` and 8 ns for ``cfg_rst_n``. Three edges are needed while the port
+Each reset must be low for at least 4 cycles of its own clock, which is
+3.33 ns for ``rst_n`` and 6.66 ns for ``cfg_rst_n`` at 1.2 GHz (4 and 8 ns in
+release 2.0). Three edges are needed while the port
 is low. L1 clears both synchronizer stages and raises the domain reset. In the
 low phase that follows, every clock gate latches its enable, which is ORed with
 the domain reset, so at the next edge every register with a reset is cleared,

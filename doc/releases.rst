@@ -1,13 +1,14 @@
-Grassland-FDE releases 1.0 to 1.2
+Grassland-FDE releases 1.0 to 2.0
 =================================
 
 Grassland-FDE (``fde``) is the frequency-domain MMSE equalizer and soft
 demapper of a UWB ranging receiver, hardened as one flat ASAP7 block at
 1.0 GHz with eight SRAM macros. Release 2.0 (commit df52e55, run R14)
-supersedes releases 1.0 to 1.2 and is the signed-off release, and the README
+supersedes releases 1.0 to 1.2 and is the signed-off 1.0 GHz grade. Release
+3.0 (commit c964844, run R22) is the signed-off 1.2 GHz grade, and the README
 describes it. Each release is rebuilt and signed off at its own commit
 against the limits that commit holds, as section Rebuilding releases 1.0 to
-2.0 describes.
+3.0 describes.
 
 Releases 1.0 to 1.2 were built on the RTL frozen at commit 4696683. It was
 changed for release 2.0 for a reason from a report: the size table
@@ -536,7 +537,283 @@ count is unknown. With every other net held as special wiring the router
 needed about two minutes and 3 GB and changed only the 96 nets. Use the
 same procedure for any later metal-only change.
 
-Rebuilding releases 1.0 to 2.0
+Release 2.0
+-----------
+
+Release 2.0 of ``fde`` is commit df52e55, the 1.0 GHz grade. Its figures come
+from run R14, ``make signoff`` on a clean checkout of that commit with an empty
+build folder and HOME, which gave ``SIGNOFF PASS fde: 29 passed`` with every
+one of the project's own checks and self-tests passing, and
+``signoff run signoff/fde.toml --release`` on the same build then passed with
+nothing open (``runs/r14_release.rst``). Release 3.0, the 1.2 GHz grade, is
+described in the README.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Run
+   * - ``clk`` setup, routed, SS 0.63 V 100 C, 5% OCV
+     - 1.0 ns, and at least release 1.0's +19.8 ps
+     - +49.4 ps slack
+     - R14, ``signoff``
+   * - ``cfg_clk`` setup, routed, SS
+     - 2.0 ns
+     - +536.9 ps slack
+     - R14, ``signoff``
+   * - Hold, routed, FF, modes ``func`` and ``shift``
+     - at least +2 ps
+     - +6.1 ps
+     - R14, ``signoff``
+   * - Hold at the port registers, FF
+     - at least +5 ps
+     - +8.8 ps from input ports, +42.2 ps to output ports
+     - R14, ``flow/time.sh``
+   * - Hold between ``clk`` and ``cfg_clk``, FF, with 38 ps of uncertainty
+     - at least +5 ps each way
+     - +21.3 ps from ``cfg_clk`` to ``clk``, +16.3 ps from ``clk`` to ``cfg_clk``
+     - R14, ``make interclock-report``
+   * - Mean insertion delays of ``clk`` and ``cfg_clk``
+     - within 10 ps at SS
+     - 278.4 and 271.4 ps (7.0 apart); TT 4.8, FF 5.6 apart
+     - R14, ``make clock-report``
+   * - ``clk`` skew, register and memory clock pins
+     - at most 60 ps at SS
+     - 50.3 ps at SS, 39.5 at TT, 35.2 at FF
+     - R14, ``make clock-report``
+   * - Port registers from the mean ``clk`` arrival
+     - within 30 ps at every corner
+     - 24.9 ps at SS, 21.1 at TT, 20.1 at FF
+     - R14, ``make clock-report``
+   * - Clock-pin slew
+     - at most 60 ps at TT
+     - 37.5 ps at TT, 50.7 ps at SS
+     - R14, ``make clock-report``
+   * - Hold buffers and delay cells
+     - at most 1,500
+     - 1,073 (109.5 um²), none added by the ECO stage
+     - R14, ``make size-layout``
+   * - Spare cells
+     - about 1% of the cell area, a spare of each kind within 25 um
+     - 660 cells in 44 islands, 55.8 um² (0.98%), 24.1 um at most
+     - R14, floorplan
+   * - Utilization, every placed cell but fill with the macros
+     - 46% within a point
+     - 45.23%
+     - R14, ``signoff``
+   * - Die area
+     - 26,950 to 27,230 um² (goal)
+     - 27,090 um², 183.762 x 147.420 um
+     - R14, ``signoff``
+   * - Power, TT, sustained workload
+     - at most release 1.1's 72.97 mW
+     - 68.80 mW, 53.54 of it in the SRAMs
+     - R14, ``signoff``
+   * - Static IR drop
+     - at most 3% per rail
+     - 1.60% at worst
+     - R14, ``signoff``
+   * - SLVT share
+     - at most 25%
+     - 0%
+     - R14, ``make slvt``
+   * - Throughput
+     - at most 600 cycles a block
+     - 512
+     - R14, bench run ``test=workload``
+   * - Latency
+     - at most 700 cycles
+     - 640
+     - R14, bench run ``test=workload``
+   * - DRC, LVS, routing
+     - clean
+     - 0 DRC and 0 router violations, LVS passed
+     - R14, ``signoff``
+   * - Scan chains
+     - at most 400 flops, ``cfg_clk`` apart
+     - 24 chains, 238 at most, chain 23 holds the 83 ``cfg_clk`` flops
+     - R14, ``make scan-sim``
+   * - Coverage
+     - 90% of lines and branches
+     - 99.76% of lines, 99.72% of branches
+     - R14, ``signoff``
+   * - Mutants
+     - 26 of 30, 14 of 20 in control
+     - 29 of 30, 19 of 20
+     - R14, ``signoff``
+
+
+Every figure rests on the SRAMs' typical-only views (derated by 10% for
+timing), so every slack, power and IR figure is an estimate.
+
+Against release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1, run R9
+     - Release 2.0, run R14
+   * - Synthesized cells, area (``make synth``)
+     - 61,777, 7,374.5 um²
+     - 38,634, 4,803.7 um²
+   * - Complex multipliers, four, flat netlist (``make size-report``)
+     - 27,686 cells, 3,187.0 um²
+     - 12,977 cells, 1,560.0 um² (run R11)
+   * - Weight unit, flat netlist
+     - 14,211 cells, 1,656.3 um²
+     - 5,534 cells, 685.1 um² (run R11)
+   * - Rows, core
+     - 594, 200.286 x 160.380 um
+     - 538, 181.602 x 145.260 um (1.250:1)
+   * - Die
+     - 32,906 um²
+     - 27,090 um²
+   * - Routed cells, cell area
+     - 66,416, 8,553.4 um²
+     - 42,175, 5,677.3 um² (and 3,812 taps)
+   * - Utilization
+     - 46.17%
+     - 45.23%
+   * - ``clk`` setup at SS
+     - +28.3 ps
+     - +49.4 ps
+   * - Hold at FF, both modes
+     - +4.6 ps
+     - +6.1 ps
+   * - Hold between the clocks at FF, ``cfg_clk`` to ``clk`` / ``clk`` to ``cfg_clk``
+     - +14.5 / +35.3 ps with 8 ps of uncertainty
+     - +21.3 / +16.3 ps with 38 ps
+   * - Mean insertion delays at SS, ``clk`` / ``cfg_clk``
+     - 289.6 / 286.7 ps
+     - 278.4 / 271.4 ps
+   * - ``clk`` skew at SS
+     - 43.1 ps
+     - 50.3 ps
+   * - Hold buffers and delay cells
+     - 1,130
+     - 1,073
+   * - Spare cells
+     - 990 in 66 islands (0.98%)
+     - 660 in 44 islands (0.98%)
+   * - Wire length
+     - 393,889 um
+     - 301,981 um
+   * - Power at TT on the workload
+     - 72.97 mW
+     - 68.80 mW
+   * - Static IR drop
+     - 1.43%
+     - 1.60%
+   * - LLRs sent
+     - -32 to 31 (release 1.2: -31 to 31)
+     - -31 to 31
+   * - Block cycles, latency
+     - 512, 640
+     - 512, 640
+   * - ``make signoff``
+     - 94 minutes, one ECO round
+     - 64 minutes, no ECO round
+
+
+Release 1.1's figures come from run R9 at commit 3a2f6a6
+(``doc/releases.rst``). Release 2.0 keeps the function, formats, ports,
+clocks, modes, memories and sign-off names of release 1.2. What changed:
+
+- The LLR saturation of release 1.2 is in the RTL of record: a lane of -32
+  leaves as -31 at the D inputs of ``llr_tdata`` (``doc/interface.rst``, section
+  LLR output).
+- The four complex multipliers recode the factor radix-4 Booth, six rows a
+  real product, compressed to a registered sum and carry in the first stage
+  (``doc/spec.rst``, section Butterfly; ``runs/s1_area_recovery.rst``).
+  ``make cmul-test`` checks both the four- and three-product forms against the
+  plain product. It found that releases 1.0 to 1.2 saturate a product of the
+  weight -2048 - 2048j and the sample -32768 - 32768j to -32768 instead of
+  +32767, which the Booth multiplier does not.
+- Synthesis maps full adders to FAx1.
+- The weight unit runs every product of a bin on one Booth multiplier,
+  divides two bits a cycle in one reciprocal stage and sums the threshold per
+  bin (``doc/spec.rst``, section Weights). A set now takes effect after 2,079
+  to 2,080 cycles, 11 fewer than in release 1.1 (bench run ``test=headers``).
+- The write network's selects are registered per lane from the stage-7
+  token, 24 flops that synthesis keeps. The engine's read-to-write latency
+  stays 10, and an assertion requires every engine bank write to fall on a
+  phase-0 cycle (``make phase-selftest`` shows it firing at a latency of 11).
+- The functional constraints add 30 ps of setup and hold uncertainty between
+  ``clk`` and ``cfg_clk`` in both directions, so the chip may skew the two clock
+  ports by 30 ps either way (``doc/integration.rst``, section Clocks).
+- The outline is 538 rows of 3,363 sites, derived from the recovered netlist
+  at 46% and 1.25:1, with eight by six spare islands (``flow/floorplan.tcl``,
+  ``runs/r12_spares.rst``).
+- The clock stage delays ``cfg_clk`` to 17 ps under ``clk``'s mean latency, one
+  buffer at a time judged by the mean of all 83 ``cfg_clk`` registers, and the
+  route and ECO stages repair hold between the clocks to +5 ps
+  (``runs/r13_clock_balance.rst``).
+
+Worst paths and a faster speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst setup path at SS (+49.4 ps) runs from ``u_engine.factor[6]_reg``
+through the Booth decode of the factor into the first multiplier's partial
+product rows and four levels of FAx1 to ``u_engine.g_cmul[0].u_cmul.im_sum[12]_reg``.
+The decode's XOR2 drives 14 loads, and an AND2x2 drives 17, one of them a
+BUFx2 that drives 17 row multiplexers more. The decode takes 275 ps of the
+869 ps from the launch clock pin to the D pin, and the row multiplexer and
+compression 522 ps. The launch clock passes the factor register's clock
+gate and arrives 293.3 ps after the edge, 35.7 ps after the capture clock.
+
+The worst hold path at FF (+6.1 ps, in both modes) runs from
+``eng_wr_data[103]_reg`` through an inverter and an AO21 to
+``u_bank1.u_macro/wdata_in[39]``, against the SRAM view's 50 ps hold time.
+
+A faster speed grade would start at the multipliers' first stage, as run R11's
+worst path did too (an OA21x2 driving 21 row multiplexers through a BUFx3,
+with its launch clock 52 ps after its capture clock). Registering the Booth
+digits' selects in the factor register, one copy per group of rows, takes the
+decode and its fanout off the path. Clocking the factor register's gate
+earlier, or taking it off the gated branch, recovers the launch clock's late
+arrival. Below that, the row compression's four FAx1 levels and the XOR2
+and inverters between them set the stage's floor. Release 2.0 does none of
+this, because 1.0 GHz is met with +49.4 ps. Release 3.0 registers the selects
+and drops the factor register's gate (the README, section Release 3.0, the 1.2 GHz
+grade).
+
+Closed and open in release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Closed in release 2.0: the area recovery in the multipliers and the weight
+unit, the RTL freeze, the LLR saturation in the RTL, the registered write
+selects, the inter-clock allowance, the outline at 46% on a legal row count
+with its locked die-area window, spare islands at 1%, the balance of the two
+clock trees within 10 ps at every corner, hold between the clocks at +5 ps
+with no ECO round, the recorded figures (``runs/signoff.csv``, from run R13)
+and the release run.
+
+Open, or resting on estimates:
+
+* All timing, power and IR figures rest on the SRAMs' typical-only views and
+  are estimates.
+* The GDS holds the SRAMs as empty cells, because the kit has no SRAM layout.
+  DRC and LVS judge the standard cells and the routing around them.
+* The block has not been timed flat inside the receiver.
+* Two mutants survive and cannot be caught by any bench: one marks a slot as
+  filling in a state that nothing reads, the other enables extra reads of
+  the channel memory whose data is never used (``tests/cases/README.md``,
+  section Slot backpressure).
+* The spare islands hold no flip-flops, so a fix that needs a register needs
+  a base-layer change.
+* Utilization is 45.23%, inside the window of 46% within a point but near its
+  lower edge, because the outline was fixed before the final cell area was
+  known and the next legal row count (530) gives a die outside the locked
+  window.
+
+Rebuilding releases 1.0 to 3.0
 ------------------------------
 
 Each release is rebuilt by ``make signoff`` at its own commit, in a clean
@@ -548,7 +825,7 @@ that file as the commit has it. The locked limits have since changed, for
 release 2.0 and again for release 3.0's 1.2 GHz periods and scaled memory
 powers, so ``signoff``'s ``lock`` check, which compares the checkout with the
 current lock, fails at an earlier commit, and that failure says only that the
-limits moved. Copying today's limits into an old checkout would judge it
+limits moved. Release 3.0's commit holds the current limits. Copying today's limits into an old checkout would judge it
 against the 1.2 GHz grade's clocks instead. In a checkout with no locked
 files beside it, ``lock`` is not applicable and every other check still
 judges the commit's own limits.
@@ -561,6 +838,10 @@ judges the commit's own limits.
      - Commit
      - Command at that commit
      - What it rebuilds
+   * - 3.0
+     - c964844
+     - ``make signoff`` (12 threads and 8 sign-off jobs by default)
+     - Release 3.0's layout, hand-off and sign-off at 1.2 GHz (run R22)
    * - 2.0
      - df52e55
      - ``make signoff`` (12 threads and 8 sign-off jobs by default)
