@@ -97,7 +97,7 @@ timing), so every slack, power and IR figure is an estimate.
 | SLVT share | 0% | 0.2% |
 | Longest scan chain | 238 flops | 252 flops |
 | Block cycles, latency | 512, 640 | 512, 640 |
-| `make signoff` | 64 minutes, no ECO round | 69 minutes (R21), no ECO round |
+| `make signoff` | 64 minutes, no ECO round | 71 minutes, no ECO round |
 
 What changed from release 2.0, with the placed slack of each path at 0.833 ns
 before and after in `runs/r15_grade_timing.rst`:
@@ -183,7 +183,7 @@ a run with `runs/signoff.csv` of the same checkout.
 
 | Release | Commit | Command at that commit | What it rebuilds |
 |---|---|---|---|
-| 3.0 | c964844 | `make signoff` (12 threads and 8 sign-off jobs by default) | Release 3.0's layout, hand-off and sign-off at 1.2 GHz (run R22) |
+| 3.0 | c964844 | `make signoff` (12 threads and 8 sign-off jobs by default) | Release 3.0's layout, hand-off and sign-off at 1.2 GHz (run R22, 71 minutes) |
 | 2.0 | df52e55 | `make signoff` (12 threads and 8 sign-off jobs by default) | Release 2.0's layout, hand-off and sign-off at 1.0 GHz (run R14, 64 minutes) |
 
 Release 2.0 is signed off against the limits that df52e55 holds in
