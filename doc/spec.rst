@@ -435,7 +435,8 @@ and the LLR scale. The set goes into ``u_chan``, one bin a word at address
 
 After the last bin the threshold is ``T = min(round(s * M, THRESHOLD_SHIFT),
 65535)``. The RTL sums ``s * u`` over the bins in 36 bits, which is ``s * M``
-exactly, so ``T`` is at most 1,024 and the limit is never reached.
+exactly. ``T`` is at most 1,024, so the limit is never reached, but the rounded
+sum reaches 2^36 at ``T = 1024``, so the rounding addition takes 37 bits.
 
 The unit is laid out for ``WEIGHT_CYCLES = 8``, and an assertion in
 ``fde_weight`` fails at any other value. Every bin has a frame of eight cycles

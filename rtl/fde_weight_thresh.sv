@@ -13,11 +13,11 @@ module fde_weight_thresh
   output logic [15:0] threshold
 );
 
-  localparam logic [35:0] ROUND = 36'(1) << (THRESHOLD_SHIFT - 1);
+  localparam logic [36:0] ROUND = 37'(1) << (THRESHOLD_SHIFT - 1);
 
   logic        sum_clk;
   logic [35:0] sum;
-  logic [35:0] rounded;
+  logic [36:0] rounded;
 
   // Mark the set ready once its last term is in
   always_ff @(posedge clk) begin
@@ -45,9 +45,10 @@ module fde_weight_thresh
   end
 
   // Round the sum, which holds until the next set clears it
-  // Each term is below 2^28, so the sum of 256 is below 2^36 and the rounded
-  // threshold is at most 1024, never at the 16-bit limit.
-  assign rounded = (sum + ROUND) >> THRESHOLD_SHIFT;
+  // Each term is below 2^28, so the sum of 256 fits 36 bits, but the rounding
+  // carries into bit 36 for a threshold of 1024, so the addition takes 37.
+  // The threshold never reaches the 16-bit limit.
+  assign rounded = ({1'b0, sum} + ROUND) >> THRESHOLD_SHIFT;
   assign threshold = rounded[15:0];
 
 endmodule

@@ -60,10 +60,11 @@ module fde_threshold_tb;
   bit failed = 0;
   logic chn_taken = 0;
   logic smp_taken = 0;
+  string test_name = "threshold";
 
   task automatic fail(input string reason);
     failed = 1;
-    $display("BENCH FAIL threshold: %s (cycle %0d)", reason, cycle);
+    $display("BENCH FAIL %s: %s (cycle %0d)", test_name, reason, cycle);
     $finish;
   endtask
 
@@ -144,28 +145,31 @@ module fde_threshold_tb;
   endtask
 
   initial begin
-    $readmemh("tests/cases/threshold/samples.hex", sample_mem);
-    $readmemh("tests/cases/threshold/set.hex", set_mem);
-    $readmemh("tests/cases/threshold/llr.hex", llr_mem);
+    // Read the case that the test names
+    if (!$value$plusargs("test=%s", test_name)) test_name = "threshold";
+    $readmemh({"tests/cases/", test_name, "/samples.hex"}, sample_mem);
+    $readmemh({"tests/cases/", test_name, "/set.hex"}, set_mem);
+    $readmemh({"tests/cases/", test_name, "/llr.hex"}, llr_mem);
+    if ($isunknown(llr_mem[LLR_BEATS - 1])) fail("case files missing or short");
 
     // Reset both domains
     wait_cycles(24);
     rst_n = 1;
     cfg_rst_n = 1;
     wait_cycles(12);
-    $display("threshold: out of reset");
+    $display("%s: out of reset", test_name);
 
     // Send the set for block 0 and give it time to be ready
     send_set();
-    $display("threshold: set sent at cycle %0d", cycle);
+    $display("%s: set sent at cycle %0d", test_name, cycle);
     wait_cycles(READY_CYCLES);
 
     // Send block 0 and wait for its LLRs
     send_block();
-    $display("threshold: block sent at cycle %0d", cycle);
+    $display("%s: block sent at cycle %0d", test_name, cycle);
     while (llr_count < LLR_BEATS) @(negedge clk);
     wait_cycles(20);
-    $display("threshold: %0d LLR beats checked, %0d wrong", llr_count, mismatches);
+    $display("%s: %0d LLR beats checked, %0d wrong", test_name, llr_count, mismatches);
     if (mismatches != 0) fail("LLRs differ from the model");
     if (!failed) $display("BENCH PASS");
     $finish;

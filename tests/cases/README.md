@@ -50,6 +50,13 @@ unless the sum is at that point and a threshold one higher changes the LLRs (it 
 | `set.hex` | Header, with target 0, and 128 bin beats of the set |
 | `llr.hex` | 128 LLR beats of the block with the set, demapped as 16-QAM |
 
+The files in `threshold_peak/`, from the same generator and bench (`+test=threshold_peak`), hold
+the same block with a set at the largest threshold. The set has no noise, an LLR scale of 4,095
+and every bin at (-32768, -32768), so `u` = 65,535 in every bin, `s * M` = 68,701,651,200 and
+`T` = 1,024. The rounded sum reaches 2^36, so a rounding addition of 36 bits loses its carry
+and gives `T` = 0, which changes all 128 LLR beats. The generator stops unless the threshold is
+1,024 and a threshold of 0 changes the LLRs.
+
 ## Slot backpressure
 
 `tests/fde_slots_tb.sv`, an extra bench of the sign-off configuration, holds `llr_tready` low
