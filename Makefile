@@ -44,7 +44,7 @@ clean:
 # Continuous integration: function, flow through placement, and the flow's checks
 CI_STEPS := model cases-unchanged xcheck xcheck-selftest function flow-place ci-flow-checks \
             check-floorplan check-floorplan-selftest slvt slvt-selftest scan-sim early \
-            cmul-test cmul-test-selftest phase-selftest
+            cmul-test cmul-test-selftest phase-selftest timing-targets-selftest eco-guard-test
 
 cases-unchanged: cases
 	git diff --exit-code --stat tests/cases
@@ -67,8 +67,8 @@ ci:
 include flow/handoff.mk
 
 # Sign-off: rebuild to GDS, and run the sign-off command and the project's own checks
-SIGNOFF_OWN := scan-sim scan-sim-selftest xcheck xcheck-selftest clock-report clock-report-selftest \
-               interclock-report handoff-check handoff-check-selftest
+SIGNOFF_OWN := timing-targets timing-targets-selftest scan-sim scan-sim-selftest xcheck xcheck-selftest \
+               clock-report clock-report-selftest interclock-report handoff-check handoff-check-selftest
 FINAL_DB := build/fde/6_final.odb
 FINAL_CHECK := CHECK_DB=$(FINAL_DB) CHECK_CHAINS=build/fde/scan_chains_cts.txt CHECK_STAGE=final
 
@@ -81,6 +81,8 @@ signoff: handoff
 	done; \
 	echo "signoff: check-floorplan"; \
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-selftest $(FINAL_CHECK) || { status=1; echo "signoff: check-floorplan FAILED"; }; \
+	echo "signoff: eco-guard-test"; \
+	$(MAKE) --no-print-directory eco-guard-test CHECK_DB=$(FINAL_DB) ECO_GUARD_SPEF=build/fde/6_final.spef || { status=1; echo "signoff: eco-guard-test FAILED"; }; \
 	echo "signoff: slvt"; \
 	$(MAKE) --no-print-directory slvt slvt-selftest CHECK_DB=$(FINAL_DB) || { status=1; echo "signoff: slvt FAILED"; }; \
 	echo "signoff: make signoff exit $$status"; \

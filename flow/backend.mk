@@ -27,9 +27,15 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.stamp
 	$(call flow_run,route,$(OPENROAD) flow/route.tcl)
 
 # ECO rounds on the routed database, each timed as sign-off times it
-# A round that meets every target passes its database on.
+# A round that meets every target passes its database on. The targets, in ps,
+# are also those of make timing-targets on the finished database.
+export ECO_SETUP_TARGET ?= 0
+export ECO_HOLD_TARGET ?= 2
+export ECO_PORT_HOLD_TARGET ?= 5
+export ECO_INTERCLOCK_HOLD_TARGET ?= 5
+
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/5_route.odb flow-force
-	$(call flow_stamp,$< constraints/fde_func.sdc constraints/fde_shift.sdc flow/setup.tcl flow/extract.tcl flow/time.tcl flow/time.sh flow/eco.tcl flow/eco.sh)
+	$(call flow_stamp,$< constraints/fde_func.sdc constraints/fde_shift.sdc flow/setup.tcl flow/extract.tcl flow/time.tcl flow/time.sh flow/targets.sh flow/eco_session.tcl flow/eco.tcl flow/eco.sh)
 
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/eco.stamp
 	$(call flow_run,eco,flow/eco.sh)

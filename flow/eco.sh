@@ -3,10 +3,7 @@
 set -u -o pipefail
 build=$FLOW_BUILD
 rounds=${ECO_ROUNDS:-3}
-export ECO_SETUP_TARGET=${ECO_SETUP_TARGET:-0}
-export ECO_HOLD_TARGET=${ECO_HOLD_TARGET:-2}
-export ECO_PORT_HOLD_TARGET=${ECO_PORT_HOLD_TARGET:-5}
-export ECO_INTERCLOCK_HOLD_TARGET=${ECO_INTERCLOCK_HOLD_TARGET:-5}
+: "${ECO_SETUP_TARGET:?}" "${ECO_HOLD_TARGET:?}" "${ECO_PORT_HOLD_TARGET:?}" "${ECO_INTERCLOCK_HOLD_TARGET:?}"
 openroad="openroad -exit -no_init -threads ${NUM_THREADS:-4}"
 work=$build/eco
 summary=$build/reports/5_eco.timing.txt
@@ -26,6 +23,9 @@ for ((round = 0; ; round++)); do
   fi
 
   # Time each corner and mode as sign-off does
+  # The slow corner's session also lists the pins that the hold round's guard
+  # counts as long, since that round loads the fast corner alone.
+  export TIME_GUARD_OUT=$work/round$round.guard.txt TIME_GUARD_SLACK=60
   if ! flow/time.sh "$database" "$spef" "$work/round$round" > "$work/round$round.time.log"; then
     cat "$work/round$round.time.log"
     exit 1
@@ -33,15 +33,12 @@ for ((round = 0; ; round++)); do
   sed "s/^/round $round  /" "$work"/round$round.*.txt | tee -a "$summary"
 
   # Compare with the targets
-  # Hold comes first, because its buffers can take setup slack that the next
-  # round then repairs.
-  verdict=$(awk -v setup="$ECO_SETUP_TARGET" -v hold="$ECO_HOLD_TARGET" -v port="$ECO_PORT_HOLD_TARGET" \
-      -v interclock="$ECO_INTERCLOCK_HOLD_TARGET" '
-    $1 ~ /^setup_/ && $4 < setup { setup_missed = 1 }
-    $1 == "hold" && $4 < hold { hold_missed = 1 }
-    $1 ~ /^hold_(from|to)_ports$/ && $4 < port { hold_missed = 1 }
-    $1 ~ /^hold_(clk_to_cfg|cfg_to_clk)$/ && $4 < interclock { hold_missed = 1 }
-    END { print hold_missed ? "hold" : setup_missed ? "setup" : "met" }' "$work"/round$round.*.txt)
+  flow/targets.sh "$work/round$round" | tee "$work/round$round.targets.log"
+  verdict=$(sed -n 's/^targets: \(met\|hold\|setup\)$/\1/p' "$work/round$round.targets.log")
+  if [ -z "$verdict" ]; then
+    echo "eco: round $round's figures could not be compared with the targets"
+    exit 1
+  fi
   if [ "$verdict" = met ]; then
     echo "eco: round $round meets every target" | tee -a "$summary"
     if [ $round -eq 0 ]; then
@@ -52,10 +49,10 @@ for ((round = 0; ; round++)); do
     exit 0
   fi
   # Pass the last round on when the rounds run out
-  # The layout then goes on to GDS and sign-off, whose timing check fails on
-  # the miss, so that a pass that misses a target is still recorded in full.
+  # The layout then goes on to GDS and sign-off, so that it is recorded in
+  # full, and make timing-targets fails on the finished database's figures.
   if [ $round -ge "$rounds" ]; then
-    echo "eco: $verdict target still missed after $rounds rounds, passing round $round on to sign-off" | tee -a "$summary"
+    echo "eco: $verdict target still missed after $rounds rounds, passing round $round on" | tee -a "$summary"
     cp "$database" "$build/5_eco.odb"
     echo "eco: wrote $build/5_eco.odb from $database"
     exit 0
@@ -64,7 +61,7 @@ for ((round = 0; ; round++)); do
   # Repair and route again
   next=$work/round$((round + 1)).odb
   echo "eco: round $round misses the $verdict target, repairing into $next"
-  if ! ECO_REPAIR=$verdict ECO_INPUT=$database ECO_SPEF=$spef ECO_OUTPUT=$next \
+  if ! ECO_REPAIR=$verdict ECO_INPUT=$database ECO_SPEF=$spef ECO_GUARD=$TIME_GUARD_OUT ECO_OUTPUT=$next \
       $openroad flow/eco.tcl > "$work/round$((round + 1)).repair.log" 2>&1; then
     echo "eco: repair failed, see $work/round$((round + 1)).repair.log"
     exit 1

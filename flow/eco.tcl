@@ -1,44 +1,14 @@
 # ECO repair of a routed database of fde
 # One round repairs hold at the fast corner or setup at the slow one, in a
 # session that loads that corner alone and reads the round's extracted wires,
-# so that repair sees the slack that flow/time.tcl and sign-off see. Repair
+# so that repair sees the slack that flow/time.tcl and sign-off see. Loading
+# both corners would pick each port's reference register for both. Repair
 # adds or resizes cells and only they are legalised. The router then routes
 # the whole design again from the global routes, as the route stage does,
 # because on the routed database it found pins without access points
 # (DRT-1231) on nets that repair had not touched. flow/eco.sh times the
 # result and decides on another round.
-set repair $::env(ECO_REPAIR)
-set ::env(FLOW_CORNERS) [dict get {hold fast setup slow} $repair]
-source [file dirname [info script]]/setup.tcl
-
-set setup_target $::env(ECO_SETUP_TARGET)
-set hold_target $::env(ECO_HOLD_TARGET)
-set port_target $::env(ECO_PORT_HOLD_TARGET)
-set interclock_target $::env(ECO_INTERCLOCK_HOLD_TARGET)
-set reports $build/reports
-
-# Read the constraints with the port registers' higher target
-# The wires come first, because the constraints pick each port's reference
-# register from the clock arrivals when they are read.
-flow_banner "eco: reading $::env(ECO_INPUT), $::env(ECO_SPEF) and $::env(FLOW_SDC) to repair $repair"
-read_db $::env(ECO_INPUT)
-set block [ord::get_db_block]
-flow_wires
-flow_route_adjustments
-read_spef $::env(ECO_SPEF)
-set clock_tree_built 1
-set flow_port_hold_margin [expr {max(0.0, $port_target - $hold_target)}]
-read_sdc $::env(FLOW_SDC)
-
-# Give the paths between clk and cfg_clk their higher hold target
-# Repair takes one margin for all paths, so these paths get the difference as
-# more hold uncertainty, on top of the constraints' 38 ps.
-set interclock_extra [expr {max(0.0, $interclock_target - $hold_target)}]
-if {$interclock_extra > 0} {
-  foreach {from to} {clk cfg_clk cfg_clk clk} {
-    set_clock_uncertainty -hold [expr {38.0 + $interclock_extra}] -from [get_clocks $from] -to [get_clocks $to]
-  }
-}
+source [file dirname [info script]]/eco_session.tcl
 
 # Take out the fill
 flow_banner "eco: repair"

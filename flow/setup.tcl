@@ -79,7 +79,8 @@ proc flow_repair_hold {margin} {
 # too: in release 2.0 a 69 ps HB4 sat at a weight-unit register that also
 # launched a setup-critical product. A delay cell at the endpoint's own pin
 # delays the short path alone, and repair_timing then finishes on that net.
-proc flow_isolate_hold {margin {setup_guard 60.0}} {
+proc flow_isolate_hold {margin} {
+  set setup_guard [flow_setup_guard]
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set inserted 0
@@ -97,11 +98,11 @@ proc flow_isolate_hold {margin {setup_guard 60.0}} {
   foreach name $names {
     set end [get_pins $name]
     set net [get_nets -quiet -of_objects $end]
-    if {$net eq "" || [get_property $end slack_max] < $setup_guard} continue
+    if {$net eq "" || [flow_guard_slack $end] < $setup_guard} continue
     set others [lsearch -all -inline -not -exact [get_pins -of_objects $net -filter "direction==input"] $end]
     set long 0
     foreach load $others {
-      if {[get_property $load slack_max] < $setup_guard} {
+      if {[flow_guard_slack $load] < $setup_guard} {
         set long 1
         break
       }
@@ -115,6 +116,43 @@ proc flow_isolate_hold {margin {setup_guard 60.0}} {
       -buffer_name hold_isolate_$inserted -net_name hold_isolate_net_$inserted
   }
   puts "hold: $inserted short paths given a delay cell at their endpoint, away from a long path"
+}
+
+# Setup slack in ps under which a load counts as on a long path
+proc flow_setup_guard {} {
+  return 60.0
+}
+
+# Setup slack that the hold guard reads
+# A session with the slow corner loaded reads it from the pin. The ECO stage's
+# hold round loads the fast corner alone and reads flow_read_guard's list of
+# the slow corner's pins under the guard instead, where a pin left out has at
+# least the guard's slack.
+proc flow_guard_slack {pin} {
+  if {![info exists ::flow_guard_pins]} {
+    return [get_property $pin slack_max]
+  }
+  set name [get_full_name $pin]
+  return [expr {[dict exists $::flow_guard_pins $name] ? [dict get $::flow_guard_pins $name] : 1e30}]
+}
+
+# Read the slow corner's pins under the hold guard, as flow/time.tcl lists them
+proc flow_read_guard {file} {
+  set ::flow_guard_pins [dict create]
+  set source [open $file]
+  while {[gets $source line] >= 0} {
+    set split [string last " " $line]
+    set slack [string range $line [expr {$split + 1}] end]
+    if {$split < 1 || ![string is double -strict $slack]} {
+      error "guard: unreadable line in $file: $line"
+    }
+    dict set ::flow_guard_pins [string range $line 0 [expr {$split - 1}]] $slack
+  }
+  close $source
+  if {[dict size $::flow_guard_pins] == 0} {
+    error "guard: $file lists no pin"
+  }
+  puts "guard: [dict size $::flow_guard_pins] pins under the setup guard at the slow corner, from $file"
 }
 
 # Reserve room on the lower layers for global routing

@@ -41,7 +41,14 @@ foreach macro {fakeregfile_128x64 fakeram7_256x32 fakeram7_64x256} {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 
-read_spef $::env(TIME_SPEF)
+# Read the extracted wires, or estimate them on a placed database
+if {$::env(TIME_SPEF) eq "estimate"} {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+} else {
+  read_spef $::env(TIME_SPEF)
+}
 set clock_tree_built 1
 read_sdc constraints/fde_$mode.sdc
 
@@ -86,6 +93,26 @@ foreach {kind result} $results {
   puts "time: $line"
 }
 close $out
+
+# List the input pins under the hold guard's setup slack
+# The ECO stage's hold round loads the fast corner alone, so it reads these
+# pins' slow-corner slack from this file.
+if {[info exists ::env(TIME_GUARD_OUT)] && $corner eq "slow" && $mode eq "func"} {
+  set guard $::env(TIME_GUARD_SLACK)
+  set out [open $::env(TIME_GUARD_OUT).new w]
+  set listed 0
+  foreach pin [get_pins -hierarchical * -filter "direction==input"] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $guard} {
+      puts $out "[get_full_name $pin] [format %.2f $slack]"
+      incr listed
+    }
+  }
+  close $out
+  file rename -force $::env(TIME_GUARD_OUT).new $::env(TIME_GUARD_OUT)
+  puts "time: wrote $listed input pins under $guard ps of setup slack to $::env(TIME_GUARD_OUT)"
+}
+
 report_checks -path_delay [expr {$corner eq "slow" ? "max" : "min"}] -group_path_count 3 \
   -fields {slew cap fanout} -digits 1 > [file rootname $::env(TIME_OUT)].rpt
 

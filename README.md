@@ -239,7 +239,10 @@ placed netlist, `signoff run --early` on the placed database, the complex
 multiplier's unit test and its self-test (`make cmul-test`,
 `make cmul-test-selftest`), and the planted-fault runs of the phase
 assertions on the engine's, the framer's, the demapper's and the weight
-unit's memory accesses (`make phase-selftest`). It prints `ci: N passed, N failed` at the end.
+unit's memory accesses (`make phase-selftest`), the self-test of the timing
+target check (`make timing-targets-selftest`), and the ECO hold round's guard
+test on the placed database (`make eco-guard-test`). It prints
+`ci: N passed, N failed` at the end.
 
 ## Make targets
 
@@ -254,6 +257,8 @@ unit's memory accesses (`make phase-selftest`). It prints `ci: N passed, N faile
 | `handoff-check`, `handoff-check-selftest` | Reads the hand-off back as the integrator does, one corner to a session, and holds the Liberty arcs to the block's own timing. The self-test damages copies of the views and requires the check to fail on each |
 | `check-floorplan`, `slvt`, `scan-sim`, `xcheck`, `clock-report` | The project's own checks, each with a `-selftest` that fails on a planted fault. `clock-report` holds `clk` to 60 ps of skew, the port registers to 30 ps from the mean, clock-pin slew to 60 ps, the two trees' mean insertions to within 10 ps and every register clock pin to one of the trees, at SS, TT and FF. Its self-test plants a fault for each of these items |
 | `early` | `signoff run --early` on the placed database |
+| `timing-targets`, `timing-targets-selftest` | The finished database's figures (`flow/time.sh`) against the ECO stage's targets: setup 0 ps at SS, hold +2 ps at FF, and +5 ps at the port registers and between the clocks. The self-test plants a miss of each kind, a missing figure and an unreadable one, and requires the check to fail on each |
+| `eco-guard-test` | Times `CHECK_DB` at SS as the ECO stage does, and requires the hold round's guard, in a session with FF alone, to read each sampled pin's SS setup slack. It also plants the FF slack in the guard and requires that to fail |
 | `size-report` | Synthesized cells, flops and area by unit, from the flat netlist and from a synthesis that keeps the units apart, in `build/size/synth/` |
 | `size-weight` | The weight unit's cells, flops and area by sub-unit, each kept apart, in `build/size/weight/`. `SIZE_WEIGHT_REV` takes `rtl/` from a commit instead, into `build/size/weight-REV/` |
 | `size-layout` | Cells of a layout (`SIZE_DB`, the final one by default) by kind and unit, and hold buffers by the pins they serve, in `build/size/layout/` |
@@ -278,11 +283,16 @@ modes `func` and `shift`). Where setup is under 0 ps, hold under +2 ps, or
 hold at a port register or between `clk` and `cfg_clk` under +5 ps, the round repairs the design in a
 session of the corner concerned (`flow/eco.tcl`), legalises only the cells
 that repair added or resized, routes the whole design again from its global
-routes, and hands the result to the next round. The stage passes the first
+routes, and hands the result to the next round. A hold round loads FF
+alone, so the guard that keeps its delay cells off loads with under 60 ps of
+setup slack reads each pin's SS slack from a list that the round's SS session
+writes (`make eco-guard-test` checks that it does). The stage passes the first
 database that meets every target. After three rounds without, it passes the
-last round on with the misses printed, and sign-off's timing check then fails
-on them. The finish stage times the final database the same way
-(`build/fde/reports/6_final.time.*`). On R5's database these figures equal
+last round on to GDS with the misses printed. The finish stage times the
+final database the same way (`build/fde/reports/6_final.time.*`), and
+`make timing-targets`, which `make signoff` runs, fails on any figure under
+the ECO stage's targets. Sign-off's own timing check fails on negative slack
+alone. On R5's database these figures equal
 sign-off's to the report's last digit (`runs/t1_flow_timing.rst`).
 
 A stage reruns when the content of one of its inputs changes, never for a new
