@@ -78,7 +78,7 @@ beat other than beat 159, that beat and the partial block before it are
 dropped, the next beat counts as beat 0, and ``TLAST_EARLY`` is set. If beat
 159 comes without ``smp_tlast``, the block is dropped, every beat up to and
 including the next one with ``smp_tlast`` is dropped, and ``TLAST_MISSING`` is
-set.
+set. The ``smp_tlast`` that ends the drop sets no other ``STATUS`` bit.
 
 Channel link
 ------------
@@ -128,8 +128,9 @@ in 47:32, Q in 63:48).
 ``chn_ready`` comes from a register and is low in the cycle after every beat
 that is taken, so the link takes at most one beat every two cycles. After the
 128th bin beat of a kept set, ``chn_ready`` stays low until the weight unit has
-read the set out of ``u_chan``. That takes ``256 * WEIGHT_CYCLES`` cycles from
-the start of its computation, and the computation starts as described below.
+read the set out of ``u_chan``. For a set whose computation starts at once,
+``chn_ready`` rises 2,046 cycles after the last bin beat, and a set that waits
+(see below) delays this by the cycles it waits.
 
 A bin beat that comes when a header is expected is dropped and sets
 ``CHN_ORPHAN``. A header that comes before a set's 128 bin beats ends that set
@@ -305,10 +306,11 @@ cycles. ``axil_awready`` falls when an address is taken and ``axil_wready``
 when data is taken. Once it has both, the write takes effect at the next
 ``cfg_clk`` edge, or at the edge after an earlier response is taken, and from
 that edge ``axil_bvalid`` presents its response and both ready outputs rise
-again. ``axil_arready`` is low from the read address until the cycle after its
-data is taken. ``axil_rvalid`` rises one cycle after the read address
-is taken, and ``axil_rdata`` holds the register as it stood just before that
-edge.
+again. ``axil_arready`` is low from the read address until the first
+``cfg_clk`` edge after the edge at which its data is taken, where it rises, so
+the next address is taken at the edge after that at the earliest.
+``axil_rvalid`` rises one cycle after the read address is taken, and
+``axil_rdata`` holds the register as it stood just before that edge.
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +349,7 @@ edge.
    * - 0x014
      - ``CONFIG``
      - RO
-     - 0x4
+     - 0x8
      - Bits 3:0 ``WEIGHT_CYCLES``
    * - 0x018
      - ``STARTED``
@@ -413,6 +415,24 @@ edge.
      - ``PENDING_TARGET``
      - Target of the set completed last, kept after it becomes current. For a
        passed target it is ``next`` at the time the header came.
+
+A register shows an event from a fixed ``clk`` edge after its cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Fields
+     - Shown from
+   * - ``TLAST_EARLY``, ``TLAST_MISSING``, ``CHN_ORPHAN``, ``CHN_CUT``,
+       ``SET_REJECTED``
+     - The second edge after the beat
+   * - ``BLOCK``
+     - The third or fourth edge after the block's last beat
+   * - ``NO_WEIGHTS``, ``SET_LATE``, ``CURRENT_VALID``, ``CURRENT_HALF``
+     - The edge at which ``STARTED`` changes
+   * - ``SET_WAITING``
+     - The second edge after the last bin beat
 
 Pass-through
 ------------
@@ -546,6 +566,9 @@ The two resets can be asserted in any order and overlap in any way.
 Where requests meet
 -------------------
 
+In the table below a block starts at the ``clk`` edge at which ``STARTED``
+changes to it, and the cycle of the start is the one that ends at that edge.
+
 .. list-table::
    :header-rows: 1
    :widths: 32 68
@@ -581,9 +604,10 @@ Where requests meet
        target. A block never starts in the cycle after a set completes, so a
        block that starts in any later cycle sees the new set.
    * - Grant of a waiting set and a block start
-     - A block never starts in the cycle of a grant or the cycle after, which
-       can delay it by 2 cycles. A grant can be decided in the cycle of a
-       start. The start then switches halves first, and the granted set is
+     - A grant is decided in the cycle before it takes effect. A block never
+       starts in the cycle in which a grant takes effect or the cycle after,
+       which can delay it by 2 cycles. A grant can be decided in the cycle of
+       a start. The start then switches halves first, and the granted set is
        written into the half that is pending after the start.
    * - Header classification and a block start in one cycle
      - The header is classified in the cycle after it is taken. A block that

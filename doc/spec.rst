@@ -576,9 +576,10 @@ that ready time is the lead that a header must give.
 no block in the engine can be reading. The switch to a new set is decided one
 cycle before a block starts, from a registered comparison of the head block's
 number with the pending target, and control holds a start for one cycle after
-any change to either. The head slot (``eng_slot``) and its block number are
-themselves registers, loaded a cycle ahead from the next start pointer with a
-fill that completes in the same cycle passed through. They therefore equal the
+any change to either and after the last bank write of any block. The head
+slot (``eng_slot``) and its block number are themselves registers, loaded a
+cycle ahead from the next start pointer with a fill that completes in the same
+cycle passed through. They therefore equal the
 lookup from the start pointer in every cycle, and ``next_block``, which the
 weight link compares with each header's target, comes straight from a
 register. The rules for targets, replacement and late sets, and
@@ -654,10 +655,12 @@ The engine sets the rate. It has the bank ports on every other cycle, so a
 pair of butterflies costs two cycles and a block of 8 x 32 pairs costs 512
 cycles. With ``L = 10`` no pass boundary needs a bubble, and the engine accepts
 the next block in the cycle after it issues the last pair of the current one.
-Blocks therefore follow each other with no gap. Bench run test=workload
-measured 512 cycles between blocks at full input rate (``block_cycles``),
-against the required 600, a margin of 88 cycles. At the radio's rate of one
-block every 641 cycles the engine is idle for 129 cycles a block.
+A block's last bank write in the cycle before that start holds the start for
+one engine cycle, so blocks follow each other every 512 or 514 cycles. Bench
+run test=workload measured 512 cycles between blocks at full input rate
+(``block_cycles``), against the required 600, a margin of 88 cycles. At the
+radio's rate of one block every 641 cycles the engine is idle for 129 cycles a
+block.
 
 Release 2.0 changed the complex multipliers but kept ``L = 10`` and added no
 engine stage (section Bank ports and slots), so the block time and the latency
@@ -715,7 +718,9 @@ Bench run test=workload measured 640 cycles (``latency_cycles``), equal to the
 count, against the bound of 700, a margin of 60 cycles. The first step is 3
 or 4 cycles, depending on the phase in which the last beat arrives. A
 weight-set grant in the cycle in which the block would start delays the start
-by one engine cycle and adds 2, so the worst case is 642 cycles.
+by one engine cycle and adds 2, so the worst case is 642 cycles. For a QPSK
+block, whose words hold 16 symbols, the output tail is words 3 to 15 (13
+words), and the latency is 591 or 592 cycles.
 
 A block holds its slot from two cycles after the previous block's last bank
 write until the cycle after its own last LLR beat, which is ``P + 636`` cycles
@@ -1576,12 +1581,12 @@ the core state into the read data register (``STATUS``, ``BLOCK``,
 are derated by 10% because the kit has typical views only.
 
 Because the clocks are timed together, the two trees must reach their
-registers at the same mean time, within 30 ps at every corner. The clock tree
+registers at the same mean time, within 10 ps at every corner. The clock tree
 stage lengthens the ``cfg_clk`` tree at its root with ``BUFx4_ASAP7_75t_L``
-delay buffers, about 23 ps each at SS. Routing takes 27 to 31 ps more off the
-large ``clk`` tree's estimated insertion delay than off the short ``cfg_clk``
-tree's (runs R5 and R6), so the chain aims 29 ps under ``clk``'s estimate.
-Without that offset run R6 ended 40.4 ps apart at SS.
+delay buffers, about 23 ps each at SS. Extraction takes about 17 ps more off
+the large ``clk`` tree's estimated insertion delay than off the short
+``cfg_clk`` tree's (16.3 ps in run R11 and 17.7 ps in run R12), so the chain
+aims 17 ps under ``clk``'s estimate.
 
 ``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the ``cfg_clk`` domain.
 Each enters a two-flop ``fde_reset_sync`` in its own domain, whose output
@@ -1715,8 +1720,8 @@ reach the LLR output's move logic and the enable of its data clock gate.
 The SDC modes are ``func`` and ``shift``. In ``shift`` both clocks run at
 100 MHz with ``scan_en`` at 1. Every flop is swapped for its scan twin after
 floorplanning, and the chains are stitched after global placement in a
-serpentine order by position. The design has 6,563 flops, 6,480 on ``clk``
-and 83 on ``cfg_clk``. Placement shares the ``clk`` flops out over chains 0
+serpentine order by position. The design has 5,637 flops, 5,553 on ``clk``
+and 84 on ``cfg_clk``. Placement shares the ``clk`` flops out over chains 0
 to 22, and the ``cfg_clk`` flops form chain 23 on their own. Once the clock
 tree is built, the clock tree stage restitches the chains by clock leaf. Each
 ``clk`` chain takes whole leaves of the tree, in columns of leaf centres west
@@ -1725,8 +1730,8 @@ column the leaves run from the latest clock arrival to the earliest, so that a
 link between leaves never captures later than it launches and the shift paths
 need few hold buffers. Chain 23 keeps the ``cfg_clk`` flops, and no
 chain ends on a synchronizer's first stage. The final chain list goes with
-the hand-off. The ``clk`` chains hold 274 to 290 flops, the longest 110 under
-the limit of 400, and load in 2.9 us at 100 MHz.
+the hand-off. The ``clk`` chains hold 233 to 252 flops, the longest 148 under
+the limit of 400, and load in 2.52 us at 100 MHz.
 
 Clock tree
 ----------
