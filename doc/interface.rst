@@ -249,7 +249,11 @@ numbers.
      - 0xE1 (-31)
 
 The output sends a beat every cycle while ``llr_tready`` is high and words are
-ready. Once ``llr_tvalid`` is high it stays high, with ``llr_tdata`` and
+ready. A block's words count as ready only once the previous block's last beat
+is taken, so ``llr_tvalid`` is low for 6 cycles between two blocks while
+``llr_tready`` stays high, or 5 after a stall, even when every word of the next
+block is written. Four held 16-QAM blocks therefore take 529 or 530 cycles,
+not 512. Once ``llr_tvalid`` is high it stays high, with ``llr_tdata`` and
 ``llr_tlast`` unchanged, until the beat is taken.
 
 Configuration
