@@ -106,12 +106,17 @@ repair_design -slew_margin 30 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 legalize_and_reroute
 
-# Repair setup and hold on global routes
-flow_banner "route: repair_timing"
-estimate_parasitics -global_routing
-flow_repair_setup -repair_tns 100 -verbose
-flow_repair_hold 10
-legalize_and_reroute
+# Repair setup and hold on global routes, twice
+# Repair estimates the nets it changes without their global routes, and only
+# the reroute shows their real length, so a second pass repairs on the
+# rerouted nets.
+foreach pass {1 2} {
+  flow_banner "route: repair_timing, pass $pass"
+  estimate_parasitics -global_routing
+  flow_repair_setup -repair_tns 100 -verbose
+  flow_repair_hold 10
+  legalize_and_reroute
+}
 check_placement -verbose
 
 # Check antennas on the global routes
