@@ -272,8 +272,8 @@ Stage 0 stands where the engine's factor register stood, so the multiplier
 still takes three cycles from the butterfly output. Two stages would be enough
 for the arithmetic. The third only holds the result because the engine's
 read-to-write latency must stay even (section Bank ports and slots). The 30-bit
-sum holds every product sum exactly, since its magnitude is at most 2 x 65,536
-x 2,048 = 2^28.
+sum holds every product sum with its rounding constant exactly, since the
+magnitude is at most 2 x 65,536 x 2,048 + 2^9 = 2^28 + 512, below 2^29.
 
 The RTL also contains a three-product form, selected by ``CMUL_PRODUCTS = 3``
 in ``rtl/fde_pkg.sv``. It computes ``k1 = fr*(yr + yi)``, ``k2 = yr*(fi -
