@@ -3,9 +3,9 @@
 # session that loads that corner alone and reads the round's extracted wires,
 # so that repair sees the slack that flow/time.tcl and sign-off see. Loading
 # both corners would pick each port's reference register for both. Repair
-# adds or resizes cells and only they are legalised. The router then routes
-# the whole design again from the global routes, as the route stage does,
-# because on the routed database it found pins without access points
+# adds or resizes cells and only they are legalised. The whole design is then
+# routed again, globally and in detail, as the route stage routes it, because
+# on the routed database the router found pins without access points
 # (DRT-1231) on nets that repair had not touched. flow/eco.sh times the
 # result and decides on another round.
 source [file dirname [info script]]/eco_session.tcl
@@ -60,19 +60,7 @@ foreach inst $locked {
 # Fill the rows as the route stage does
 flow_fill
 
-# Take the wires off every signal net
-# The global routes of the changed nets are made again, and the others keep
-# theirs.
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr unrouted
-  }
-}
-puts "eco: wires taken off $unrouted nets"
+# Route the changed nets globally again
 global_route -end_incremental
 
 # Route in detail

@@ -17,9 +17,23 @@ flow_wires
 flow_route_adjustments
 
 # Read the round's wires, or estimate them on a placed database (make eco-guard-test)
+# Repair changes nets through the global router, which holds no route of a net
+# that keeps its wires (RSZ-0074), so the wires come off and the design is
+# routed globally before the extracted wires are read.
 if {$::env(ECO_SPEF) eq "estimate"} {
   estimate_parasitics -placement
 } else {
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unrouted
+    }
+  }
+  puts "eco: wires taken off $unrouted nets"
+  global_route -congestion_iterations 100 -allow_congestion
   read_spef $::env(ECO_SPEF)
 }
 
