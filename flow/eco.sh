@@ -25,7 +25,7 @@ for ((round = 0; ; round++)); do
   # Time each corner and mode as sign-off does
   # The slow corner's session also lists the pins that the hold round's guard
   # counts as long, since that round loads the fast corner alone.
-  export TIME_GUARD_OUT=$work/round$round.guard.txt TIME_GUARD_SLACK=60
+  export TIME_GUARD_OUT=$work/round$round.guard.pins TIME_GUARD_SLACK=60
   if ! flow/time.sh "$database" "$spef" "$work/round$round" > "$work/round$round.time.log"; then
     cat "$work/round$round.time.log"
     exit 1

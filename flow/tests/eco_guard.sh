@@ -19,12 +19,12 @@ fail() {
 # List the slow corner's pins under the guard, as the ECO stage's timing does
 echo "eco_guard: timing $database at the slow corner with wires from '$spef'"
 TIME_DB=$database TIME_SPEF=$spef TIME_CORNER=slow TIME_MODE=func TIME_OUT=$out/slow.txt \
-  TIME_GUARD_OUT=$out/guard.txt openroad -exit -no_init -threads 1 flow/time.tcl > "$out/time.log" 2>&1 \
+  TIME_GUARD_OUT=$out/guard.pins openroad -exit -no_init -threads 1 flow/time.tcl > "$out/time.log" 2>&1 \
   || fail "the slow corner's timing failed (see $out/time.log)"
 grep "^time: wrote" "$out/time.log"
 
 # Check that the list's least slack is the slow corner's worst setup slack
-least=$(sort -g -k2 "$out/guard.txt" | head -1 | awk '{print $NF}')
+least=$(sort -g -k2 "$out/guard.pins" | head -1 | awk '{print $NF}')
 worst=$(awk '$1 ~ /^setup_/ {print $4}' "$out/slow.txt" | sort -g | head -1)
 [ -n "$least" ] && [ -n "$worst" ] || fail "no listed pin or no setup figure"
 awk -v a="$least" -v b="$worst" 'BEGIN { exit (a - b > 0.01 || b - a > 0.01) }' \
@@ -34,7 +34,7 @@ echo "eco_guard: the list's least slack is $least ps, the slow corner's worst se
 # Read the hold round's view, as designed and with the fast corner's slack planted
 pids=()
 for fault in none fast_slack; do
-  ECO_REPAIR=hold ECO_INPUT=$database ECO_SPEF=$spef ECO_GUARD=$out/guard.txt ECO_GUARD_FAULT=$fault \
+  ECO_REPAIR=hold ECO_INPUT=$database ECO_SPEF=$spef ECO_GUARD=$out/guard.pins ECO_GUARD_FAULT=$fault \
     ECO_GUARD_VIEW=$out/view.$fault.txt FLOW_SDC=constraints/fde_func.sdc \
     $openroad flow/tests/eco_guard.tcl > "$out/view.$fault.log" 2>&1 &
   pids+=($!)
@@ -50,7 +50,7 @@ compare() {
     $1 in listed { under++; if ($2 - listed[$1] > 0.005 || listed[$1] - $2 > 0.005) { wrong++; if (wrong <= 3) print "  " $1 " reads " $2 " ps, listed at " listed[$1] " ps" } ; next }
     $2 < guard { wrong++; if (wrong <= 3) print "  " $1 " reads " $2 " ps and is not listed" }
     END { printf "  %d pins, %d listed, %d read wrong\n", pins, under, wrong; exit (wrong > 0 || under < 40) }' \
-    "$out/guard.txt" "$1"
+    "$out/guard.pins" "$1"
 }
 echo "eco_guard: the hold round's view"
 compare "$out/view.none.txt" || fail "the hold round's guard does not read the slow corner's slack"
