@@ -79,7 +79,13 @@ set_output_delay {*}$core -max 500 [get_ports {llr_tdata[*] llr_tvalid llr_tlast
 set_output_delay {*}$core -min $port_hold [get_ports {llr_tdata[*] llr_tvalid llr_tlast}]
 
 # Pass-through
-set_input_delay {*}$core -max 450 [get_ports {pt_in_data[*] pt_in_valid}]
+# The flow sets flow_pass_setup_margin while it repairs at the clock tree and
+# global route. The pt_in_valid select of the 128 hold multiplexers runs from
+# the west pins to registers in the south-east, and its extracted slack moved
+# by 20 ps between two global routes of one placement, so repair aims that far
+# beyond the budget. Sign-off and the hand-off read the budget as it stands.
+set pass_setup [expr {[info exists ::flow_pass_setup_margin] ? $::flow_pass_setup_margin : 0}]
+set_input_delay {*}$core -max [expr {450 + $pass_setup}] [get_ports {pt_in_data[*] pt_in_valid}]
 set_input_delay {*}$core -min $port_hold [get_ports {pt_in_data[*] pt_in_valid}]
 set_output_delay {*}$core -max 450 [get_ports {pt_out_data[*] pt_out_valid}]
 set_output_delay {*}$core -min $port_hold [get_ports {pt_out_data[*] pt_out_valid}]

@@ -206,6 +206,7 @@ proc flow_detailed_route {stage} {
 # unless the stage asks for another margin.
 proc flow_read_sdc {{port_margin 5.0}} {
   set ::flow_port_hold_margin $port_margin
+  set ::flow_pass_setup_margin 20.0
   uplevel #0 [list read_sdc $::env(FLOW_SDC)]
 }
 
