@@ -1,0 +1,167 @@
+R23 to R26: release 3.1, the threshold carry and the ECO stage
+==============================================================
+
+Release 3.0's weight unit added the threshold's rounding constant, 2^25, to
+the 36-bit sum ``s * M`` in 36 bits. The sum fits 36 bits, but the rounded sum
+reaches 2^36 when ``T`` rounds to 1,024, and the carry was lost, so such a set
+got ``T = 0`` and every bit of its blocks decoded as an outer point. Commit
+2604b46 widens the addition to 37 bits (``fde_weight_thresh``) and adds the
+case ``threshold_peak`` to the threshold bench: no noise, an LLR scale of
+4,095 and every bin at (-32768, -32768), so ``s * M`` = 68,701,651,200 and
+``T`` = 1,024. On release 3.0's RTL, ``signoff run --only
+lock,design,coverage`` failed on it:
+
+.. code-block:: text
+
+   ERROR coverage     1 of 2 items passed, 79 s
+           error run: run test=threshold_peak of fde_threshold_tb does not pass: BENCH FAIL
+           threshold_peak: LLRs differ from the model (cycle 3374), after: LLR beat 0 is
+           fdfaf8f0fe05fa0d, tlast 0, expected 01ffd1ff81f021f06
+
+With the mend all 128 beats match. The other rounding additions of the weight
+unit, the multipliers, the butterfly and the demapper were bounded from their
+legal operand ranges, and none can carry out of its width. The weight
+rounding and the butterfly were also proven with sby against the same
+additions in wider arithmetic, and the demapper was simulated for every 16-bit
+value at 1,030 thresholds. Those proofs and sweeps are not project tests.
+
+The same change fixed two faults of the ECO stage. The stage passed a last
+round that still missed a target on to GDS, and sign-off's timing check fails
+on negative slack alone, so a final hold of +1 ps at FF would have signed
+off. ``make timing-targets`` now holds the finished database's figures to the
+stage's targets in ``make signoff``. A hold round loads FF alone, so the guard
+that keeps its delay cells off setup-critical loads read FF setup slack and
+counted no load as long. The round's SS session now lists every input pin
+under the guard's 60 ps, and the hold round reads the list
+(``make eco-guard-test``).
+
+R23: first pass at 2604b46
+--------------------------
+
+R23 was ``make signoff`` at 12 threads on a clean checkout of 2604b46, which
+holds the mend and nothing else new. The ECO stage's round 0 missed setup by
+13.3 ps at the pass-through's first stage, and the setup round that followed
+stopped at its first move:
+
+.. code-block:: text
+
+   round 0  setup_clk        func   slow    -13.28 ps  pt_in_valid -> u_passthru.stage_data[47]_reg/D
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place2347/Y' and net
+   'net2347' at grid (152475, 28785): found route to 1 pins, expected 62
+
+The path is release 3.0's worst one, the ``pt_in_valid`` select of the 128
+hold multiplexers, whose registers stand in the south-east, far from their
+pins. In R22 it met with +9.6 ps. In R23 the route stage's setup repair ended
+at +0.5 ps, and the stage's own report after the reroute read -16.1 ps:
+
+.. code-block:: text
+
+   pt_in_valid (in)                                        35.0   781.9
+   wire1865/Y (BUFx10_ASAP7_75t_SL)                        38.6   820.5
+   _54920_/Y (INVx1_ASAP7_75t_L)                           35.6   856.2
+   _54921_/Y (NAND2x1_ASAP7_75t_SL)                        15.8   872.0
+   place2347/Y (BUFx24_ASAP7_75t_SL)     62 loads, 64.2 fF 33.1   905.1
+   place2345/Y (BUFx3_ASAP7_75t_SL)      slew 153.5 at A  100.9  1006.0
+   _55101_/Y (AO21x1_ASAP7_75t_L)                          19.6  1040.7
+   slack                                                          -13.3
+
+Repair estimates the nets it changes without their global routes, and only
+the reroute that follows shows their real length. A scratch run of the route
+stage on R23's clock tree (4 threads) showed it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``clk`` setup WNS at SS, global-route estimate
+   * - After setup repair
+     - +0.85 ps
+   * - After hold repair
+     - +0.53 ps
+   * - After the reroute
+     - -16.12 ps
+   * - After a second setup repair on the rerouted nets
+     - +0.64 ps
+   * - After the second hold repair and reroute
+     - +0.64 ps
+
+The route stage now repairs twice (commit e2f0e29).
+
+The ECO stage's repair could not change a net that kept its detailed wires,
+because the global router holds no route of such a net. These scratch runs of
+a setup round on R23's routed database, each stopped after repair, found the
+order that works:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Result
+   * - SPEF read, incremental global routing started (R23's stage)
+     - RSZ-0074 at the first move
+   * - The same after a full global route with the wires kept
+     - RSZ-0074 at the first move
+   * - Wires taken off and the design routed globally after the SPEF
+     - Repair starts at -9.47 ps on global-route estimates, not on the SPEF
+   * - Placement estimate before the SPEF
+     - EST-0104, inconsistent parasitics state
+   * - No incremental global routing
+     - The resizer crashes in the router's callbacks (signal 11)
+   * - Wires taken off, design routed globally, then the SPEF read
+     - Repair starts at -13.276 ps, as ``flow/time.sh`` reads, and ends at
+       +5.14 ps with 8 cells resized and 2 cloned
+
+A hold round in the last session, with its targets raised by 8 ps to force
+work, inserted 162 delay cells and ended at +13.0 ps. The ECO session now
+takes the wires off, routes globally and then reads the SPEF (commits
+c854fbb and 28b3436).
+
+R24: two repair passes and a working ECO stage
+----------------------------------------------
+
+R24 was ``make signoff`` at 12 threads on a clean checkout of e2f0e29, with
+the ECO stage of 28b3436 copied in before that stage started. The route
+stage's second pass ended at +0.6 ps on its estimate, and extraction read
+-0.99 ps on the same path. The ECO stage then worked, but met setup in no
+round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - ``clk`` setup at SS
+     - Hold at FF
+     - Repair that followed
+   * - 0
+     - -0.99 ps, ``pt_in_valid`` to ``stage_data[62]``
+     - +4.19 ps
+     - setup: 2 cells resized, 2 cloned, +3.98 ps on the round's SPEF
+   * - 1
+     - +10.65 ps
+     - +0.85 ps, scan link into ``eng_wr_data[32]_reg/SI``
+     - hold: 13 delay cells, +5.01 ps, guard list of 2,553 pins
+   * - 2
+     - -10.32 ps, ``pt_in_valid`` to ``stage_data[56]``
+     - +5.29 ps
+     - setup (the run was stopped here)
+
+The hold round's delay cells lay elsewhere. Each round routes the whole
+design again from a new global route, and that alone moved the select of
+the 128 hold multiplexers by about 20 ps. Round 1 is the case that
+``make timing-targets`` exists for: setup met, hold at +0.85 ps at FF.
+``flow/targets.sh`` fails on it, and sign-off's timing check, which fails on
+negative slack alone, would have passed it:
+
+.. code-block:: text
+
+   targets: hold func fast 0.85 ps, under the 2 ps target
+   targets: hold shift fast 0.85 ps, under the 2 ps target
+   targets: hold
+
+The select runs from the west pins to registers in the south-east, so its
+long nets carry most of the spread. The constraints now take a flow-only
+margin on the ``pt_in`` input delays (``flow_pass_setup_margin``, 20 ps),
+which the clock and route stages repair to, while sign-off, the ECO stage
+and the hand-off read the 450 ps budget (commit 5891668). On R24's clock tree
+the route stage then ended at +24.5 ps on that path against the budget, on
+its global-route estimate.

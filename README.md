@@ -274,16 +274,19 @@ The flow's stages are Tcl scripts in `flow/`: synthesis with Yosys, then
 floorplan (macros, pins and the scan swap), power grid, placement with scan
 stitching by position, clock trees (the `clk` tree balanced node by node, the
 memories hung on it, `cfg_clk` delayed to 17 ps under `clk`'s estimated
-mean, and the scan chains restitched by clock leaf), global and detailed
-routing with fill and antenna repair, an ECO stage and
-the finish. The ECO stage (`flow/eco.sh`) works in rounds. Each round
-extracts the routed database (`flow/extract.tcl`) and times it as sign-off
-does, one corner and mode to an OpenSTA session (`flow/time.sh`, SS and FF in
-modes `func` and `shift`). Where setup is under 0 ps, hold under +2 ps, or
-hold at a port register or between `clk` and `cfg_clk` under +5 ps, the round repairs the design in a
-session of the corner concerned (`flow/eco.tcl`), legalises only the cells
-that repair added or resized, routes the whole design again from its global
-routes, and hands the result to the next round. A hold round loads FF
+mean, and the scan chains restitched by clock leaf), global routing with two
+passes of setup and hold repair (the second on the rerouted nets), detailed
+routing with fill and antenna repair, an ECO stage and the finish. The ECO
+stage (`flow/eco.sh`) works in rounds. Each round extracts the routed
+database (`flow/extract.tcl`) and times it as sign-off does, one corner and
+mode to an OpenSTA session (`flow/time.sh`, SS and FF in modes `func` and
+`shift`). Where setup is under 0 ps, hold under +2 ps, or hold at a port
+register or between `clk` and `cfg_clk` under +5 ps, the round repairs the
+design in a session of the corner concerned (`flow/eco.tcl`). That session
+takes the wires off, routes the design globally and then reads the round's
+SPEF, so that repair starts from the round's own figures and can change any
+net. The round legalises only the cells that repair added or resized, routes
+the whole design in detail, and hands the result to the next round. A hold round loads FF
 alone, so the guard that keeps its delay cells off loads with under 60 ps of
 setup slack reads each pin's SS slack from a list that the round's SS session
 writes (`make eco-guard-test` checks that it does). The stage passes the first
