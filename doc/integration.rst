@@ -9,14 +9,15 @@ bus through from west to east. The ports and registers are specified in the
 Grassland-FDE interface document, and the arithmetic in the Grassland-FDE
 specification.
 
-The block comes in two speed grades with the same ports, function and cycle
-counts. Release 3.0 runs ``clk`` at 1.2 GHz (0.833 ns) and ``cfg_clk`` at
-600 MHz (1.666 ns). Release 2.0 runs them at 1.0 GHz and 500 MHz. These notes
-describe release 3.0, commit c964844. Its measured figures come from run R22,
-its release run: ``make signoff`` on a clean checkout of that commit with an
-empty build folder and HOME, which gave ``SIGNOFF PASS`` in modes ``func`` and
-``shift`` at SS, TT and FF, with the project's own checks and self-tests
-passing. Release 2.0 is commit df52e55, and its figures come from its release
+The block comes in two speed grades with the same ports and cycle counts.
+Release 3.1 runs ``clk`` at 1.2 GHz (0.833 ns) and ``cfg_clk`` at 600 MHz
+(1.666 ns). Release 2.0 runs them at 1.0 GHz and 500 MHz. Release 3.1 replaces
+release 3.0 (commit c964844), which is withdrawn because of a fault in its
+weight unit (section Choosing a grade). These notes describe release 3.1,
+commit RELEASE31. Its measured figures come from run R25: ``make signoff`` on
+a clean checkout of commit 5891668 with an empty build folder and HOME, which
+gave ``SIGNOFF PASS`` in modes ``func`` and ``shift`` at SS, TT and FF, with
+the project's own checks and self-tests passing. Release 2.0 is commit df52e55, and its figures come from its release
 run R14. Each table names its run and source, and the runs are recorded in
 ``runs/``. Section Choosing a grade compares the two grades.
 
@@ -29,9 +30,9 @@ Deliverables
 ``make handoff`` builds the block from a clean checkout to GDS and collects the
 hand-off in ``build/handoff/``. ``make handoff-check`` then reads it back as
 you will (see Hand-off check below). Each grade's hand-off is built at its own
-commit, c964844 for release 3.0 and df52e55 for release 2.0.
+commit, RELEASE31 for release 3.1 and df52e55 for release 2.0.
 
-.. list-table:: Hand-off files, run R22 (``make handoff``, ``MANIFEST.txt``)
+.. list-table:: Hand-off files, run R25 (``make handoff``, ``MANIFEST.txt``)
    :header-rows: 1
    :widths: 24 40 18 18
 
@@ -103,7 +104,7 @@ The block is a rectangle with its origin at the lower left corner. The core
 starts 1.08 um in from every edge. Both grades share this outline and every
 pin position.
 
-.. list-table:: Outline, run R22 (``fde.lef``, ``6_final.def``)
+.. list-table:: Outline, run R25 (``fde.lef``, ``6_final.def``)
    :header-rows: 1
    :widths: 40 60
 
@@ -119,7 +120,7 @@ pin position.
 Pins are placed by interface. The span below is measured along the pin's
 edge, from the block's origin.
 
-.. list-table:: Signal pins of the abstract, run R22 (``make handoff-check``)
+.. list-table:: Signal pins of the abstract, run R25 (``make handoff-check``)
    :header-rows: 1
    :widths: 12 40 10 10 28
 
@@ -180,7 +181,7 @@ straight across the chip past the block. Inside the block signals are routed
 on M2 to M7, within the specification's M1 to M7. The abstract blocks M1 to M8
 over the whole block, so the chip may route nothing across it on those
 layers. It also covers the whole block on the kit's LVTN, LVTP, SLVTN and
-SLVTP implant layers, because release 3.0 uses a few SLVT cells. M9 is open,
+SLVTP implant layers, because release 3.1 uses a few SLVT cells. M9 is open,
 and over the block it may carry only the chip's supply straps, which must
 land on the block's supply pins.
 
@@ -191,7 +192,7 @@ between them. The supply pins are the M9 straps. They run from y 1.071 to
 the block's edge, because the block's M8 straps take their place inside. The
 offsets below are strap centres from the block's origin.
 
-.. list-table:: Supply straps, run R22 (``fde.lef``, ``6_final.def``)
+.. list-table:: Supply straps, run R25 (``fde.lef``, ``6_final.def``)
    :header-rows: 1
    :widths: 12 14 14 30 30
 
@@ -242,7 +243,7 @@ figures are midway between early and late arrival with the block's 5% derates
 and are given for registers and SRAM clock pins together. The last column
 covers the registers that face a port.
 
-.. list-table:: Insertion delay from the clock port, run R22 (``make clock-report``)
+.. list-table:: Insertion delay from the clock port, run R25 (``make clock-report``)
    :header-rows: 1
    :widths: 12 10 18 30 30
 
@@ -253,46 +254,46 @@ covers the registers that face a port.
      - Port registers (ps)
    * - ``clk``
      - SS
-     - 274.0
-     - 246.0 to 296.1
-     - 254.0 to 290.4
+     - 276.1
+     - 243.8 to 298.8
+     - 255.7 to 290.3
    * - ``clk``
      - TT
-     - 201.5
-     - 181.2 to 218.5
-     - 188.4 to 216.1
+     - 203.2
+     - 181.9 to 222.3
+     - 188.3 to 214.4
    * - ``clk``
      - FF
-     - 160.8
-     - 144.6 to 175.1
-     - 151.7 to 175.1
+     - 162.4
+     - 147.5 to 179.4
+     - 150.3 to 171.5
    * - ``cfg_clk``
      - SS
      - 272.1
-     - 270.2 to 275.5
-     - 270.2 to 275.5
+     - 267.7 to 275.4
+     - 267.7 to 275.4
    * - ``cfg_clk``
      - TT
-     - 200.7
-     - 199.2 to 203.2
-     - 199.2 to 203.2
+     - 200.3
+     - 196.7 to 203.0
+     - 196.7 to 203.0
    * - ``cfg_clk``
      - FF
-     - 158.9
-     - 157.6 to 161.0
-     - 157.6 to 161.0
+     - 158.1
+     - 154.9 to 160.7
+     - 154.9 to 160.7
 
-The earliest ``clk`` sinks are the SRAM clock pins (246.0 to 266.4 ps at SS).
+The earliest ``clk`` sinks are the SRAM clock pins (243.8 to 268.6 ps at SS).
 The block balances ``cfg_clk`` to ``clk`` inside, and their mean insertion
-delays differ by 1.9 ps at most, so the two ports should see their rising
-edges together. Release 3.0 allows you 30 ps of skew between the ``clk`` and
+delays differ by 4.2 ps at most, so the two ports should see their rising
+edges together. Release 3.1 allows you 30 ps of skew between the ``clk`` and
 ``cfg_clk`` ports, either way and including the divider's own. Its functional
 constraints time every path between the two clocks with 30 ps of setup and
 hold uncertainty on top of the configuration clock's own (90 ps for setup and
 38 ps for hold), and the route and ECO stages repair against those figures.
 The table below gives the slack between the clocks with that uncertainty.
 
-.. list-table:: Slack between the clocks with 30 ps of added uncertainty, run R22 (``make interclock-report``)
+.. list-table:: Slack between the clocks with 30 ps of added uncertainty, run R25 (``make interclock-report``)
    :header-rows: 1
    :widths: 28 14 20 20 18
 
@@ -303,24 +304,24 @@ The table below gives the slack between the clocks with that uncertainty.
      - Missed
    * - ``cfg_clk`` to ``clk``
      - 18
-     - +19.01
-     - +365.10
+     - +21.24
+     - +432.43
      - none
    * - ``clk`` to ``cfg_clk``
      - 32
      - +7.99
-     - +285.75
+     - +350.29
      - none
 
-The tightest hold, from ``last_started[14]_reg`` to ``axil_rdata[14]_reg``,
+The tightest hold, from ``last_started[10]_reg`` to ``axil_rdata[10]_reg``,
 keeps 8.0 ps beyond the 30 ps allowance at FF. The route and ECO stages keep
 at least +5 ps there for the difference between the block's own timing and a
 flat timing of your chip, so do not count on it for more port skew.
 
 The constraints drive each clock port through ``BUFx4_ASAP7_75t_R`` from an
-ideal edge. With the hand-off SDC that gives a slew of 50.22 ps at SS and
-29.25 ps at FF at the first pins of the ``clk`` tree, and 15.46 ps and 6.92 ps
-on ``cfg_clk`` (run R22, ``make handoff-check``). Your clock should arrive no
+ideal edge. With the hand-off SDC that gives a slew of 48.04 ps at SS and
+27.81 ps at FF at the first pins of the ``clk`` tree, and 15.42 ps and 6.90 ps
+on ``cfg_clk`` (run R25, ``make handoff-check``). Your clock should arrive no
 slower than that. The timing views were written with an ideal edge at the
 clock ports, so a slower edge shifts every arc by what it adds to the delay of
 the tree's first buffer.
@@ -329,11 +330,11 @@ Port timing
 -----------
 
 Every port is timed against a budget from the mean clock arrival at the
-block's registers. The part outside the block is yours. Release 3.0 keeps
+block's registers. The part outside the block is yours. Release 3.1 keeps
 release 2.0's outside budgets in picoseconds, so the shorter periods come out
 of the part inside the block.
 
-.. list-table:: Port budgets from the mean clock arrival, release 3.0 (``constraints/fde_func.sdc``, ``constraints/fde_shift.sdc``, as run R22's hand-off SDC holds them)
+.. list-table:: Port budgets from the mean clock arrival, release 3.1 (``constraints/fde_func.sdc``, ``constraints/fde_shift.sdc``, as run R25's hand-off SDC holds them)
    :header-rows: 1
    :widths: 34 14 16 18 18
 
@@ -390,17 +391,18 @@ The minimum delay of every port is 0 ps from the same reference. Your inputs
 may change at the mean clock arrival and no earlier. Inputs are driven by
 ``BUFx4_ASAP7_75t_R`` and outputs load 10 fF. The hand-off SDC files name the
 register nearest the mean arrival as each delay's ``-reference_pin``, so they
-read in any STA without the project's Tcl procedures. In run R22 they name
-``u_weight.g_lane[4].lane_q[10]_reg/CLK`` for ``clk`` and
-``axil_rdata[11]_reg/CLK`` for ``cfg_clk`` in ``func``, and
-``eng_wgt_rd_addr[0]_reg/CLK`` and ``axil_rdata[11]_reg/CLK`` in ``shift``.
+read in any STA without the project's Tcl procedures. In run R25 they name
+``u_engine.u_butterfly.odd_diff_re[5]_reg/CLK`` for ``clk`` and
+``u_regs.data_held_reg/CLK`` for ``cfg_clk`` in ``func``, and
+``u_engine.g_cmul[0].u_cmul.g_four.u_ii.one[3]_reg/CLK`` and
+``u_regs.data_held_reg/CLK`` in ``shift``.
 The names change whenever the layout does.
 
 The table below gives the worst slack of each interface with the hand-off SDC,
 setup at SS and hold at FF. The hold figures are the margin that your clock
 skew to the block may use up at its port registers.
 
-.. list-table:: Port slack with the hand-off SDC, mode ``func``, run R22 (``make handoff-check``)
+.. list-table:: Port slack with the hand-off SDC, mode ``func``, run R25 (``make handoff-check``)
    :header-rows: 1
    :widths: 24 19 19 19 19
 
@@ -410,51 +412,54 @@ skew to the block may use up at its port registers.
      - Output setup, SS (ps)
      - Output hold, FF (ps)
    * - Samples
-     - +79.99
-     - +5.61
-     - +169.13
-     - +85.49
+     - +88.24
+     - +34.51
+     - +193.39
+     - +68.27
    * - Channel link
-     - +225.10
-     - +15.64
-     - +259.87
-     - +51.87
+     - +146.29
+     - +17.13
+     - +257.17
+     - +51.26
    * - LLRs
-     - +33.13
-     - +10.21
-     - +43.00
-     - +54.08
+     - +6.52
+     - +13.17
+     - +18.70
+     - +52.26
    * - Pass-through
-     - +8.45
-     - +16.28
-     - +127.26
-     - +49.95
+     - +51.22
+     - +11.43
+     - +124.62
+     - +52.53
    * - AXI4-Lite
-     - +285.59
-     - +24.35
-     - +300.01
-     - +51.08
+     - +288.14
+     - +21.74
+     - +281.73
+     - +49.02
    * - Resets
-     - +34.46
-     - +14.00
+     - +51.34
+     - +13.61
      -
      -
    * - Scan
-     - +48.04
-     - +18.17
-     - +35.33
-     - +70.85
+     - +46.24
+     - +22.55
+     - +55.94
+     - +60.27
 
-The tightest functional input is ``pt_in_valid``, which selects the hold
-multiplexers of the pass-through's first stage (section Pass-through). Next
-come ``llr_tready`` at the clock gate of the LLR output and ``rst_n`` at a
-copy of the reset synchronizer's second stage. Among the outputs
-``scan_out[1]`` and ``llr_tlast`` have the least margin. The tightest hold is
-``smp_tvalid`` at +5.61 ps, and ``llr_tready`` follows at +10.21 ps. The
-flow's own timing, which picks the reference register at each corner alone as
-sign-off does, read ``smp_tvalid`` at +5.33 ps, because the hand-off SDC names
-one register for SS and FF together. In ``shift`` every port has at least
-+5,630.70 ps of setup at SS and +4.93 ps of hold at FF (``smp_tvalid`` again).
+The tightest input is ``llr_tready`` at the clock gate of the LLR output. It
+is the worst setup path of the whole block at SS, with +6.4 ps in sign-off,
+so your ``llr_tready`` must arrive within its 500 ps budget with no allowance
+for lateness. Next, with far more margin, come ``pt_in_valid`` at the hold
+multiplexers of the pass-through's first stage (section Pass-through) and
+``rst_n`` at a copy of the reset synchronizer's second stage. Among the
+outputs ``llr_tvalid`` and ``scan_out[6]`` have the least margin. The tightest
+hold is ``pt_in_data[9]`` at +11.43 ps, and ``llr_tready`` follows at
++13.17 ps. The flow's own timing, which picks the reference register at each
+corner alone as sign-off does, read ``pt_in_data[9]`` at +11.38 ps, because
+the hand-off SDC names one register for SS and FF together. In ``shift`` every
+port has at least +5,659.56 ps of setup at SS (``smp_tvalid``) and +11.46 ps
+of hold at FF (``pt_in_data[9]``).
 
 The timing views hold the block's arcs at their corner as ``write_timing_model``
 writes them, with these conditions:
@@ -466,8 +471,8 @@ writes them, with these conditions:
   92.16 fF, and each output's table holds the arrival and slew at the pin
   itself. ``write_timing_model`` alone models an output by its last cell and
   leaves out the wire to the pin, which would have made its clock-to-output
-  up to 2.1 ps early at 1.44 fF and 16.1 ps at 92.16 fF at SS, and 1.1 ps and
-  15.6 ps at FF in run R22 (``flow/views.tcl`` prints these as it writes each
+  up to 2.6 ps early at 1.44 fF and 14.9 ps at 92.16 fF at SS, and 1.3 ps and
+  13.8 ps at FF in run R25 (``flow/views.tcl`` prints these as it writes each
   view).
 * The clock pins carry ``min_clock_tree_path`` and ``max_clock_tree_path``
   arcs, the nominal insertion delay to the earliest and latest sink.
@@ -484,7 +489,7 @@ control register of the domain synchronously, because the kit's scan flops
 have no asynchronous reset. Your reset may therefore be asynchronous to the
 clock, as long as it stays low long enough.
 
-.. list-table:: Resets, release 3.0, checked in run R22 by the bench runs ``test=reset_core``, ``test=reset_cfg`` and ``test=reset_min`` on the RTL and both netlists (sign-off)
+.. list-table:: Resets, release 3.1, checked in run R25 by the bench runs ``test=reset_core``, ``test=reset_cfg`` and ``test=reset_min`` on the RTL and both netlists (sign-off)
    :header-rows: 1
    :widths: 20 16 64
 
@@ -513,17 +518,18 @@ Resets, gives the cycle-by-cycle behaviour, which is the same in both grades.
 The minimum lengths are the same number of cycles as in release 2.0 (4 ns and
 8 ns there).
 
-In release 3.0 the synchronizer's second stage is copied once per load group,
+In release 3.1 the synchronizer's second stage is copied once per load group,
 six copies on ``clk`` and two on ``cfg_clk``, so that no group, such as the
 ready and valid gating at one edge of the block, waits at the far end of one
 large reset buffer tree. Every copy takes the same first stage and the same
 clear from the port, so all copies change at the same edge and the ports see
-the reset timing of a single synchronizer, as in release 2.0. The copies are kept through synthesis, which
-counts them (``8 of 8 reset synchronizer second-stage copies`` in run R22's
-``make synth``). The Grassland-FDE specification, section Clocks, resets and
-scan, lists each copy with its loads. Because ``rst_n`` also clears every copy
-directly, its latest endpoint is a second stage, the copy that serves the
-pass-through, with +34.46 ps of setup at SS (table above).
+the reset timing of a single synchronizer, as in release 2.0. The copies are
+kept through synthesis, which counts them (``8 of 8 reset synchronizer
+second-stage copies`` in run R25's ``make synth``). The Grassland-FDE
+specification, section Clocks, resets and scan, lists each copy with its
+loads. Because ``rst_n`` also clears every copy directly, its latest endpoint
+is a second stage, the copy that serves the pass-through, with +51.34 ps of
+setup at SS (table above).
 
 Pass-through
 ------------
@@ -537,15 +543,16 @@ the last valid word. While the core is in reset ``pt_out_valid`` is low and
 ends sit at the same height on the west and east edges, in the block's south
 band.
 
-In release 3.0 the first stage is clocked every cycle and keeps its word
+In release 3.1 the first stage is clocked every cycle and keeps its word
 through a hold multiplexer per bit, selected by ``pt_in_valid`` or the core
 reset. Release 2.0 gated that stage's clock with ``pt_in_valid`` instead. The
 behaviour at the ports is the same, but ``pt_in_valid`` now drives the select
 of 128 multiplexers through a buffer tree, and that path sets the port's
-budget. It is the worst setup path of the whole block at SS in run R22, with
-+9.57 ps in sign-off and +8.45 ps with the hand-off SDC.
+budget. In run R25 it keeps +51.22 ps at SS with the hand-off SDC, into
+``u_passthru.stage_data[123]_reg/D``. The table gives the steps of this path
+as run R22 timed it.
 
-.. list-table:: Worst setup path at SS, ``pt_in_valid`` to ``u_passthru.stage_data[126]_reg/D``, run R22 (finish stage timing, ``6_final.time.func.slow.rpt``)
+.. list-table:: Setup path at SS, ``pt_in_valid`` to ``u_passthru.stage_data[126]_reg/D``, run R22 (finish stage timing, ``6_final.time.func.slow.rpt``)
    :header-rows: 1
    :widths: 52 24 24
 
@@ -581,9 +588,10 @@ budget. It is the worst setup path of the whole block at SS in run R22, with
      -
      - +9.6
 
-Your ``pt_in_valid`` must therefore arrive within its 450 ps budget with no
-allowance for lateness. The data bits reach their multiplexers with far more
-margin, and the second stage is still clock-gated by the registered valid.
+Your ``pt_in_valid`` must arrive within its 450 ps budget all the same,
+because the margin belongs to this layout and can change with it. The data
+bits reach their multiplexers with far more margin, and the second stage is
+still clock-gated by the registered valid.
 
 Power
 -----
@@ -595,10 +603,10 @@ the power of the sustained workload (bench run ``test=workload``) at TT,
 block and the chip's grid together. The block's own drop is held to 1.6% per
 rail, so your grid may drop 1.4% (9.8 mV) between your bumps and the block's
 pins at the current below. The current is sign-off's power divided by
-0.70 V. The power goal of release 3.0 is 84.0 mW, so size your grid for
+0.70 V. The power goal of release 3.1 is 84.0 mW, so size your grid for
 120 mA per rail.
 
-.. list-table:: Current and static IR drop per rail at 1.2 GHz, run R22 (sign-off, checks ``power`` and ``ir``)
+.. list-table:: Current and static IR drop per rail at 1.2 GHz, run R25 (sign-off, checks ``power`` and ``ir``)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -608,13 +616,13 @@ pins at the current below. The current is sign-off's power divided by
      - Block's share
      - Left for the chip's grid
    * - VDD
-     - 119 mA (83.6 mW)
-     - 1.29% (9.03 mV)
+     - 119 mA (83.4 mW)
+     - 1.30% (9.08 mV)
      - 1.6% (11.2 mV)
      - 1.4% (9.8 mV)
    * - VSS
-     - 119 mA (83.6 mW)
-     - 1.33% (9.32 mV)
+     - 119 mA (83.4 mW)
+     - 1.34% (9.37 mV)
      - 1.6% (11.2 mV)
      - 1.4% (9.8 mV)
 
@@ -672,7 +680,7 @@ placement. In shift you hold ``scan_en`` at 1 and run both clocks at 100 MHz
 with their rising edges aligned. ``scan_en`` also opens every clock gate
 through its test enable. In functional operation you hold ``scan_en`` at 0.
 
-.. list-table:: Scan chains, run R22 (``fde_scan_chains.txt``, ``make scan-sim``)
+.. list-table:: Scan chains, run R25 (``fde_scan_chains.txt``, ``make scan-sim``)
    :header-rows: 1
    :widths: 24 16 20 40
 
@@ -682,7 +690,7 @@ through its test enable. In functional operation you hold ``scan_en`` at 0.
      - Note
    * - 0 to 22
      - ``clk``
-     - 233 to 252 each
+     - 235 to 249 each
      - Restitched by clock leaf of the tree
    * - 23
      - ``cfg_clk``
@@ -690,10 +698,10 @@ through its test enable. In functional operation you hold ``scan_en`` at 0.
      - Every ``cfg_clk`` flop
 
 Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, and the 24 chains
-hold 5,637 flops. The longest chain (chain 17) loads in 252 cycles, 2.52 us at
-100 MHz. The kit's scan flop ``SDFHx1_ASAP7_75t_L`` has only an inverting
-output (QN), so a chain with an odd number of flops inverts. Chains 0, 2, 3,
-4, 10, 13, 14, 20 and 21 deliver the complement of what was shifted in, and
+hold 5,644 flops. The longest chains (chains 6 and 8) load in 249 cycles,
+2.49 us at 100 MHz. The kit's scan flop ``SDFHx1_ASAP7_75t_L`` has only an
+inverting output (QN), so a chain with an odd number of flops inverts. Chains
+2 to 13, 15, 18, 20 and 22 deliver the complement of what was shifted in, and
 the others deliver it unchanged. ``fde_scan_chains.txt`` lists each chain on a
 line ``chain k scan_in[k] scan_out[k] clock flops inverted``, followed by the
 chain's flops from ``scan_in`` to ``scan_out``. Use it for pattern generation
@@ -712,7 +720,7 @@ the metal layers alone. Four grid points next to the macros (islands 4_5,
 and ``XOR2x2``, two ``AO22x1`` (a multiplexer with an inverter on its select)
 and a ``TIELOx1`` and ``TIEHIx1`` that tie the island's inputs. Every point of
 the standard-cell rows is within 24.1 um (Manhattan) of a spare of each kind
-(run R22, floorplan stage). The specification's section Spare cells gives the
+(run R25, floorplan stage). The specification's section Spare cells gives the
 reasons for the mix.
 
 The cells are named by island, column and row counted from the south-west
@@ -758,9 +766,9 @@ These items are open:
   timing commonly reads hold at a block's ports a few ps worse than the
   block's own, and the flow holds the port registers to at least +5 ps of hold
   at FF to absorb that. The finish stage's timing at FF in mode ``func`` read
-  +5.33 ps from the inputs (``smp_tvalid``) and +50.22 ps to the outputs
-  (``pt_out_data[32]``) in run R22. With the hand-off SDC ``smp_tvalid`` reads
-  +4.93 ps in ``shift``, 0.07 ps under that margin.
+  +11.38 ps from the inputs (``pt_in_data[9]``) and +49.03 ps to the outputs
+  (``axil_rdata[2]``) in run R25, and the hand-off SDC gives the inputs at
+  least +11.43 ps in either mode.
 * The timing views are of mode ``func`` only. Time scan shift with the
   netlist, ``fde.spef`` and ``fde_shift.sdc``.
 * The timing views assume an ideal slew at every input. With the SDC's driver
@@ -798,12 +806,13 @@ block's sample beats instead, ``fde.frame_block(beats)`` gives the transform
 data, ``fde.equalize(data, weight_set.weights)`` the equalized symbols and
 ``fde.llr_beats(fde.demap(symbols, weight_set.threshold, mod16))`` the LLR
 beats. Compare them with the block's ``llr_tdata`` beat for beat. The model
-sends an LLR of -32 as -31, as releases 2.0 and 3.0 do, so every lane lies in
+sends an LLR of -32 as -31, as releases 2.0 and 3.1 do, so every lane lies in
 the range -31 to 31. A block uses the weight set that is current when it
 starts, so send the set with a target at or before the block's number
 (register ``BLOCK``) and wait for ``WEIGHTS.CURRENT_VALID``, or compare
 against zero weights (``weight_set=None``) before any set. The model serves
-both grades, because they compute the same results in the same cycles.
+both grades, because they compute the same results in the same cycles, apart
+from release 2.0's threshold fault (section Choosing a grade).
 ``model/check.py`` runs the project's own model checks and needs the whole
 repository.
 
@@ -841,14 +850,14 @@ check to fail on each, in the named item and no other. It removes the pin
 one setup arc 2 ps longer in ``fde_SS.lib`` and adds an SDC line that names a
 port the block does not have.
 
-.. list-table:: Hand-off check, run R22 (``make handoff-check``, ``make handoff-check-selftest``)
+.. list-table:: Hand-off check, run R25 (``make handoff-check``, ``make handoff-check-selftest``)
    :header-rows: 1
    :widths: 40 60
 
    * - Check
      - Result
    * - ``make handoff-check``
-     - PASS, 55 items and none failed, in 122 s on 12 threads. 2,252 arcs
+     - PASS, 55 items and none failed, in 144 s on 12 threads. 2,252 arcs
        compared at SS and at FF, the worst 0.001 ps from the block's timing
    * - ``make handoff-check-selftest``
      - PASS. Each of the four damaged copies failed its own item and no other
@@ -856,39 +865,49 @@ port the block does not have.
 Choosing a grade
 ----------------
 
-Both grades have the same ports, pins, outline, registers, function and cycle
-counts, so the RTL of your chip and its tests do not depend on the grade.
-Release 3.0 (commit c964844) runs ``clk`` at up to 1.2 GHz and release 2.0
+Both grades have the same ports, pins, outline, registers and cycle counts,
+and they compute the same results except for the threshold fault below, so
+the RTL of your chip and its tests do not depend on the grade. Release 3.1
+(commit RELEASE31) runs ``clk`` at up to 1.2 GHz and release 2.0
 (commit df52e55) at up to 1.0 GHz, each with ``cfg_clk`` at half the rate.
 Each grade's hand-off comes from its own commit and its own layout, so take
 the abstract, the timing views, the SDC files, the netlist and the scan chain
 list of one grade together and never mix them.
 
-Release 3.0 draws more power and current, 83.6 mW and 119 mA per rail at TT
+Release 3.1 draws more power and current, 83.4 mW and 119 mA per rail at TT
 on the workload against release 2.0's 68.8 mW and 98 mA, each at its own clock
 rate. A chip that runs ``clk`` at 1.0 GHz may use either grade. With release
-3.0 it gains setup margin from the longer period, but hold does not depend on
-the period, so release 3.0's own hold figures apply (at FF, +5.61 ps at the
+3.1 it gains setup margin from the longer period, but hold does not depend on
+the period, so release 3.1's own hold figures apply (at FF, +11.43 ps at the
 ports and +7.99 ps between the clocks, against release 2.0's +9.53 ps and
 +16.34 ps). Its port budgets are those of its own SDC, with the same outside
-delays as release 2.0. Release 3.0's power at 1.0 GHz has not been measured.
+delays as release 2.0. Release 3.1's power at 1.0 GHz has not been measured.
 Release 2.0's own notes, with run R14's figures throughout, are this file at
 commit d31cc28.
 
-Release 2.0 against release 3.0
+Release 2.0 carries a fault in the weight unit, which the withdrawn release
+3.0 shares. After the last bin the unit adds the rounding constant 2^25 to the
+36-bit sum ``s * M`` in 36 bits, and the carry is lost. A set with ``s * M``
+of 2^36 - 2^25 or more, whose threshold rounds to 1,024, therefore gets
+``T`` = 0, and every bit of its blocks is decoded as an outer point. A chip
+that takes release 2.0 must keep ``s * M`` below 2^36 - 2^25, so that ``T`` is
+at most 1,023. Release 3.1 adds in 37 bits and gives ``T`` = 1,024 there, as
+the reference model does.
+
+Release 2.0 against release 3.1
 -------------------------------
 
 The table lists the figures that change for you between the grades. The
 ports, pin positions, outline, register map, reset behaviour, LLR range and
 cycle counts do not change.
 
-.. list-table:: Release 2.0 against release 3.0, runs R14 and R22
+.. list-table:: Release 2.0 against release 3.1, runs R14 and R25
    :header-rows: 1
    :widths: 24 26 26 24
 
    * - Item
      - Release 2.0 (run R14)
-     - Release 3.0 (run R22)
+     - Release 3.1 (run R25)
      - Source
    * - Periods, ``clk`` and ``cfg_clk``
      - 1.000 and 2.000 ns
@@ -900,48 +919,48 @@ cycle counts do not change.
      - ``constraints/``
    * - Mean insertion delay, ``clk`` at SS, TT and FF
      - 278.4, 204.4 and 163.0 ps
-     - 274.0, 201.5 and 160.8 ps
+     - 276.1, 203.2 and 162.4 ps
      - ``make clock-report``
    * - Mean insertion delay, ``cfg_clk`` at SS, TT and FF
      - 271.4, 199.6 and 157.4 ps
-     - 272.1, 200.7 and 158.9 ps
+     - 272.1, 200.3 and 158.1 ps
      - ``make clock-report``
    * - ``clk`` port registers at SS
      - 253.7 to 303.3 ps
-     - 254.0 to 290.4 ps
+     - 255.7 to 290.3 ps
      - ``make clock-report``
    * - Hold between the clocks at FF, ``cfg_clk`` to ``clk`` and ``clk`` to
        ``cfg_clk``, 38 ps of uncertainty
      - +21.29 and +16.34 ps
-     - +19.01 and +7.99 ps
+     - +21.24 and +7.99 ps
      - ``make interclock-report``
    * - Clock port slew at SS, ``clk`` and ``cfg_clk``, hand-off SDC
      - 47.99 and 15.43 ps
-     - 50.22 and 15.46 ps
+     - 48.04 and 15.42 ps
      - ``make handoff-check``
    * - Clock port slew at FF, ``clk`` and ``cfg_clk``, hand-off SDC
      - 27.77 and 6.90 ps
-     - 29.25 and 6.92 ps
+     - 27.81 and 6.90 ps
      - ``make handoff-check``
    * - Tightest input hold at FF, hand-off SDC, ``func``
      - +9.53 ps (``pt_in_data[57]``)
-     - +5.61 ps (``smp_tvalid``)
+     - +11.43 ps (``pt_in_data[9]``)
      - ``make handoff-check``
    * - Tightest input setup at SS, hand-off SDC, ``func``
      - +52.99 ps (``pt_in_valid`` at the first stage's clock gate)
-     - +8.45 ps (``pt_in_valid`` at the hold multiplexers)
+     - +6.52 ps (``llr_tready`` at the LLR output's clock gate)
      - ``make handoff-check``
    * - Worst setup and hold slack, sign-off
      - +49.4 ps at SS and +6.1 ps at FF
-     - +9.6 ps at SS and +3.8 ps at FF
+     - +6.4 ps at SS and +5.1 ps at FF
      - sign-off
    * - Power at TT on the workload, current per rail
      - 68.80 mW, 98 mA
-     - 83.61 mW, 119 mA
+     - 83.41 mW, 119 mA
      - sign-off
    * - Static IR drop of the block, VDD and VSS
      - 1.57% and 1.60% at 1.0 GHz
-     - 1.29% and 1.33% at 1.2 GHz
+     - 1.30% and 1.34% at 1.2 GHz
      - sign-off
    * - M8 supply straps inside the block
      - 7 VSS and 7 VDD, 21.6 um apart
@@ -963,27 +982,31 @@ cycle counts do not change.
      - clock-gated by ``pt_in_valid``
      - clocked every cycle, hold multiplexer on ``pt_in_valid``
      - RTL
+   * - Threshold rounding in the weight unit
+     - 36 bits (section Choosing a grade)
+     - 37 bits
+     - RTL
    * - Scan chains
      - ``clk`` chains 217 to 238 flops, ``cfg_clk`` chain 83, 5,392 flops,
        loaded in 238 cycles
-     - ``clk`` chains 233 to 252 flops, ``cfg_clk`` chain 84, 5,637 flops,
-       loaded in 252 cycles
+     - ``clk`` chains 235 to 249 flops, ``cfg_clk`` chain 84, 5,644 flops,
+       loaded in 249 cycles
      - ``fde_scan_chains.txt``
    * - Synthesized cells
      - 38,634
-     - 39,812
+     - 39,927
      - sign-off
    * - Placed cells without taps and fill, their area
      - 42,175, 5,677.3 um²
-     - 43,051, 5,873.9 um²
+     - 43,426, 5,907.2 um²
      - sign-off
    * - Utilization
      - 45.23%
-     - 45.98%
+     - 46.10%
      - sign-off
    * - SLVT cells
      - 0
-     - 67 (0.2%)
+     - 51 (0.1%)
      - ``make slvt``
    * - Sign-off
      - ``SIGNOFF PASS``, 29 checks
