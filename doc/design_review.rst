@@ -363,7 +363,9 @@ multipliers' Booth selects, splits or copies the other failing selects,
 copies the reset synchronizer's second stage, takes the pass-through's first
 stage off its clock gate and adds SLVT on the paths that remain. The plan got
 the same review, aimed at cases in which the change gives a wrong result at a
-port or a memory, misses a budget or cannot sign off.
+port or a memory, misses a budget or cannot sign off. Release 3.1 changes
+only the threshold's rounding addition and the flow, so the findings stand,
+and the figures below come from its run R25.
 
 .. list-table::
    :header-rows: 1
@@ -391,9 +393,9 @@ port or a memory, misses a budget or cannot sign off.
        pipeline.
      - The bench's reset runs (``reset_core``, ``reset_cfg``, ``reset_min``
        with two seeds) bit-exact with the interface's first-transfer table
-       unchanged, and ``make xcheck``, in the release run R22. The three
+       unchanged, and ``make xcheck``, in run R25. The three
        outputs at 0.833 ns: +14.8 ps at worst for every output port after
-       placement in R18, and none failing at sign-off in R22.
+       placement in R18, and none failing at sign-off in R25.
    * - G2
      - serious
      - Every memory port is shared by phase, and the top level drops an
@@ -411,7 +413,7 @@ port or a memory, misses a budget or cannot sign off.
        in a copy of the RTL, and every failing bench run stops at that
        unit's assertion (five copies, in CI, 12 of 12 runs each on the
        frozen RTL). The bench's block and latency figures stay 512 and 640
-       cycles (release run R22).
+       cycles (run R25).
    * - G3
      - medium
      - The plan held power at TT to 1.2 times release 2.0's 68.80 mW,
@@ -424,8 +426,9 @@ port or a memory, misses a budget or cannot sign off.
      - Sign-off's power at TT, split by ``make power-groups``. The first
        full pass, run R20, gave 84.13 mW, 0.13 mW over. The clock stage then
        dropped the tree builder's dummy loads (clock tree 5.54 to 5.00 mW),
-       and the release run R22 gave 83.61 mW, under the goal, which the
-       locked limits now hold (``runs/r21_release.rst``).
+       and release 3.0's release run R22 gave 83.61 mW, under the goal,
+       which the locked limits now hold (``runs/r21_release.rst``). Run R25
+       gave 83.41 mW.
    * - G4
      - medium
      - The integration notes split the 3% per rail between the block
@@ -436,7 +439,7 @@ port or a memory, misses a budget or cannot sign off.
        1.6% per rail, and the integration notes give the current per rail at
        1.2 GHz and the share left for the chip.
      - Sign-off's IR drop per rail with the scaled memory powers in the
-       release run R22: 1.29% on VDD and 1.33% on VSS.
+       run R25: 1.30% on VDD and 1.34% on VSS.
    * - G5
      - low
      - The plan's triage took slack at 1.0 GHz less 167 ps, which holds for
@@ -449,8 +452,8 @@ port or a memory, misses a budget or cannot sign off.
      - Release 2.0's routed layout timed at 0.833 ns by unit, which gave
        the same 697 endpoints, and the placed timing by unit before and
        after the RTL changes (runs R15 to R18), which every stage report
-       now gives (``flow/report.tcl``), and ``cfg_clk`` setup at +285.6 ps
-       in the release run R22.
+       now gives (``flow/report.tcl``), and ``cfg_clk`` setup at +281.7 ps
+       in run R25.
    * - G6
      - low
      - The plan let the pass-through's first stage sit behind a gate whose
@@ -460,5 +463,6 @@ port or a memory, misses a budget or cannot sign off.
      - The first stage has no clock gate. It loads through a hold
        multiplexer on ``pt_in_valid``, so the delay stays two cycles.
      - The bench's pass-through check of the two-cycle delay in every run,
-       and the stage's input path, the worst setup path of the release run
-       R22 at +9.6 ps.
+       and the stage's input path, the worst setup path of release 3.0's
+       run R22 at +9.6 ps. In run R25 it keeps +51.1 ps, because the clock
+       and route stages repair it 20 ps beyond its budget.

@@ -14,7 +14,7 @@ Release 3.1 runs ``clk`` at 1.2 GHz (0.833 ns) and ``cfg_clk`` at 600 MHz
 (1.666 ns). Release 2.0 runs them at 1.0 GHz and 500 MHz. Release 3.1 replaces
 release 3.0 (commit c964844), which is withdrawn because of a fault in its
 weight unit (section Choosing a grade). These notes describe release 3.1,
-commit RELEASE31. Its measured figures come from run R25: ``make signoff`` on
+commit 7a8fe02. Its measured figures come from run R25: ``make signoff`` on
 a clean checkout of commit 5891668 with an empty build folder and HOME, which
 gave ``SIGNOFF PASS`` in modes ``func`` and ``shift`` at SS, TT and FF, with
 the project's own checks and self-tests passing. Release 2.0 is commit df52e55, and its figures come from its release
@@ -30,7 +30,7 @@ Deliverables
 ``make handoff`` builds the block from a clean checkout to GDS and collects the
 hand-off in ``build/handoff/``. ``make handoff-check`` then reads it back as
 you will (see Hand-off check below). Each grade's hand-off is built at its own
-commit, RELEASE31 for release 3.1 and df52e55 for release 2.0.
+commit, 7a8fe02 for release 3.1 and df52e55 for release 2.0.
 
 .. list-table:: Hand-off files, run R25 (``make handoff``, ``MANIFEST.txt``)
    :header-rows: 1
@@ -548,11 +548,10 @@ through a hold multiplexer per bit, selected by ``pt_in_valid`` or the core
 reset. Release 2.0 gated that stage's clock with ``pt_in_valid`` instead. The
 behaviour at the ports is the same, but ``pt_in_valid`` now drives the select
 of 128 multiplexers through a buffer tree, and that path sets the port's
-budget. In run R25 it keeps +51.22 ps at SS with the hand-off SDC, into
-``u_passthru.stage_data[123]_reg/D``. The table gives the steps of this path
-as run R22 timed it.
+budget. In run R25 it keeps +51.1 ps at SS (+51.22 ps with the hand-off
+SDC), into ``u_passthru.stage_data[123]_reg/D``. The table gives its steps.
 
-.. list-table:: Setup path at SS, ``pt_in_valid`` to ``u_passthru.stage_data[126]_reg/D``, run R22 (finish stage timing, ``6_final.time.func.slow.rpt``)
+.. list-table:: Setup path at SS, ``pt_in_valid`` to ``u_passthru.stage_data[123]_reg/D``, run R25 (final database with its SPEF, timed as ``flow/time.tcl`` times it)
    :header-rows: 1
    :widths: 52 24 24
 
@@ -560,33 +559,32 @@ as run R22 timed it.
      - Delay (ps)
      - Time (ps)
    * - Clock at the reference register, late
-     - 292.7
-     - 292.7
+     - 296.5
+     - 296.5
    * - Input delay
      - 450.0
-     - 742.7
+     - 746.5
    * - Port driver and pin
-     - 41.8
-     - 784.5
+     - 31.3
+     - 777.8
    * - Wire buffer, inverter, and NAND2 with the reset copy
-       ``u_rst_sync.g_copy[5]``
-     - 96.5
-     - 881.0
-   * - Select buffer, 76 loads
-     - 38.9
-     - 919.9
+     - 71.3
+     - 849.1
+   * - Two select buffers, 31 loads each
+     - 85.2
+     - 934.3
    * - Multiplexer (NOR2 and AO21) to the D pin
-     - 97.9
-     - 1,017.8
+     - 39.1
+     - 973.4
    * - Next clock edge at the register, early
-     - 833.0 + 243.8
-     - 1,076.8
-   * - Required, after 30 ps uncertainty and 19.5 ps setup
+     - 833.0 + 246.1
+     - 1,079.1
+   * - Required, after 30 ps uncertainty and 24.6 ps setup
      -
-     - 1,027.3
+     - 1,024.5
    * - Slack
      -
-     - +9.6
+     - +51.1
 
 Your ``pt_in_valid`` must arrive within its 450 ps budget all the same,
 because the margin belongs to this layout and can change with it. The data
@@ -628,7 +626,7 @@ pins at the current below. The current is sign-off's power divided by
 
 Both rails drop most at ``u_bank0.u_macro``, one of the transform memories.
 
-.. list-table:: Power at TT on the sustained workload by group, run R22 (sign-off, ``make power-groups``)
+.. list-table:: Power at TT on the sustained workload by group, run R25 (sign-off, ``make power-groups``)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -638,34 +636,34 @@ Both rails drop most at ``u_bank0.u_macro``, one of the transform memories.
      - Share
    * - SRAMs
      - 8
-     - 64.13
-     - 76.7%
+     - 64.12
+     - 76.9%
    * - Clock tree and clock gates
-     - 1,052
-     - 5.00
+     - 1,035
+     - 4.98
      - 6.0%
    * - Registers
-     - 5,637
-     - 5.63
+     - 5,644
+     - 5.60
      - 6.7%
    * - Combinational logic
-     - 34,800
-     - 8.75
-     - 10.5%
+     - 34,783
+     - 8.57
+     - 10.3%
    * - Hold buffers
-     - 902
-     - 0.09
-     - 0.1%
+     - 1,304
+     - 0.13
+     - 0.2%
    * - Spare cells
      - 660
      - 0.00
      - 0.0%
    * - Total, equal to sign-off's
-     - 43,059
-     - 83.61
+     - 43,434
+     - 83.41
      - 100%
 
-Leakage takes 1.08 mW of the total. The SRAMs' 64.13 mW are the 40.13 mW that
+Leakage takes 1.08 mW of the total. The SRAMs' 64.12 mW are the 40.12 mW that
 their Liberty views give for the workload and the specification's own figures
 at full rate scaled to 1.2 GHz, 2.4 mW per 128x64, 4.2 mW per 64x256 and
 1.8 mW for the 256x32, 24.0 mW in all. Sign-off counts both, so the power and
@@ -868,7 +866,7 @@ Choosing a grade
 Both grades have the same ports, pins, outline, registers and cycle counts,
 and they compute the same results except for the threshold fault below, so
 the RTL of your chip and its tests do not depend on the grade. Release 3.1
-(commit RELEASE31) runs ``clk`` at up to 1.2 GHz and release 2.0
+(commit 7a8fe02) runs ``clk`` at up to 1.2 GHz and release 2.0
 (commit df52e55) at up to 1.0 GHz, each with ``cfg_clk`` at half the rate.
 Each grade's hand-off comes from its own commit and its own layout, so take
 the abstract, the timing views, the SDC files, the netlist and the scan chain

@@ -1,14 +1,14 @@
-Grassland-FDE releases 1.0 to 2.0
+Grassland-FDE releases 1.0 to 3.0
 =================================
 
 Grassland-FDE (``fde``) is the frequency-domain MMSE equalizer and soft
 demapper of a UWB ranging receiver, hardened as one flat ASAP7 block at
 1.0 GHz with eight SRAM macros. Release 2.0 (commit df52e55, run R14)
 supersedes releases 1.0 to 1.2 and is the signed-off 1.0 GHz grade. Release
-3.0 (commit c964844, run R22) is the signed-off 1.2 GHz grade, and the README
+3.1 (commit 7a8fe02, run R26) is the signed-off 1.2 GHz grade, and the README
 describes it. Each release is rebuilt and signed off at its own commit
 against the limits that commit holds, as section Rebuilding releases 1.0 to
-3.0 describes.
+3.1 describes.
 
 Releases 1.0 to 1.2 were built on the RTL frozen at commit 4696683. It was
 changed for release 2.0 for a reason from a report: the size table
@@ -813,7 +813,17 @@ Open, or resting on estimates:
   known and the next legal row count (530) gives a die outside the locked
   window.
 
-Rebuilding releases 1.0 to 3.0
+Release 3.0
+-----------
+
+Release 3.0, the first 1.2 GHz grade, is commit c964844, signed off by its
+release run R22 (``runs/r21_release.rst``). It is withdrawn. Its weight unit
+added the threshold's rounding constant to the 36-bit sum ``s * M`` in 36
+bits, so a channel set whose threshold rounds to 1,024 got ``T = 0``.
+Release 3.1 mends that addition and is otherwise release 3.0's design
+(``runs/r23_threshold_release.rst``). Release 2.0 has the same fault.
+
+Rebuilding releases 1.0 to 3.1
 ------------------------------
 
 Each release is rebuilt by ``make signoff`` at its own commit, in a clean
@@ -825,7 +835,7 @@ that file as the commit has it. The locked limits have since changed, for
 release 2.0 and again for release 3.0's 1.2 GHz periods and scaled memory
 powers, so ``signoff``'s ``lock`` check, which compares the checkout with the
 current lock, fails at an earlier commit, and that failure says only that the
-limits moved. Release 3.0's commit holds the current limits. Copying today's limits into an old checkout would judge it
+limits moved. The commits of releases 3.0 and 3.1 hold the current limits. Copying today's limits into an old checkout would judge it
 against the 1.2 GHz grade's clocks instead. In a checkout with no locked
 files beside it, ``lock`` is not applicable and every other check still
 judges the commit's own limits.
@@ -838,7 +848,11 @@ judges the commit's own limits.
      - Commit
      - Command at that commit
      - What it rebuilds
-   * - 3.0
+   * - 3.1
+     - 7a8fe02
+     - ``make signoff`` (12 threads and 8 sign-off jobs by default)
+     - Release 3.1's layout, hand-off and sign-off at 1.2 GHz (run R26)
+   * - 3.0, withdrawn
      - c964844
      - ``make signoff`` (12 threads and 8 sign-off jobs by default)
      - Release 3.0's layout, hand-off and sign-off at 1.2 GHz (run R22)

@@ -1720,7 +1720,7 @@ reach the LLR output's move logic and the enable of its data clock gate.
 The SDC modes are ``func`` and ``shift``. In ``shift`` both clocks run at
 100 MHz with ``scan_en`` at 1. Every flop is swapped for its scan twin after
 floorplanning, and the chains are stitched after global placement in a
-serpentine order by position. The design has 5,637 flops, 5,553 on ``clk``
+serpentine order by position. The design has 5,644 flops, 5,560 on ``clk``
 and 84 on ``cfg_clk``. Placement shares the ``clk`` flops out over chains 0
 to 22, and the ``cfg_clk`` flops form chain 23 on their own. Once the clock
 tree is built, the clock tree stage restitches the chains by clock leaf. Each
@@ -1730,8 +1730,8 @@ column the leaves run from the latest clock arrival to the earliest, so that a
 link between leaves never captures later than it launches and the shift paths
 need few hold buffers. Chain 23 keeps the ``cfg_clk`` flops, and no
 chain ends on a synchronizer's first stage. The final chain list goes with
-the hand-off. The ``clk`` chains hold 233 to 252 flops, the longest 148 under
-the limit of 400, and load in 2.52 us at 100 MHz.
+the hand-off. The ``clk`` chains hold 235 to 249 flops, the longest 151 under
+the limit of 400, and load in 2.49 us at 100 MHz (run R25).
 
 Clock tree
 ----------

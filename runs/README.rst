@@ -6,7 +6,7 @@ slack on ``clk`` at SS (0.63 V, 100 C) in mode ``func`` with 5% derates, 10% on
 the SRAMs and the specification's uncertainty. Hold is at FF. Before the clock
 tree, clocks are ideal, so hold figures there are indicative only. Runs up
 to R14 time ``clk`` at 1.0 ns, and runs from R15 on at 0.833 ns, the 1.2 GHz
-grade of release 3.0. Every figure rests on the typical-only SRAM views and
+grade of releases 3.0 and 3.1. Every figure rests on the typical-only SRAM views and
 is an estimate.
 
 .. list-table::
@@ -382,3 +382,33 @@ is an estimate.
      - 0
      - 43,051
      - 5,874
+   * - `R23 <r23_threshold_release.rst>`_, ``make signoff``, clean checkout, threshold carry mended
+     - 2604b46
+     - ECO stage, stopped by RSZ-0074 at its first setup round
+     - -13.3 (ECO round 0)
+     - -111 (route stage estimate)
+     - +4.2
+     - 0
+     - 0
+     - 43,421
+     - 5,907
+   * - `R24 <r23_threshold_release.rst>`_, ``make signoff``, clean checkout, two route repair passes, new ECO stage
+     - 2604b46 (flow at e2f0e29, ECO at 28b3436)
+     - ECO round 2, stopped
+     - -10.3 (ECO round 2)
+     - not read
+     - +5.3
+     - 0
+     - 0
+     - 43,425
+     - 5,907
+   * - `R25 <r23_threshold_release.rst>`_, ``make signoff``, clean checkout, pass-through repair margin, figures recorded
+     - 2604b46 (flow at 5891668)
+     - GDS and sign-off, ``SIGNOFF PASS``, one ECO hold round
+     - +6.4
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 43,426
+     - 5,907

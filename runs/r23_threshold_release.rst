@@ -165,3 +165,73 @@ which the clock and route stages repair to, while sign-off, the ECO stage
 and the hand-off read the 450 ps budget (commit 5891668). On R24's clock tree
 the route stage then ended at +24.5 ps on that path against the budget, on
 its global-route estimate.
+
+R25: the pass-through's margin, recorded
+----------------------------------------
+
+R25 was ``make signoff`` at 12 threads on a clean checkout of 5891668 with an
+empty build folder and HOME, from 07:18 to 08:56 UTC (98 minutes). The clock
+stage left the pass-through's select at +21.3 ps against its budget, and the
+ECO stage's round 0 met setup with +19.0 ps but missed hold by 0.07 ps at a
+scan link. Its hold round inserted 2 delay cells, and round 1 met every
+target:
+
+.. code-block:: text
+
+   round 0  hold             func   fast      1.93 ps  u_ctrl.slot_threshold[48]_reg/QN -> eng_wr_data[32]_reg/SI
+   round 0  setup_clk        func   slow     19.00 ps  u_engine.butterfly_out[37]_reg/QN -> u_engine.g_cmul[1].u_cmul.im_sum[10]_reg/D
+   round 1  hold             func   fast      5.09 ps  u_weight.early_i[4]_reg/QN -> u_engine.g_cmul[0].u_cmul.im_sum[25]_reg/SI
+   round 1  hold_from_ports  func   fast     11.38 ps  pt_in_data[9] -> u_passthru.stage_data[9]_reg/D
+   round 1  setup_clk        func   slow      6.41 ps  llr_tready -> u_llr_out.u_cg_beat.u_icg/ENA
+   targets: met
+
+The hold round read 2,247 pins from its guard list and isolated none. The
+global route of round 1 moved ``llr_tready``'s path into the LLR output's
+clock gate from its round-0 margin to +6.4 ps, which is the release's worst
+setup path, and the pass-through's select ended at +51.1 ps.
+
+R25 ended with ``SIGNOFF PASS fde: 29 passed`` and ``make signoff exit 0``:
+every project check and self-test passed, ``make timing-targets`` and
+``make eco-guard-test`` among them. Its ``record`` check passed against
+release 3.0's figures, within sign-off's tolerances. Its figures were then
+recorded with ``signoff run --only
+size,placement,routing,power,slack,constrained,exceptions,bench --record``
+on the same build, and commit 7a8fe02 holds them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0, R22
+     - Release 3.1, R25
+   * - ``clk`` setup at SS
+     - +9.6 ps, ``pt_in_valid`` select
+     - +6.4 ps, ``llr_tready`` into a clock gate
+   * - ``pt_in_valid`` select at SS
+     - +9.6 ps
+     - +51.1 ps
+   * - Hold at FF
+     - +3.8 ps
+     - +5.1 ps
+   * - Port-register hold at FF, from inputs
+     - +5.3 ps (+4.93 ps with the hand-off SDC)
+     - +11.4 ps (+11.43 ps with the hand-off SDC)
+   * - Hold buffers and delay cells
+     - 902
+     - 1,304
+   * - Power at TT
+     - 83.61 mW
+     - 83.41 mW
+   * - Mutants caught, all and control
+     - 29 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+   * - ``make signoff``
+     - 71 minutes, no ECO round
+     - 98 minutes, one ECO round
+
+The second route pass and the ECO round added hold buffers, 1,304 against
+the 1,500 target. The new surviving mutant is drawn in ``fde_weight_thresh``
+because its text changed. It inverts the held value of the set-ready flag,
+so the flag toggles and a set completes one cycle late. Both threshold cases
+passed with it, and no bench times a block start to that cycle, so it is
+listed in the README as open.
