@@ -412,3 +412,13 @@ is an estimate.
      - 0
      - 43,426
      - 5,907
+   * - `R26 <r23_threshold_release.rst>`_, release 3.1's release run, ``make signoff``, clean checkout
+     - 2604b46 (flow at 7a8fe02)
+     - GDS and sign-off, ``SIGNOFF PASS``, one ECO hold round
+     - +6.4
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 43,426
+     - 5,907

@@ -235,3 +235,20 @@ because its text changed. It inverts the held value of the set-ready flag,
 so the flag toggles and a set completes one cycle late. Both threshold cases
 passed with it, and no bench times a block start to that cycle, so it is
 listed in the README as open.
+
+R26: release run
+----------------
+
+R26 is release 3.1's release run: the same command on a clean checkout of
+7a8fe02 with an empty build folder and HOME, from 08:36 to 10:19 UTC
+(103 minutes). Its ECO stage repeated R25's, round 0 at +1.93 ps of hold and
+round 1 meeting every target, and its final DEF is byte-identical to R25's.
+It ended with ``SIGNOFF PASS fde: 29 passed`` and ``make signoff exit 0``,
+and ``signoff run signoff/fde.toml --release`` on its build passed with
+nothing open. ``bash .ci/run`` on a clean clone of d483af5, whose flow,
+constraints, RTL and tests equal 7a8fe02's, printed ``ci: 18 passed, 0
+failed`` in 1,430 s.
+
+Not run: a bench that times a block's start to the cycle of a set's
+completion, which the new surviving mutant needs, and flat timing inside the
+receiver.

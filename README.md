@@ -23,7 +23,11 @@ reference model is in `model/`.
 Release 3.1 is commit 7a8fe02 and is signed off. Its release run, R26, was
 one uninterrupted `make signoff` with the Makefile's defaults (12 threads, 8
 sign-off jobs) on a clean checkout of 7a8fe02 with an empty build folder and
-HOME. R26_RESULT
+HOME, from 08:36 to 10:19 UTC. It gave `SIGNOFF PASS fde: 29 passed`, with
+the die-area window, the power goal and the recorded figures, and every one
+of the project's own checks and self-tests passed (`make signoff exit 0`).
+`signoff run signoff/fde.toml --release` on the same build then passed with
+nothing open. R26's final DEF is byte-identical to R25's.
 `runs/signoff.csv` holds the figures of run R25, the same command on a clean
 checkout of 5891668, whose RTL, flow and constraints equal 7a8fe02's. R25
 also gave `SIGNOFF PASS fde: 29 passed` and passed every one of the project's
@@ -202,7 +206,7 @@ a run with `runs/signoff.csv` of the same checkout.
 
 | Release | Commit | Command at that commit | What it rebuilds |
 |---|---|---|---|
-| 3.1 | 7a8fe02 | `make signoff` (12 threads and 8 sign-off jobs by default) | Release 3.1's layout, hand-off and sign-off at 1.2 GHz (run R26, R26_MINUTES minutes) |
+| 3.1 | 7a8fe02 | `make signoff` (12 threads and 8 sign-off jobs by default) | Release 3.1's layout, hand-off and sign-off at 1.2 GHz (run R26, 103 minutes) |
 | 3.0, withdrawn | c964844 | `make signoff` (12 threads and 8 sign-off jobs by default) | Release 3.0's layout, hand-off and sign-off at 1.2 GHz, with the threshold fault (run R22, 71 minutes) |
 | 2.0 | df52e55 | `make signoff` (12 threads and 8 sign-off jobs by default) | Release 2.0's layout, hand-off and sign-off at 1.0 GHz (run R14, 64 minutes) |
 
