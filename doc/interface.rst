@@ -21,7 +21,7 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Core clock, 1.2 GHz (release 2.0: 1.0 GHz)
+     - Core clock, up to 1.2 GHz
    * - ``cfg_clk``
      - in
      - Configuration clock, ``clk`` divided by 2 outside the block, rising
@@ -128,9 +128,9 @@ in 47:32, Q in 63:48).
 ``chn_ready`` comes from a register and is low in the cycle after every beat
 that is taken, so the link takes at most one beat every two cycles. After the
 128th bin beat of a kept set, ``chn_ready`` stays low until the weight unit has
-read the set out of ``u_chan``. For a set whose computation starts at once,
-``chn_ready`` rises 2,046 cycles after the last bin beat, and a set that waits
-(see below) delays this by the cycles it waits.
+read the set out of ``u_chan``. ``chn_ready`` rises 2,042 cycles after the
+set's computation starts (``UNIT_BUSY``), which is 2,046 cycles after the last
+bin beat for a set whose computation starts at once.
 
 A bin beat that comes when a header is expected is dropped and sets
 ``CHN_ORPHAN``. A header that comes before a set's 128 bin beats ends that set
@@ -163,8 +163,8 @@ computation starts when the weight unit is idle and the pending half is free,
 or when the pending half holds a complete set whose target is the same as the
 new target or later. In that case the new set replaces the pending one, which
 is dropped unused. Otherwise the new set waits until the pending set becomes
-current. A set whose computation starts at once is complete about
-``256 * WEIGHT_CYCLES + 50`` cycles after its last bin beat.
+current. A set whose computation starts at once is complete 2,074 or 2,075
+cycles after its last bin beat. Section Configuration gives each edge.
 
 When a block starts its first pass, a complete pending set whose target is that
 block or an earlier one becomes current, for that block and every later one.
@@ -225,35 +225,14 @@ first. QPSK has the sign bit only.
 
 The decoder negates LLRs, and a value of -32 has no positive counterpart, so
 the block sends an LLR of -32 as -31, whether the demapper saturated it or
-reached it exactly, in QPSK and 16-QAM alike. Releases 1.0 and 1.1 send the
-whole 6-bit range. Release 1.2 made the change as a metal-only ECO of release
-1.1, and release 2.0 has it in its RTL. No other value, beat or flag
-differs between these releases. Release 2.0's weight unit completes a set
-2,079 to 2,080 cycles after its last bin beat at ``WEIGHT_CYCLES`` 8, 11
-cycles sooner than releases 1.0 to 1.2 (bench run ``test=headers``), inside
-the ``256 * WEIGHT_CYCLES + 50`` cycles of section Weight sets and block
-numbers.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 30 56
-
-   * - Release
-     - LLRs on ``llr_tdata``
-     - Lane sent for a demapper LLR of -32
-   * - 1.0, 1.1
-     - -32 to 31
-     - 0xE0 (-32)
-   * - 1.2, 2.0
-     - -31 to 31
-     - 0xE1 (-31)
+reached it exactly, in QPSK and 16-QAM alike.
 
 The output sends a beat every cycle while ``llr_tready`` is high and words are
 ready. A block's words count as ready only once the previous block's last beat
 is taken, so ``llr_tvalid`` is low for 6 cycles between two blocks while
-``llr_tready`` stays high, or 5 after a stall, even when every word of the next
-block is written. Four held 16-QAM blocks therefore take 529 or 530 cycles,
-not 512. Once ``llr_tvalid`` is high it stays high, with ``llr_tdata`` and
+``llr_tready`` stays high, or 5 or 6 after a stall, even when every word of
+the next block is written. Four held 16-QAM blocks therefore take 529 or 530
+cycles, not 512. Once ``llr_tvalid`` is high it stays high, with ``llr_tdata`` and
 ``llr_tlast`` unchanged, until the beat is taken.
 
 Configuration
@@ -435,8 +414,24 @@ A register shows an event from a fixed ``clk`` edge after its cause.
      - The third or fourth edge after the block's last beat
    * - ``NO_WEIGHTS``, ``SET_LATE``, ``CURRENT_VALID``, ``CURRENT_HALF``
      - The edge at which ``STARTED`` changes
-   * - ``SET_WAITING``
+   * - ``SET_WAITING`` rises
      - The second edge after the last bin beat
+   * - ``UNIT_BUSY`` rises and ``SET_WAITING`` falls
+     - For a set whose computation starts at once, the fourth edge after the
+       last bin beat. For a set that waits for the pending set, the second
+       edge after the edge at which ``STARTED`` changes to the block at which
+       the pending set becomes current
+   * - ``PENDING_VALID`` falls when the new set replaces the pending one
+     - The edge at which ``UNIT_BUSY`` rises
+   * - ``UNIT_BUSY`` falls, and ``PENDING_VALID`` rises with the new
+       ``PENDING_TARGET``
+     - The 2,070th or 2,071st edge after ``UNIT_BUSY`` rose, whichever is an
+       even edge counted from H1 (H2, H4 and so on, section Resets), because
+       the weight unit writes its last word on phase 1. For a set whose
+       computation starts at once, the 2,074th or 2,075th edge after its last
+       bin beat
+   * - ``PENDING_VALID`` falls when its set becomes current
+     - The edge at which ``STARTED`` changes
 
 Pass-through
 ------------
@@ -514,8 +509,7 @@ reset waits as follows:
      - Low until a block has been processed
 
 Each reset must be low for at least 4 cycles of its own clock, which is
-3.33 ns for ``rst_n`` and 6.66 ns for ``cfg_rst_n`` at 1.2 GHz (4 and 8 ns in
-release 2.0). Three edges are needed while the port
+3.33 ns for ``rst_n`` and 6.66 ns for ``cfg_rst_n`` at 1.2 GHz. Three edges are needed while the port
 is low. L1 clears both synchronizer stages and raises the domain reset. In the
 low phase that follows, every clock gate latches its enable, which is ORed with
 the domain reset, so at the next edge every register with a reset is cleared,
