@@ -9,28 +9,26 @@ bus through from west to east. The ports and registers are specified in the
 Grassland-FDE interface document, and the arithmetic in the Grassland-FDE
 specification.
 
-The block comes in two speed grades with the same ports and cycle counts.
-Release 3.1 runs ``clk`` at 1.2 GHz (0.833 ns) and ``cfg_clk`` at 600 MHz
-(1.666 ns). Release 2.0 runs them at 1.0 GHz and 500 MHz. Release 3.1 replaces
-release 3.0 (commit c964844), which is withdrawn because of a fault in its
-weight unit (section Choosing a grade). These notes describe release 3.1,
-commit 7a8fe02. Its measured figures come from run R25: ``make signoff`` on
+Release 3.1 runs ``clk`` at up to 1.2 GHz (0.833 ns) and ``cfg_clk`` at half
+that rate (1.666 ns), and it serves a chip at 1.0 GHz as well (section
+Running at a lower rate). It replaces releases 2.0 (commit df52e55) and 3.0
+(commit c964844), which are withdrawn because of a fault in their weight unit
+(section Withdrawn releases). These notes describe release 3.1, commit
+7a8fe02. Its measured figures come from run R25: ``make signoff`` on
 a clean checkout of commit 5891668 with an empty build folder and HOME, which
 gave ``SIGNOFF PASS`` in modes ``func`` and ``shift`` at SS, TT and FF, with
-the project's own checks and self-tests passing. Release 2.0 is commit df52e55, and its figures come from its release
-run R14. Each table names its run and source, and the runs are recorded in
-``runs/``. Section Choosing a grade compares the two grades.
+the project's own checks and self-tests passing. Each table names its run
+and source, and the runs are recorded in ``runs/``.
 
-Releases 1.0 to 2.0 are described in ``doc/releases.rst``, with what changed
-from release 1.1 to release 2.0.
+The earlier releases, 1.0 to 3.0, are described in ``doc/releases.rst``.
 
 Deliverables
 ------------
 
 ``make handoff`` builds the block from a clean checkout to GDS and collects the
 hand-off in ``build/handoff/``. ``make handoff-check`` then reads it back as
-you will (see Hand-off check below). Each grade's hand-off is built at its own
-commit, 7a8fe02 for release 3.1 and df52e55 for release 2.0.
+you will (see Hand-off check below). Release 3.1's hand-off is built at
+commit 7a8fe02.
 
 .. list-table:: Hand-off files, run R25 (``make handoff``, ``MANIFEST.txt``)
    :header-rows: 1
@@ -85,7 +83,7 @@ commit, 7a8fe02 for release 3.1 and df52e55 for release 2.0.
 The manifest names the commit that the hand-off was built from and says
 whether the working tree differed from it. The views are generated and never
 committed, so the manifest is how you tie a delivery to its sources and to its
-grade. You can check a delivery with ``sha256sum`` against the manifest's last
+release. You can check a delivery with ``sha256sum`` against the manifest's last
 column.
 
 The kit's extraction rules hold one RC corner, so ``fde.spef`` serves SS, TT
@@ -101,8 +99,8 @@ Abstract
 --------
 
 The block is a rectangle with its origin at the lower left corner. The core
-starts 1.08 um in from every edge. Both grades share this outline and every
-pin position.
+starts 1.08 um in from every edge. Release 2.0 had the same outline and pin
+positions.
 
 .. list-table:: Outline, run R25 (``fde.lef``, ``6_final.def``)
    :header-rows: 1
@@ -174,7 +172,7 @@ On the north edge the clock pins start at x 80.256 um (``clk``) and
 80.352 um (``cfg_clk``), and the reset pins at 80.544 um (``rst_n``) and
 85.536 um (``cfg_rst_n``), each 0.024 um wide. The abstracts of runs R14 and R22 place all
 618 signal pins and both supply pins on the same shapes, so no pin moved
-between the grades.
+between releases.
 
 The pass-through pins sit at the same height on both edges, so the bus can run
 straight across the chip past the block. Inside the block signals are routed
@@ -514,9 +512,7 @@ response, reset the AXI4-Lite master with it. While a domain is in reset its
 ready and valid outputs are held low. After the reset is released the first
 transfer is taken at the fourth edge (AXI4-Lite, channel link) or the fifth
 edge (samples) that samples the port high. The interface document, section
-Resets, gives the cycle-by-cycle behaviour, which is the same in both grades.
-The minimum lengths are the same number of cycles as in release 2.0 (4 ns and
-8 ns there).
+Resets, gives the cycle-by-cycle behaviour.
 
 In release 3.1 the synchronizer's second stage is copied once per load group,
 six copies on ``clk`` and two on ``cfg_clk``, so that no group, such as the
@@ -804,13 +800,11 @@ block's sample beats instead, ``fde.frame_block(beats)`` gives the transform
 data, ``fde.equalize(data, weight_set.weights)`` the equalized symbols and
 ``fde.llr_beats(fde.demap(symbols, weight_set.threshold, mod16))`` the LLR
 beats. Compare them with the block's ``llr_tdata`` beat for beat. The model
-sends an LLR of -32 as -31, as releases 2.0 and 3.1 do, so every lane lies in
+sends an LLR of -32 as -31, as the block does, so every lane lies in
 the range -31 to 31. A block uses the weight set that is current when it
 starts, so send the set with a target at or before the block's number
 (register ``BLOCK``) and wait for ``WEIGHTS.CURRENT_VALID``, or compare
-against zero weights (``weight_set=None``) before any set. The model serves
-both grades, because they compute the same results in the same cycles, apart
-from release 2.0's threshold fault (section Choosing a grade).
+against zero weights (``weight_set=None``) before any set.
 ``model/check.py`` runs the project's own model checks and needs the whole
 repository.
 
@@ -860,44 +854,31 @@ port the block does not have.
    * - ``make handoff-check-selftest``
      - PASS. Each of the four damaged copies failed its own item and no other
 
-Choosing a grade
-----------------
+Running at a lower rate
+-----------------------
 
-Both grades have the same ports, pins, outline, registers and cycle counts,
-and they compute the same results except for the threshold fault below, so
-the RTL of your chip and its tests do not depend on the grade. Release 3.1
-(commit 7a8fe02) runs ``clk`` at up to 1.2 GHz and release 2.0
-(commit df52e55) at up to 1.0 GHz, each with ``cfg_clk`` at half the rate.
-Each grade's hand-off comes from its own commit and its own layout, so take
-the abstract, the timing views, the SDC files, the netlist and the scan chain
-list of one grade together and never mix them.
+A chip that runs ``clk`` at 1.0 GHz, with ``cfg_clk`` at half the rate, takes
+release 3.1. It gains setup margin from the longer period, but hold does not
+depend on the period, so release 3.1's own hold figures apply (at FF,
++11.43 ps at the ports and +7.99 ps between the clocks). Its port budgets are
+those of its own SDC. Release 3.1's power at 1.0 GHz has not been measured.
 
-Release 3.1 draws more power and current, 83.4 mW and 119 mA per rail at TT
-on the workload against release 2.0's 68.8 mW and 98 mA, each at its own clock
-rate. A chip that runs ``clk`` at 1.0 GHz may use either grade. With release
-3.1 it gains setup margin from the longer period, but hold does not depend on
-the period, so release 3.1's own hold figures apply (at FF, +11.43 ps at the
-ports and +7.99 ps between the clocks, against release 2.0's +9.53 ps and
-+16.34 ps). Its port budgets are those of its own SDC, with the same outside
-delays as release 2.0. Release 3.1's power at 1.0 GHz has not been measured.
-Release 2.0's own notes, with run R14's figures throughout, are this file at
-commit d31cc28.
+Withdrawn releases
+------------------
 
-Release 2.0 carries a fault in the weight unit, which the withdrawn release
-3.0 shares. After the last bin the unit adds the rounding constant 2^25 to the
-36-bit sum ``s * M`` in 36 bits, and the carry is lost. A set with ``s * M``
-of 2^36 - 2^25 or more, whose threshold rounds to 1,024, therefore gets
-``T`` = 0, and every bit of its blocks is decoded as an outer point. A chip
-that takes release 2.0 must keep ``s * M`` below 2^36 - 2^25, so that ``T`` is
-at most 1,023. Release 3.1 adds in 37 bits and gives ``T`` = 1,024 there, as
-the reference model does.
+Releases 2.0 (commit df52e55) and 3.0 (commit c964844) are withdrawn. Their
+weight unit adds the threshold's rounding constant to the 36-bit sum
+``s * M`` in 36 bits, so a legal set whose threshold rounds to 1,024 gets
+``T`` = 0, and every magnitude bit of its 16-QAM blocks is decoded as an outer
+point. Release 3.1 adds in 37 bits and gives ``T`` = 1,024, as the reference
+model does.
 
-Release 2.0 against release 3.1
--------------------------------
+Moving from release 2.0
+-----------------------
 
-The table lists the figures that change for you between the grades. The
-ports, pin positions, outline, register map, reset behaviour, LLR range and
-cycle counts do not change.
+If your chip was integrated with release 2.0, the table lists the figures
+that change when you take release 3.1. The ports, pin positions, outline,
+register map, reset behaviour, LLR range and cycle counts do not change.
 
 .. list-table:: Release 2.0 against release 3.1, runs R14 and R25
    :header-rows: 1
@@ -981,7 +962,7 @@ cycle counts do not change.
      - clocked every cycle, hold multiplexer on ``pt_in_valid``
      - RTL
    * - Threshold rounding in the weight unit
-     - 36 bits (section Choosing a grade)
+     - 36 bits (section Withdrawn releases)
      - 37 bits
      - RTL
    * - Scan chains

@@ -4,9 +4,10 @@ Grassland-FDE releases 1.0 to 3.0
 Grassland-FDE (``fde``) is the frequency-domain MMSE equalizer and soft
 demapper of a UWB ranging receiver, hardened as one flat ASAP7 block at
 1.0 GHz with eight SRAM macros. Release 2.0 (commit df52e55, run R14)
-supersedes releases 1.0 to 1.2 and is the signed-off 1.0 GHz grade. Release
-3.1 (commit 7a8fe02, run R26) is the signed-off 1.2 GHz grade, and the README
-describes it. Each release is rebuilt and signed off at its own commit
+superseded releases 1.0 to 1.2, and it is withdrawn with release 3.0 because
+of the threshold fault described under Release 3.0. Release 3.1 (commit
+7a8fe02, run R26) is the signed-off release, for chips at up to 1.2 GHz, and
+the README describes it. Each release is rebuilt and signed off at its own commit
 against the limits that commit holds, as section Rebuilding releases 1.0 to
 3.1 describes.
 
@@ -540,13 +541,13 @@ same procedure for any later metal-only change.
 Release 2.0
 -----------
 
-Release 2.0 of ``fde`` is commit df52e55, the 1.0 GHz grade. Its figures come
+Release 2.0 of ``fde`` is commit df52e55, the 1.0 GHz grade, now withdrawn
+(section Release 3.0). Its figures come
 from run R14, ``make signoff`` on a clean checkout of that commit with an empty
 build folder and HOME, which gave ``SIGNOFF PASS fde: 29 passed`` with every
 one of the project's own checks and self-tests passing, and
 ``signoff run signoff/fde.toml --release`` on the same build then passed with
-nothing open (``runs/r14_release.rst``). Release 3.0, the 1.2 GHz grade, is
-described in the README.
+nothing open (``runs/r14_release.rst``).
 
 Targets
 ~~~~~~~
@@ -821,7 +822,8 @@ release run R22 (``runs/r21_release.rst``). It is withdrawn. Its weight unit
 added the threshold's rounding constant to the 36-bit sum ``s * M`` in 36
 bits, so a channel set whose threshold rounds to 1,024 got ``T = 0``.
 Release 3.1 mends that addition and is otherwise release 3.0's design
-(``runs/r23_threshold_release.rst``). Release 2.0 has the same fault.
+(``runs/r23_threshold_release.rst``). Release 2.0 has the same fault and is
+withdrawn as well, so a chip at 1.0 GHz takes release 3.1.
 
 Rebuilding releases 1.0 to 3.1
 ------------------------------
@@ -856,7 +858,7 @@ judges the commit's own limits.
      - c964844
      - ``make signoff`` (12 threads and 8 sign-off jobs by default)
      - Release 3.0's layout, hand-off and sign-off at 1.2 GHz (run R22)
-   * - 2.0
+   * - 2.0, withdrawn
      - df52e55
      - ``make signoff`` (12 threads and 8 sign-off jobs by default)
      - Release 2.0's layout, hand-off and sign-off at 1.0 GHz (run R14, 64

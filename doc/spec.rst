@@ -3,8 +3,8 @@ Grassland-FDE specification
 
 Grassland-FDE is the frequency-domain MMSE equalizer and soft demapper of a UWB
 ranging receiver. It is hardened as one flat ASAP7 block, ``fde``, clocked at
-1.2 GHz in release 3.0 and at 1.0 GHz in release 2.0. The radio delivers a 256-sample block behind a 64-sample cyclic prefix
-every 641 cycles. The block drops the prefix, takes a 256-point FFT, weights
+up to 1.2 GHz in release 3.1. The radio delivers a 256-sample block behind a
+64-sample cyclic prefix every 641 cycles. The block drops the prefix, takes a 256-point FFT, weights
 each bin by ``s * conj(H) / (|H|^2 + sigma^2)``, takes the inverse FFT and
 demaps the 256 equalized symbols to 6-bit max-log LLRs for Gray QPSK or Gray
 16-QAM. The ports and registers are specified in the Grassland-FDE interface

@@ -5,8 +5,8 @@ ranging receiver. It takes 256-sample blocks behind a 64-sample cyclic prefix,
 transforms them with a 256-point FFT, weights every bin by
 `s * conj(H) / (|H|^2 + sigma^2)`, transforms back and demaps the equalized
 symbols to 6-bit max-log LLRs (-31 to 31) for Gray QPSK or 16-QAM. It is one
-flat ASAP7 block, `fde`, with eight SRAM macros, signed off in two speed
-grades: release 3.1 at 1.2 GHz and release 2.0 at 1.0 GHz.
+flat ASAP7 block, `fde`, with eight SRAM macros, signed off as release 3.1
+at up to 1.2 GHz.
 
 ![Floorplan of run R26, release 3.1's release run: macros named, cells coloured by unit, spare cells in black, pins by interface](runs/r26_floorplan.png)
 
@@ -18,7 +18,7 @@ plan's review findings with their tests are in `doc/design_review.rst`, and
 releases 1.0 to 3.0 are described in `doc/releases.rst`. The bit-exact
 reference model is in `model/`.
 
-## Release 3.1, the 1.2 GHz grade
+## Release 3.1
 
 Release 3.1 is commit 7a8fe02 and is signed off. Its release run, R26, was
 one uninterrupted `make signoff` with the Makefile's defaults (12 threads, 8
@@ -34,18 +34,14 @@ also gave `SIGNOFF PASS fde: 29 passed` and passed every one of the project's
 own checks. Every figure below comes from R25 unless its row names another
 run (`runs/r23_threshold_release.rst`).
 
-Release 3.1 replaces release 3.0 (commit c964844), which is withdrawn.
-Release 3.0's weight unit added the threshold's rounding constant to the
-36-bit sum `s * M` in 36 bits, so a channel set whose threshold rounds to
-1,024 (`s * M` of at least 2^36 - 2^25, from a large LLR scale over a strong
-channel) got `T = 0`, and every bit of its blocks was decoded as an outer
-point. Release 3.1 adds in 37 bits. Its ports, registers, modes, outline,
-memories, budgets and cycle counts equal release 3.0's.
-
-Release 2.0 (commit df52e55, run R14) stays the signed-off 1.0 GHz grade, and
-it has the same threshold fault. A chip that takes release 2.0 must keep
-`s * M` below 2^36 - 2^25, so that every threshold is at most 1,023.
-`doc/integration.rst`, section Choosing a grade, says which to take.
+Release 3.1 replaces releases 2.0 (commit df52e55, the 1.0 GHz grade) and
+3.0 (commit c964844), which are withdrawn. Their weight unit added the
+threshold's rounding constant to the 36-bit sum `s * M` in 36 bits, so a
+legal channel set whose threshold rounds to 1,024 got `T = 0`, and every
+magnitude bit of its 16-QAM blocks was decoded as an outer point. Release 3.1
+adds in 37 bits. Its ports, registers, modes, outline, memories, budgets and
+cycle counts equal release 3.0's, and a chip that runs `clk` at 1.0 GHz takes
+it too (`doc/integration.rst`, section Running at a lower rate).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -87,7 +83,7 @@ memories carry the specification's rated power at 1.2 GHz.
 Every figure rests on the SRAMs' typical-only views (derated by 10% for
 timing), so every slack, power and IR figure is an estimate.
 
-## Release 2.0 against release 3.1
+## Changes from release 2.0
 
 | Figure | Release 2.0, run R14 | Release 3.1, run R25 |
 |---|---|---|
@@ -182,7 +178,6 @@ Open, or resting on estimates:
 - The block has not been timed flat inside the receiver. A chip's flat
   timing commonly reads a block's port hold a few ps worse than the block's
   own +11.4 ps.
-- Release 2.0 keeps the threshold fault (section Release 3.1).
 - Three mutants survive. Two cannot be caught by any bench: one marks a slot
   as filling in a state that nothing reads, the other enables extra reads of
   the channel memory whose data is never used (`tests/cases/README.md`,
@@ -208,9 +203,9 @@ a run with `runs/signoff.csv` of the same checkout.
 |---|---|---|---|
 | 3.1 | 7a8fe02 | `make signoff` (12 threads and 8 sign-off jobs by default) | Release 3.1's layout, hand-off and sign-off at 1.2 GHz (run R26, 103 minutes) |
 | 3.0, withdrawn | c964844 | `make signoff` (12 threads and 8 sign-off jobs by default) | Release 3.0's layout, hand-off and sign-off at 1.2 GHz, with the threshold fault (run R22, 71 minutes) |
-| 2.0 | df52e55 | `make signoff` (12 threads and 8 sign-off jobs by default) | Release 2.0's layout, hand-off and sign-off at 1.0 GHz (run R14, 64 minutes) |
+| 2.0, withdrawn | df52e55 | `make signoff` (12 threads and 8 sign-off jobs by default) | Release 2.0's layout, hand-off and sign-off at 1.0 GHz, with the threshold fault (run R14, 64 minutes) |
 
-Release 2.0 is signed off against the limits that df52e55 holds in
+Release 2.0 was signed off against the limits that df52e55 holds in
 `signoff/fde.limits.toml`, at 1.0 and 2.0 ns, so leave that file as the
 commit has it. The locked limits now hold release 3.1's 0.833 and 1.666 ns
 and the memory powers scaled by 1.2, so at df52e55 `signoff`'s `lock` check,
