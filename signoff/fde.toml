@@ -63,3 +63,9 @@ plusargs = ["+test=threshold", "+test=threshold_peak"]
 top = "fde_slots_tb"
 files = ["tests/fde_slots_tb.sv"]
 plusargs = ["+test=slots"]
+
+# Weight-set register edges and chn_ready timed to one clk edge, from both sides and both phases
+[[extra_bench]]
+top = "fde_set_edge_tb"
+files = ["tests/fde_set_edge_tb.sv"]
+plusargs = ["+test=set_edge"]

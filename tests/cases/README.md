@@ -91,3 +91,53 @@ The control logic also marks a slot as filling while the framer owns it. Nothing
 while the framer holds the slot, so a slot that never enters it changes no output. The same run
 on a copy in which no slot ever enters the filling state passed, and no bench can tell that fault
 apart from the design.
+
+## Weight-set edges
+
+`tests/fde_set_edge_tb.sv`, an extra bench of the sign-off configuration (`+test=set_edge`),
+times the `WEIGHTS` edges and the rise of `chn_ready` for a set whose computation starts at once,
+each to one `clk` edge, as the interface document gives them in section Configuration. It sends
+the first set of the pool in `link/` with its target changed, and needs no files of its own.
+Sign-off runs it in its coverage and mutants checks, not in its bench check.
+
+The bench counts edges from what it sees at the ports. The last bin beat is the edge at which bin
+beat 127 is taken, H1 is the first edge that samples `rst_n` high, and a read samples `WEIGHTS`
+just after the edge that follows the one at which its address is taken. The bench checks that
+`axil_rvalid` rises exactly one `cfg_clk` cycle after the address, and compares every reading
+with all of `WEIGHTS` (bits 4:0 and 31:16).
+
+A read can sample only just after an edge that lies between two `cfg_clk` edges, and
+`axil_arready` is high on alternate `cfg_clk` edges, so each set gives one reading near its last
+bin beat, one in mid-computation and one at its completion. You therefore need several sets to
+read an edge from both sides. The bench releases `rst_n` four times, with H1 on a `cfg_clk` edge
+for the first two releases and between `cfg_clk` edges for the last two. After each release it
+sends a set into the free pending half and then a set with an earlier target, which replaces it.
+It times each last bin beat to the parity and the `axil_arready` phase that its readings need:
+
+| Set | H1 | Last bin beat | Pending half | Read near the beat | Completes | Read at completion |
+|---|---|---|---|---|---|---|
+| 1 | on a `cfg_clk` edge | between | free | after +2 | +2074 | after +2074 |
+| 2 | on a `cfg_clk` edge | on a `cfg_clk` edge | replaced | after +3 | +2075 | after +2075 |
+| 3 | on a `cfg_clk` edge | on a `cfg_clk` edge | free | after +1 | +2075 | after +2075 |
+| 4 | on a `cfg_clk` edge | between | replaced | after +2 | +2074 | after +2074 |
+| 5 | between | on a `cfg_clk` edge | free | after +3 | +2074 | after +2073 |
+| 6 | between | between | replaced | after +4 | +2075 | after +2074 |
+| 7 | between | between | free | after +4 | +2075 | after +2074 |
+| 8 | between | on a `cfg_clk` edge | replaced | after +1 | +2074 | after +2073 |
+
+Edges are counted from the last bin beat. A set completes at +2074 when its last bin beat is an
+even edge counted from H1, and at +2075 otherwise. `chn_ready` must rise at +2046 in every set.
+The mid-computation read holds `axil_rready` low for one `cfg_clk` cycle where the read at
+completion needs the other phase of `axil_arready`. At the end the bench prints each edge with
+the two readings that bound it, for both kinds of set, and fails unless every edge is bound to
+one edge and that edge is the one that the interface gives.
+
+To see the bench fail, build it on a copy of the RTL in which `ready` in `fde_weight_thresh` loads
+its own inverse in every cycle where neither reset, clear nor the last term acts. A set then
+completes one edge late whenever the earlier edge is the even one. Sign-off's mutants check draws
+this fault at `rtl/fde_weight_thresh.sv:27`, and no other bench catches it. A Verilator build of
+the bench on that copy stopped at the first set:
+
+```
+BENCH FAIL set_edge: set 1: WEIGHTS after +2074 is 00000004, expected 00090002 (edge 2375)
+```
