@@ -422,3 +422,13 @@ is an estimate.
      - 0
      - 43,426
      - 5,907
+   * - `R27 <r27_set_edge.rst>`_, ``make signoff``, clean checkout, weight-set edge bench
+     - 2604b46 (flow at d728527)
+     - GDS and sign-off, ``SIGNOFF PASS``, one ECO hold round
+     - +6.4
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 43,426
+     - 5,907
