@@ -55,6 +55,8 @@ of d728527, which adds the bench and changes no RTL, flow or constraint of
      - 19 of 20
      - 19 of 20
 
-R27's final DEF is byte-identical to R26's, and its figures equal R25's in
-``runs/signoff.csv``, so the ``record`` check passed. Gate simulation runs the
+``signoff run signoff/fde.toml --release`` on R27's build then gave
+``SIGNOFF PASS fde: 29 passed`` with nothing open, counting 28 of 30 by the
+design's own bench. R27's final DEF is byte-identical to R26's, and its
+figures equal R25's in ``runs/signoff.csv``, so the ``record`` check passed. Gate simulation runs the
 design's own bench only, so the new bench was not run on the netlists.

@@ -35,7 +35,8 @@ own checks. Every figure below comes from R25 unless its row names another
 run (`runs/r23_threshold_release.rst`). Run R27, the same command on a clean
 checkout of d728527, which adds the extra bench `tests/fde_set_edge_tb.sv` and
 changes no RTL, flow or constraint, also gave `SIGNOFF PASS fde: 29 passed`
-with a final DEF byte-identical to R26's (`runs/r27_set_edge.rst`).
+with a final DEF byte-identical to R26's, and `--release` on its build
+passed with nothing open (`runs/r27_set_edge.rst`).
 
 Release 3.1 replaces releases 2.0 (commit df52e55, the 1.0 GHz grade) and
 3.0 (commit c964844), which are withdrawn. Their weight unit added the
