@@ -564,10 +564,11 @@ and lane ``4*f + q`` of position ``n = 64*d3 + 16*d2 + 4*(2*e + f) + q`` with
 zero. The weight unit reads ``u_chan`` in that order, so each word of eight
 weights is complete before it is written.
 
-A set is ready ``256 * WEIGHT_CYCLES`` cycles plus about 30 cycles of pipeline
-after its last bin has been written, within the required 300 to 2,100 cycles.
-Bench run test=headers saw sets ready within 2,079 and 2,080 cycles of their
-last bin beat (found by polling, so an upper bound). A set is used from the block that its header
+A set whose computation starts at once is ready ``256 * WEIGHT_CYCLES``
+cycles plus 26 or 27 cycles of pipeline after its last bin beat, 2,074 or
+2,075 cycles in all, within the required 300 to 2,100 cycles. The interface
+document gives each edge (section Configuration), and the extra bench
+``tests/fde_set_edge_tb.sv`` checks them. A set is used from the block that its header
 names, provided that the set is ready when that block starts its first pass, so
 that ready time is the lead that a header must give.
 
