@@ -657,7 +657,10 @@ pair of butterflies costs two cycles and a block of 8 x 32 pairs costs 512
 cycles. With ``L = 10`` no pass boundary needs a bubble, and the engine accepts
 the next block in the cycle after it issues the last pair of the current one.
 A block's last bank write in the cycle before that start holds the start for
-one engine cycle, so blocks follow each other every 512 or 514 cycles. Bench
+one cycle. The engine takes pairs only on every other cycle, so the block's
+passes begin one engine cycle late. ``STARTED`` then changes 513 cycles after
+the previous block's start and 513 cycles before the next one's, and blocks
+follow each other every 512 or 514 cycles. Bench
 run test=workload measured 512 cycles between blocks at full input rate
 (``block_cycles``), against the required 600, a margin of 88 cycles. At the
 radio's rate of one block every 641 cycles the engine is idle for 129 cycles a
